@@ -35,7 +35,7 @@ them, the floorplan and the clocking, and derives the sizes and budgets.
      - ``u_mcast``
      - 18,000
      - 1 x ``fakeram_256x64`` (group words), 1 x ``fakeram7_256x32``
-       (member words)
+       (length words)
 
 That is 118,000 cells and 26 SRAMs. Port ``p`` belongs to slice ``p / 4``.
 ``QUEUES_PER_PORT`` in the package sets the size. It is even and lies between
@@ -74,10 +74,10 @@ most one event per cycle from its dispatch register, and when both lanes hold
 an event for the same slice they take turns. The top holds four credits per
 slice and four for ``u_mcast``, one for each entry of the partition's input
 FIFO, and ``enq_credit`` returns them. The multicast FIFO is there because
-``u_mcast`` takes one event per four cycles. Without it a burst of multicast
-events would stop the unicast events behind it in the lane. With it a lane
-stops only when the FIFO is full. An empty FIFO is passed by, so an idle group
-sees no extra cycle.
+``u_mcast`` takes at most two events per four cycles. Without it a burst of
+multicast events would stop the unicast events behind it in the lane. With it
+a lane stops only when the FIFO is full. An empty FIFO is passed by, so an idle
+group sees no extra cycle.
 
 Every event of one queue or group uses the lane given by bit 0 of its id, and
 events of one lane keep their order through the dispatch, the FIFO and the
@@ -321,44 +321,75 @@ Multicast partition
 ``u_mcast`` serves the groups by deficit round robin over a 256-bit vector of
 groups that are backlogged and not held, with its own quantum classes. The
 round-robin find may take two cycles, since the slot has four. Occupancy (0 to
-2) and the four hold bits of every group are flops (256 x 6), so a hold or a
-release never touches the SRAMs and a held group is never picked. The group
-word holds the deficit, the quantum class and the next length. The member word
-holds the 16-bit member mask and the head length. A decision reads and writes
-both words, and an enqueue reads and writes the one word that receives its
-length (the member word for an empty group, the group word otherwise). Both
-SRAMs have one port and no write mask, so one decision and one enqueue fill a
-four-cycle slot, which gives 200 M decisions and 200 M events per second.
+2), a head pointer and the four hold bits of every group are flops (256 x 7),
+so a hold or a release never touches the SRAMs and a held group is never
+picked.
+
+Both SRAMs have one port and no write mask. The group SRAM holds the deficit,
+the quantum class and the 16-bit member mask, and only decisions and
+``MEM_CMD`` use it. The length SRAM holds the two window fields of a group, 14
+bits each, and the head pointer names the field with the older frame. A
+decision reads both words in the first cycle of its four-cycle slot and writes
+the group word back in the last. It pops the head by flipping the pointer, so
+it never writes the length SRAM, which leaves three of its four cycles in every
+slot to the enqueues.
+
+An enqueue into an empty group writes its length into both fields without a
+read, in one cycle. An enqueue into a group that holds one frame must keep the
+head field, so it reads the word and writes it back with the new length in the
+other field, which takes two cycles. The enqueue stage gathers the events of a
+slot into a batch of two entries. The first entry takes only enqueues into an
+empty group, the second takes any enqueue, and a filled second entry closes the
+batch. A batch therefore needs at most three cycles, and the partition takes
+200 M decisions and up to 400 M events per second. When every event finds a
+frame in its group, it takes one per slot, which still matches the decision
+rate. An event into a group that holds a frame does not change whether the
+group is eligible, so it is the enqueues into empty groups, two per slot, that
+keep the partition supplied with eligible groups.
 
 Whether the group stays or the pointer moves on is decided in the read cycle
-and registered for the next select. A write-back is forwarded to a read of the
-same group, and an enqueue and a decision on the same group in one slot are
-merged. The head length of an enqueue into an empty group is forwarded to the
-decision, so an idle group meets the latency bound. ``u_mcast`` starts with two
-candidate credits, one per multicast entry in the top, and sends a decision
-only with a credit.
+and registered for the next select. A batch leaves the enqueue stage at the
+end of that read cycle and is written during the rest of the slot, so its
+entries and an event taken at that same edge are older than the decision but
+not yet in the SRAM. Their lengths are merged into the decision read field by
+field, which covers an enqueue and a decision on the same group in one slot.
+The head length of an enqueue into an empty group reaches the decision the
+same way, so an idle group meets the latency bound. When the second entry of a
+batch follows the first into the same group, it starts from the first entry's
+word instead of from its own read, because the first is written after that
+read.
 
-The multicast slot module fixes which cycle of the slot each access takes. The
-table is completed from that module.
+A ``MEM_CMD`` access takes the place of a decision in its slot. A read puts
+together the group word or the member word of the interface specification from
+both SRAM reads and the head pointer (the head length from the head field, the
+next length from the other one). A write changes the quantum class or the
+member mask in the group SRAM alone. ``u_mcast`` starts with two candidate
+credits, one per multicast entry in the top, and sends a decision only with a
+credit.
+
+The multicast slot module fixes which cycle of the slot each access takes.
 
 .. list-table:: Multicast slot, cycle assignment as stated in the slot module
    :header-rows: 1
 
    * - Access
      - Group SRAM cycle
-     - Member SRAM cycle
+     - Length SRAM cycle
    * - decision read
-     -
-     -
+     - 0
+     - 0
    * - decision write-back
-     -
-     -
-   * - enqueue read
-     -
-     -
-   * - enqueue write
-     -
-     -
+     - 3
+     - none
+   * - enqueue read (second entry, group with one frame)
+     - none
+     - 1
+   * - enqueue write, first entry
+     - none
+     - 2
+   * - enqueue write, second entry
+     - none
+     - 3
 
 Resolution in the top
 ---------------------
@@ -563,7 +594,7 @@ allocation below leaves two cycles in hand.
      - group find, second cycle, group picked
    * - 9
      - ``u_mcast``
-     - group and member words read, head length forwarded
+     - group and length words read, head length forwarded
    * - 10
      - ``u_mcast``
      - DRR arithmetic, stay or move

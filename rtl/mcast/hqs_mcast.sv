@@ -1,6 +1,6 @@
 // Multicast partition. Groups are scheduled by deficit round robin over the eligible
-// groups (backlogged and not held by any slice), one decision and one enqueue per
-// four-cycle slot. Every port on clk is registered here in both directions.
+// groups (backlogged and not held by any slice), one decision and up to two enqueues
+// per four-cycle slot. Every port on clk is registered here in both directions.
 module hqs_mcast
   import hqs_pkg::*;
 (
@@ -146,11 +146,17 @@ module hqs_mcast
   logic                  take;
   logic [GROUP_BITS-1:0] take_group;
   logic [1:0]            take_occupancy;
-  logic                  accept_release;
-  logic                  accept_valid;
-  logic [GROUP_BITS-1:0] accept_group;
-  logic [LEN_BITS-1:0]   accept_length;
-  logic                  accept_to_head;
+  logic                  take_pointer;
+  logic                  batch_release;
+  logic                  first_valid;
+  logic [GROUP_BITS-1:0] first_group;
+  logic [LEN_BITS-1:0]   first_length;
+  logic                  first_field;
+  logic                  second_valid;
+  logic [GROUP_BITS-1:0] second_group;
+  logic [LEN_BITS-1:0]   second_length;
+  logic                  second_field;
+  logic                  second_read;
 
   hqs_mcast_enqueue u_enqueue (
     .clk            (clk),
@@ -161,11 +167,17 @@ module hqs_mcast
     .take           (take),
     .take_group     (take_group),
     .take_occupancy (take_occupancy),
-    .accept_release    (accept_release),
-    .accept_valid      (accept_valid),
-    .accept_group      (accept_group),
-    .accept_length     (accept_length),
-    .accept_to_head    (accept_to_head),
+    .take_pointer   (take_pointer),
+    .batch_release  (batch_release),
+    .first_valid    (first_valid),
+    .first_group    (first_group),
+    .first_length   (first_length),
+    .first_field    (first_field),
+    .second_valid   (second_valid),
+    .second_group   (second_group),
+    .second_length  (second_length),
+    .second_field   (second_field),
+    .second_read    (second_read),
     .dropped        (dropped)
   );
 
@@ -174,6 +186,7 @@ module hqs_mcast
   logic [GROUP_BITS-1:0] slot_group;
   logic                  slot_held;
   logic [1:0]            slot_occupancy;
+  logic                  slot_pointer;
   logic [GROUP_BITS-1:0] last_group;
   logic                  last_held;
   logic [GROUPS-1:0]     eligible;
@@ -184,10 +197,12 @@ module hqs_mcast
     .enq_take       (take),
     .enq_group      (take_group),
     .enq_occupancy  (take_occupancy),
+    .enq_pointer    (take_pointer),
     .decide_try     (decide_try),
     .slot_group     (slot_group),
     .slot_held      (slot_held),
     .slot_occupancy (slot_occupancy),
+    .slot_pointer   (slot_pointer),
     .last_group     (last_group),
     .last_held      (last_held),
     .hold_valid     (hold_in_valid),
@@ -217,15 +232,21 @@ module hqs_mcast
     .sweep_write    (sweep_write),
     .sweep_addr     (sweep_addr),
     .sweep_done     (sweep_done),
-    .accept_valid      (accept_valid),
-    .accept_group      (accept_group),
-    .accept_length     (accept_length),
-    .accept_to_head    (accept_to_head),
-    .accept_release    (accept_release),
+    .first_valid    (first_valid),
+    .first_group    (first_group),
+    .first_length   (first_length),
+    .first_field    (first_field),
+    .second_valid   (second_valid),
+    .second_group   (second_group),
+    .second_length  (second_length),
+    .second_field   (second_field),
+    .second_read    (second_read),
+    .batch_release  (batch_release),
     .decide_try     (decide_try),
     .slot_group     (slot_group),
     .slot_held      (slot_held),
     .slot_occupancy (slot_occupancy),
+    .slot_pointer   (slot_pointer),
     .last_group     (last_group),
     .last_held      (last_held),
     .found          (found),

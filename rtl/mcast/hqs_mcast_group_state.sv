@@ -1,8 +1,9 @@
-// Occupancy and hold mask of every group, in flops.
-// The occupancy counts the frames in a group's window (0 to 2) and the hold mask has
-// one bit per slice. A group is eligible when it has a frame and no hold bit. An
-// enqueue and a decision of one cycle on one group both apply, and each slice writes
-// only its own hold bit, so holds from several slices never collide.
+// Occupancy, head pointer and hold mask of every group, in flops.
+// The occupancy counts the frames in a group's window (0 to 2), the head pointer
+// names the field of the length word that holds the oldest frame, and the hold mask
+// has one bit per slice. A group is eligible when it has a frame and no hold bit. A
+// decision pops the head by flipping the pointer. An enqueue and a decision of one
+// cycle on one group both apply, and each slice writes only its own hold bit.
 module hqs_mcast_group_state
   import hqs_pkg::*;
 (
@@ -13,12 +14,14 @@ module hqs_mcast_group_state
   input  logic                         enq_take,
   input  logic [GROUP_BITS-1:0]        enq_group,
   output logic [1:0]                   enq_occupancy,
+  output logic                         enq_pointer,
 
   // slot
   input  logic                         decide_try,
   input  logic [GROUP_BITS-1:0]        slot_group,
   output logic                         slot_held,
   output logic [1:0]                   slot_occupancy,
+  output logic                         slot_pointer,
   input  logic [GROUP_BITS-1:0]        last_group,
   output logic                         last_held,
 
@@ -30,10 +33,11 @@ module hqs_mcast_group_state
 );
 
   logic [GROUPS-1:0][1:0]        occupancy;
+  logic [GROUPS-1:0]             pointer;
   logic [GROUPS-1:0][SLICES-1:0] hold;
   logic [GROUPS-1:0]             held;
 
-  // window occupancy
+  // window occupancy and head pointer
   for (genvar g = 0; g < GROUPS; g++) begin : g_occupancy
     logic add;
     logic remove;
@@ -49,6 +53,14 @@ module hqs_mcast_group_state
         occupancy[g] <= occupancy[g] + 2'd1;
       end else if (remove && !add) begin
         occupancy[g] <= occupancy[g] - 2'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pointer[g] <= 1'b0;
+      end else if (remove) begin
+        pointer[g] <= !pointer[g];
       end
     end
   end
@@ -82,7 +94,9 @@ module hqs_mcast_group_state
 
   // read ports
   assign enq_occupancy = occupancy[enq_group];
+  assign enq_pointer = pointer[enq_group];
   assign slot_occupancy = occupancy[slot_group];
+  assign slot_pointer = pointer[slot_group];
   assign slot_held = held[slot_group];
   assign last_held = held[last_group];
 

@@ -1,22 +1,25 @@
 // Four-cycle slot of the multicast partition. Each slot holds one decision (or one
-// MEM_CMD access) and one enqueue, and both SRAMs follow the same schedule. A command
+// MEM_CMD access) and the batch of up to two enqueues that the enqueue stage gathered
+// in the slot before. The group SRAM keeps deficit, quantum class and member mask, and
+// the length SRAM keeps the two window fields of each group, whose head the pointer in
+// the group state names, so a decision pops a frame without writing lengths. A command
 // sits in the port registers during its phase and acts at the edge that ends it, so
-// read data is seen in the next phase. An enqueue reads and writes only the word that
-// takes its length, the member word for an empty group and the group word otherwise.
+// read data is seen in the next phase.
 //
-//   phase | group word SRAM     | member word SRAM    | command formed from
-//   ------+---------------------+---------------------+------------------------------
-//     0   | decision read       | decision read       | group picked in phase 3
-//     1   | enqueue write (next)| enqueue write (head)| enqueue word merged in phase 3
-//     2   | enqueue read (next) | enqueue read (head) | enqueue accepted by phase 1
-//     3   | decision write      | decision write      | deficit computed in phase 2
+//   phase | group SRAM     | length SRAM                 | command formed from
+//   ------+----------------+-----------------------------+-----------------------------
+//     0   | decision read  | decision read               | group picked in phase 3
+//     1   |                | second entry read           | batch taken at end of phase 0
+//     2   |                | first entry write           | first entry
+//     3   | decision write | second entry write          | deficit and word of phase 2
 //
-// A decision takes effect on the occupancy at the end of phase 0, so the enqueues
-// accepted by then are older than it and later ones are younger. We merge the older
-// ones that are not yet written (the enqueue write of phase 1 and the accepted
-// enqueue) into the decision read, and the decision write of phase 3 into the enqueue
-// read. The candidate register loads at the end of phase 1 from the merged read, and
-// the stay flag at the end of phase 2 for the pick in phase 3.
+// The batch leaves the enqueue stage at the end of phase 0, with the decision, so its
+// entries and the event taken at that same edge are older than the decision and not
+// yet written. We merge their lengths into the decision read by field. An event taken
+// at that edge into the first entry found its group empty, so it is never the decided
+// group and is left out. The second entry reads only when its group already holds a
+// frame, and when that frame is the first entry's it starts from the first entry's
+// word, which is written after the read.
 module hqs_mcast_slot
   import hqs_pkg::*;
 (
@@ -28,18 +31,24 @@ module hqs_mcast_slot
   input  logic [GROUP_BITS-1:0]   sweep_addr,
   input  logic                    sweep_done,
 
-  // accept register of the enqueue stage
-  input  logic                    accept_valid,
-  input  logic [GROUP_BITS-1:0]   accept_group,
-  input  logic [LEN_BITS-1:0]     accept_length,
-  input  logic                    accept_to_head,
-  output logic                    accept_release,
+  // batch of the enqueue stage
+  input  logic                    first_valid,
+  input  logic [GROUP_BITS-1:0]   first_group,
+  input  logic [LEN_BITS-1:0]     first_length,
+  input  logic                    first_field,
+  input  logic                    second_valid,
+  input  logic [GROUP_BITS-1:0]   second_group,
+  input  logic [LEN_BITS-1:0]     second_length,
+  input  logic                    second_field,
+  input  logic                    second_read,
+  output logic                    batch_release,
 
   // group state
   output logic                    decide_try,
   output logic [GROUP_BITS-1:0]   slot_group,
   input  logic                    slot_held,
   input  logic [1:0]              slot_occupancy,
+  input  logic                    slot_pointer,
   output logic [GROUP_BITS-1:0]   last_group,
   input  logic                    last_held,
 
@@ -63,8 +72,10 @@ module hqs_mcast_slot
   output logic [MC_DEC_W-1:0]     dec_word
 );
 
-  localparam int GW_BITS = GW_NEXT_HI + 1;
-  localparam int MW_BITS = MW_HEAD_HI + 1;
+  // Group SRAM word: deficit and class where the group word shows them, mask above.
+  localparam int MASK_LO = GW_CLASS_HI + 1;
+  localparam int MASK_HI = MASK_LO + PORTS - 1;
+  localparam int STORED_BITS = MASK_HI + 1;
 
   // slot phase
   logic [1:0] phase;
@@ -87,32 +98,37 @@ module hqs_mcast_slot
   assign phase3 = phase == 2'd3;
 
   // SRAM port registers
-  logic                  port_group_enable;
-  logic                  port_member_enable;
-  logic                  port_write;
-  logic [GROUP_BITS-1:0] port_addr;
-  logic [GW_BITS-1:0]    port_group_word;
-  logic [MW_BITS-1:0]    port_member_word;
-  logic [63:0]           group_rdata;
-  logic [31:0]           member_rdata;
+  logic                     group_enable;
+  logic                     group_write;
+  logic [GROUP_BITS-1:0]    group_addr;
+  logic [STORED_BITS-1:0]   group_wdata;
+  logic [63:0]              group_rdata;
+  logic                     length_enable;
+  logic                     length_write;
+  logic [GROUP_BITS-1:0]    length_addr;
+  logic [1:0][LEN_BITS-1:0] length_wdata;
+  logic [31:0]              length_rdata;
+  logic [1:0][LEN_BITS-1:0] length_read;
 
   hqs_sram_256x64 u_group_sram (
     .clk        (clk),
-    .enable     (port_group_enable),
-    .write      (port_write),
-    .addr       (port_addr),
-    .write_data ({{(64-GW_BITS){1'b0}}, port_group_word}),
+    .enable     (group_enable),
+    .write      (group_write),
+    .addr       (group_addr),
+    .write_data ({{(64-STORED_BITS){1'b0}}, group_wdata}),
     .read_data  (group_rdata)
   );
 
-  hqs_sram_256x32 u_member_sram (
+  hqs_sram_256x32 u_length_sram (
     .clk        (clk),
-    .enable     (port_member_enable),
-    .write      (port_write),
-    .addr       (port_addr),
-    .write_data ({{(32-MW_BITS){1'b0}}, port_member_word}),
-    .read_data  (member_rdata)
+    .enable     (length_enable),
+    .write      (length_write),
+    .addr       (length_addr),
+    .write_data ({{(32-2*LEN_BITS){1'b0}}, length_wdata}),
+    .read_data  (length_rdata)
   );
+
+  assign length_read = length_rdata[2*LEN_BITS-1:0];
 
   // pick in phase 3
   logic                  credits_left;
@@ -162,6 +178,7 @@ module hqs_mcast_slot
   // decision in phase 0
   logic decide;
   logic decided;
+  logic head_field;
 
   // A hold that arrived since the pick cancels the decision and the slot stays empty.
   assign decide_try = phase0 && slot_decision;
@@ -172,6 +189,13 @@ module hqs_mcast_slot
       decided <= 1'b0;
     end else if (phase0) begin
       decided <= decide;
+    end
+  end
+
+  // The pointer flips with the decision, so we keep the one that the read belongs to.
+  always_ff @(posedge clk) begin
+    if (phase0) begin
+      head_field <= slot_pointer;
     end
   end
 
@@ -193,46 +217,58 @@ module hqs_mcast_slot
     end
   end
 
-  // enqueue word waiting for its write
-  logic                  enqueue_write_valid;
-  logic [GROUP_BITS-1:0] enqueue_write_group;
-  logic                  enqueue_write_to_head;
-  logic [GW_BITS-1:0]    enqueue_group_word;
-  logic [MW_BITS-1:0]    enqueue_member_word;
-  logic                  forward_write;
-  logic                  forward_group_word;
-  logic                  forward_member_word;
+  // batch in its slot
+  logic                  batch_first_valid;
+  logic [GROUP_BITS-1:0] batch_first_group;
+  logic [LEN_BITS-1:0]   batch_first_length;
+  logic                  batch_first_field;
+  logic                  batch_second_valid;
+  logic [GROUP_BITS-1:0] batch_second_group;
+  logic [LEN_BITS-1:0]   batch_second_length;
+  logic                  batch_second_field;
+  logic                  batch_second_read;
+  logic                  batch_same_group;
 
-  assign forward_write = enqueue_write_valid && enqueue_write_group == slot_group;
+  assign batch_release = phase0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      batch_first_valid <= 1'b0;
+      batch_second_valid <= 1'b0;
+    end else if (phase0) begin
+      batch_first_valid <= first_valid;
+      batch_second_valid <= second_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (phase0) begin
-      forward_group_word <= forward_write && !enqueue_write_to_head;
-      forward_member_word <= forward_write && enqueue_write_to_head;
+      batch_first_group <= first_group;
+      batch_first_length <= first_length;
+      batch_first_field <= first_field;
+      batch_second_group <= second_group;
+      batch_second_length <= second_length;
+      batch_second_field <= second_field;
+      batch_second_read <= second_read;
+      batch_same_group <= first_valid && first_group == second_group;
     end
   end
 
   // older enqueues into the decision read
-  logic [GW_BITS-1:0]  base_group_word;
-  logic [MW_BITS-1:0]  base_member_word;
-  logic                forward_accept;
-  logic [GW_BITS-1:0]  merged_group_word;
-  logic [MW_BITS-1:0]  merged_member_word;
-  logic [1:0]          merged_class;
-  logic [3:0][9:0]     quantum_floor;
-
-  assign base_group_word = forward_group_word ? enqueue_group_word : group_rdata[GW_BITS-1:0];
-  assign base_member_word = forward_member_word ? enqueue_member_word : member_rdata[MW_BITS-1:0];
-  assign forward_accept = accept_valid && accept_group == slot_group;
+  logic [1:0][LEN_BITS-1:0] merged_length;
+  logic [1:0]               quantum_class;
+  logic [3:0][9:0]          quantum_floor;
 
   always_comb begin
-    merged_group_word = base_group_word;
-    merged_member_word = base_member_word;
-    if (forward_accept && accept_to_head) begin
-      merged_member_word[MW_HEAD_HI:MW_HEAD_LO] = accept_length;
+    merged_length = length_read;
+    if (batch_first_valid && batch_first_group == slot_group) begin
+      merged_length[batch_first_field] = batch_first_length;
     end
-    if (forward_accept && !accept_to_head) begin
-      merged_group_word[GW_NEXT_HI:GW_NEXT_LO] = accept_length;
+    if (batch_second_valid && batch_second_group == slot_group) begin
+      merged_length[batch_second_field] = batch_second_length;
+    end
+    if (second_valid && second_group == slot_group) begin
+      merged_length[second_field] = second_length;
     end
   end
 
@@ -241,61 +277,42 @@ module hqs_mcast_slot
     assign quantum_floor[c] = quantum[c][9:8] == 2'b00 ? 10'd256 : quantum[c];
   end
 
-  assign merged_class = merged_group_word[GW_CLASS_HI:GW_CLASS_LO];
+  assign quantum_class = group_rdata[GW_CLASS_HI:GW_CLASS_LO];
 
-  logic [GW_BITS-1:0] read_group_word;
-  logic [MW_BITS-1:0] read_member_word;
-  logic [9:0]         read_quantum;
-  logic               read_two;
+  logic [DEFICIT_BITS-1:0] read_deficit;
+  logic [1:0]              read_class;
+  logic [PORTS-1:0]        read_mask;
+  logic [LEN_BITS-1:0]     read_head;
+  logic [LEN_BITS-1:0]     read_next;
+  logic [9:0]              read_quantum;
+  logic                    read_two;
 
   // The occupancy after this decision is one less than at the read.
   always_ff @(posedge clk) begin
     if (phase1) begin
-      read_group_word <= merged_group_word;
-      read_member_word <= merged_member_word;
-      read_quantum <= quantum_floor[merged_class];
+      read_deficit <= group_rdata[GW_DEFICIT_HI:GW_DEFICIT_LO];
+      read_class <= quantum_class;
+      read_mask <= group_rdata[MASK_HI:MASK_LO];
+      read_head <= merged_length[head_field];
+      read_next <= merged_length[!head_field];
+      read_quantum <= quantum_floor[quantum_class];
       read_two <= slot_occupancy != 2'd0;
     end
   end
 
   assign dec_load = phase1 && decided;
-  assign dec_word = {merged_member_word[MW_MASK_HI:MW_MASK_LO], slot_group, merged_member_word[MW_HEAD_HI:MW_HEAD_LO]};
-
-  // enqueue in its read
-  logic                  enqueue_read_valid;
-  logic [GROUP_BITS-1:0] enqueue_read_group;
-  logic [LEN_BITS-1:0]   enqueue_read_length;
-  logic                  enqueue_read_to_head;
-
-  assign accept_release = phase1;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      enqueue_read_valid <= 1'b0;
-    end else if (phase1) begin
-      enqueue_read_valid <= accept_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase1) begin
-      enqueue_read_group <= accept_group;
-      enqueue_read_length <= accept_length;
-      enqueue_read_to_head <= accept_to_head;
-    end
-  end
+  assign dec_word = {group_rdata[MASK_HI:MASK_LO], slot_group, merged_length[head_field]};
 
   // deficit round robin in phase 2
   logic [DEFICIT_BITS-1:0] deficit_out;
   logic                    stay_out;
-  logic [GW_BITS-1:0]      update_group_word;
-  logic [MW_BITS-1:0]      update_member_word;
+  logic [STORED_BITS-1:0]  update_word;
   logic                    update_write;
 
   hqs_mcast_drr u_drr (
-    .deficit     (read_group_word[GW_DEFICIT_HI:GW_DEFICIT_LO]),
-    .head_length (read_member_word[MW_HEAD_HI:MW_HEAD_LO]),
-    .next_length (read_group_word[GW_NEXT_HI:GW_NEXT_LO]),
+    .deficit     (read_deficit),
+    .head_length (read_head),
+    .next_length (read_next),
     .quantum     (read_quantum),
     .two_frames  (read_two),
     .deficit_out (deficit_out),
@@ -304,19 +321,15 @@ module hqs_mcast_slot
 
   // A MEM_CMD write changes only the quantum class or the member mask.
   always_comb begin
-    update_group_word = read_group_word;
-    update_member_word = read_member_word;
+    update_word = {read_mask, read_class, read_deficit};
     if (slot_mem) begin
       if (mem_member) begin
-        update_member_word[MW_MASK_HI:MW_MASK_LO] = mem_wdata[MW_MASK_HI:MW_MASK_LO];
+        update_word[MASK_HI:MASK_LO] = mem_wdata[MW_MASK_HI:MW_MASK_LO];
       end else begin
-        update_group_word[GW_CLASS_HI:GW_CLASS_LO] = mem_wdata[GW_CLASS_HI:GW_CLASS_LO];
+        update_word[GW_CLASS_HI:GW_CLASS_LO] = mem_wdata[GW_CLASS_HI:GW_CLASS_LO];
       end
     end else begin
-      update_group_word[GW_DEFICIT_HI:GW_DEFICIT_LO] = deficit_out;
-      if (read_two) begin
-        update_member_word[MW_HEAD_HI:MW_HEAD_LO] = read_group_word[GW_NEXT_HI:GW_NEXT_LO];
-      end
+      update_word[GW_DEFICIT_HI:GW_DEFICIT_LO] = deficit_out;
     end
   end
 
@@ -330,103 +343,116 @@ module hqs_mcast_slot
     end
   end
 
-  // decision write into the enqueue read
-  logic               forward_update;
-  logic [GW_BITS-1:0] enqueue_base_group_word;
-  logic [MW_BITS-1:0] enqueue_base_member_word;
+  // second entry word in phase 2
+  logic [1:0][LEN_BITS-1:0] second_base;
+  logic [1:0][LEN_BITS-1:0] second_word;
 
-  assign forward_update = port_write && port_group_enable && port_addr == enqueue_read_group;
-  assign enqueue_base_group_word = forward_update ? port_group_word : group_rdata[GW_BITS-1:0];
-  assign enqueue_base_member_word = forward_update ? port_member_word : member_rdata[MW_BITS-1:0];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      enqueue_write_valid <= 1'b0;
-    end else if (phase3) begin
-      enqueue_write_valid <= enqueue_read_valid;
+  always_comb begin
+    if (!batch_second_read) begin
+      second_base = {2{batch_second_length}};
+    end else if (batch_same_group) begin
+      second_base = {2{batch_first_length}};
+    end else begin
+      second_base = length_read;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase3) begin
-      enqueue_write_group <= enqueue_read_group;
-      enqueue_write_to_head <= enqueue_read_to_head;
-      enqueue_group_word <= enqueue_base_group_word;
-      enqueue_member_word <= enqueue_base_member_word;
-      if (enqueue_read_to_head) begin
-        enqueue_member_word[MW_HEAD_HI:MW_HEAD_LO] <= enqueue_read_length;
-      end else begin
-        enqueue_group_word[GW_NEXT_HI:GW_NEXT_LO] <= enqueue_read_length;
-      end
-    end
+    second_word = second_base;
+    second_word[batch_second_field] = batch_second_length;
   end
 
   // port registers for the next phase
   always_ff @(posedge clk) begin
     if (reset) begin
-      port_group_enable <= 1'b0;
-      port_member_enable <= 1'b0;
-      port_write <= 1'b0;
+      group_enable <= 1'b0;
+      group_write <= 1'b0;
+      length_enable <= 1'b0;
+      length_write <= 1'b0;
     end else if (!sweep_done) begin
-      port_group_enable <= sweep_write;
-      port_member_enable <= sweep_write;
-      port_write <= 1'b1;
+      group_enable <= sweep_write;
+      group_write <= 1'b1;
+      length_enable <= sweep_write;
+      length_write <= 1'b1;
     end else begin
       unique case (phase)
         2'd3: begin
-          port_group_enable <= pick_decision || pick_mem;
-          port_member_enable <= pick_decision || pick_mem;
-          port_write <= 1'b0;
+          group_enable <= pick_decision || pick_mem;
+          group_write <= 1'b0;
+          length_enable <= pick_decision || pick_mem;
+          length_write <= 1'b0;
         end
         2'd0: begin
-          port_group_enable <= enqueue_write_valid && !enqueue_write_to_head;
-          port_member_enable <= enqueue_write_valid && enqueue_write_to_head;
-          port_write <= 1'b1;
+          group_enable <= 1'b0;
+          length_enable <= second_valid && second_read;
+          length_write <= 1'b0;
         end
         2'd1: begin
-          port_group_enable <= accept_valid && !accept_to_head;
-          port_member_enable <= accept_valid && accept_to_head;
-          port_write <= 1'b0;
+          group_enable <= 1'b0;
+          length_enable <= batch_first_valid;
+          length_write <= 1'b1;
         end
         default: begin
-          port_group_enable <= update_write;
-          port_member_enable <= update_write;
-          port_write <= 1'b1;
+          group_enable <= update_write;
+          group_write <= 1'b1;
+          length_enable <= batch_second_valid;
+          length_write <= 1'b1;
         end
       endcase
     end
   end
 
+  // The group SRAM address is the picked group from phase 3 to the write of phase 3.
   always_ff @(posedge clk) begin
     if (!sweep_done) begin
-      port_addr <= sweep_addr;
-      port_group_word <= '0;
-      port_member_word <= '0;
+      group_addr <= sweep_addr;
+      group_wdata <= '0;
+    end else begin
+      if (phase3) begin
+        group_addr <= pick_group;
+      end
+      if (phase2) begin
+        group_wdata <= update_word;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!sweep_done) begin
+      length_addr <= sweep_addr;
+      length_wdata <= '0;
     end else begin
       unique case (phase)
         2'd3: begin
-          port_addr <= pick_group;
+          length_addr <= pick_group;
         end
         2'd0: begin
-          port_addr <= enqueue_write_group;
-          port_group_word <= enqueue_group_word;
-          port_member_word <= enqueue_member_word;
+          length_addr <= second_group;
         end
         2'd1: begin
-          port_addr <= accept_group;
+          length_addr <= batch_first_group;
+          length_wdata <= {2{batch_first_length}};
         end
         default: begin
-          port_addr <= slot_group;
-          port_group_word <= update_group_word;
-          port_member_word <= update_member_word;
+          length_addr <= batch_second_group;
+          length_wdata <= second_word;
         end
       endcase
     end
   end
 
   // MEM_CMD result
-  // A read ends in phase 2, and a write with its SRAM write in phase 3.
+  // A read ends in phase 2, and a write with its SRAM write in phase 3. Both words are
+  // put together in their documented layout from the two reads.
   assign mem_done = slot_mem && ((phase2 && !mem_write) || (phase3 && mem_write));
-  assign mem_rdata = mem_member ? {{(64-MW_BITS){1'b0}}, read_member_word} : {{(64-GW_BITS){1'b0}}, read_group_word};
+
+  always_comb begin
+    mem_rdata = '0;
+    if (mem_member) begin
+      mem_rdata[MW_MASK_HI:MW_MASK_LO] = read_mask;
+      mem_rdata[MW_HEAD_HI:MW_HEAD_LO] = read_head;
+    end else begin
+      mem_rdata[GW_DEFICIT_HI:GW_DEFICIT_LO] = read_deficit;
+      mem_rdata[GW_CLASS_HI:GW_CLASS_LO] = read_class;
+      mem_rdata[GW_NEXT_HI:GW_NEXT_LO] = read_next;
+    end
+  end
 
 endmodule

@@ -188,7 +188,7 @@ column names what covers each row, and runs/ records the results.
 Changes since the reviews
 -------------------------
 
-Two changes to the architecture came after both reviews and have not been
+Three changes to the architecture came after both reviews and have not been
 through a review of the same kind yet.
 
 * Wrap protection of the ONU timestamps. The plan had a scrub that visits every
@@ -201,3 +201,12 @@ through a review of the same kind yet.
 * Class deficits. Only the class that wins a conflict is charged, so the
   deficits stay within one maximum frame and one quantum. Covered by bench
   run ``+test=conflict``.
+* Multicast enqueue capacity. The plan gave ``u_mcast`` one enqueue per
+  four-cycle slot, the same as its decision rate, so a saturated enqueue path
+  never drained and about one slot in 15 was lost (467 of 500 in
+  ``+test=multicast``). The member SRAM now holds the two window lengths of a
+  group, a head pointer per group in flops pops a frame without an SRAM write,
+  and the member mask moves to the group word. An enqueue into an empty group
+  is then a blind write, and a slot takes up to two events. Covered by
+  ``+test=multicast`` (500 of 500 slots) and ``+test=latency``. Where every
+  event finds a frame in its group, the partition still takes one per slot.

@@ -21,7 +21,7 @@ if {[catch {
   }
   set edge [sta::time_sta_ui [lindex [[lindex $clock 0] waveform] 0]]
 
-  # Sinks: the registers of the clock, less clock gates, and every clock pin of the SRAMs
+  # Sinks: the registers of the clock, less clock gates, and the SRAM clock pins that it reaches
   set sinks {}
   foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
     set gate 0
@@ -37,7 +37,7 @@ if {[catch {
   set sram_cells [get_cells -hierarchical -filter "ref_name =~ fake*"]
   foreach cell $sram_cells {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[sta::is_clock $pin]} {
+      if {[sta::is_clock $pin] && $clock_name in [lmap reaching [get_property $pin clocks] {get_full_name $reaching}]} {
         lappend sinks $pin 1
       }
     }
@@ -119,8 +119,9 @@ if {[catch {
   }
   puts "  $summary"
   set passed [expr {![llength $failures]}]
-  set text [expr {$passed ? "$corner, $summary" : "$corner, [join $failures {; }]"}]
+  set where "$clock_name in [check_input MODE func] at $corner"
+  set text [expr {$passed ? "$where, $summary" : "$where, [join $failures {; }]"}]
 } message]} {
-  verdict $tag $level 0 "[check_input MODE func] at [check_input CORNER SS], can't run: $message"
+  verdict $tag $level 0 "$clock_name in [check_input MODE func] at [check_input CORNER SS], can't run: $message"
 }
 verdict $tag $level $passed $text

@@ -94,12 +94,13 @@ $(addprefix check-cells-,$(CHECK_LEVELS)): check-cells-%:
 	  $(foreach flavour,R L SL,--lef $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	  $(foreach sram,fakeregfile_128x64 fakeram7_256x34 fakeram_256x64 fakeram7_256x32,--lef $(CHECK_PLATFORM)/lef/$(sram).lef)
 
-# Clock insertion delay and skew at each corner, each corner in a session of its own
+# Clock insertion delay and skew of each clock in each mode and corner, each in a session of its own
+CHECK_CLOCKS := clk ring_clk
 $(addprefix check-clock-,$(CHECK_LEVELS)): check-clock-%:
-	@status=0; for corner in $(CHECK_CORNERS); do \
-	  ( $(call check_log,$(CHECKS)/clock/$*.$$corner.log,env LEVEL=$* CORNER=$$corner MODE=func $(FLAT_TIMING) scripts/check_clock.tcl) ) \
-	    || status=1; \
-	done; exit $$status
+	@status=0; for clock in $(CHECK_CLOCKS); do for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  ( $(call check_log,$(CHECKS)/clock/$*.$$clock.$$mode.$$corner.log,env LEVEL=$* CORNER=$$corner MODE=$$mode CLOCK=$$clock \
+	    $(FLAT_TIMING) scripts/check_clock.tcl) ) || status=1; \
+	done; done; done; exit $$status
 
 # Flat setup and hold in both modes at both corners
 check-flat:
@@ -152,7 +153,7 @@ check-cases: $(CHECK_CELLS)
 	$(call expect,cells_srams,CELLS FAIL hqs_slice: hqs_slice has 5 SRAMs,$(case_make) check-cells-hqs_slice \
 	  CELLS_DEFS=--def=hqs_slice=$(CASES)/cells/srams.def)
 	$(call expect,clock_good,CLOCK PASS,$(call case_timing,part.v,top.v,check_clock))
-	$(call expect,clock_late,CLOCK FAIL hqs_top: SS$(comma) u_slice1 insertion,$(call case_timing,part.v,top_late_clock.v,check_clock))
+	$(call expect,clock_late,CLOCK FAIL hqs_top: clk in func at SS$(comma) u_slice1 insertion,$(call case_timing,part.v,top_late_clock.v,check_clock))
 	$(call expect,flat_good,FLAT PASS,$(call case_timing,part.v,top.v,check_flat))
 	$(call expect,flat_slow,FLAT FAIL hqs_top: func at SS$(comma) setup WNS -,$(call case_timing,part_slow.v,top.v,check_flat))
 	@echo "CASES PASS: every check failed on its bad inputs and passed on its good ones"

@@ -45,7 +45,7 @@ STAGE_FILES := synth:1_synth.v floorplan:2_1_floorplan.odb pdn:2_2_pdn.odb scan:
 $(foreach level,$(LEVELS),$(foreach entry,$(STAGE_FILES),\
   $(eval $(word 1,$(subst :, ,$(entry)))-$(level): $(B)/$(level)/$(word 2,$(subst :, ,$(entry))))))
 
-.PHONY: FORCE all synth place cts route final gds views eco equiv picture \
+.PHONY: FORCE all synth place cts route final gds views eco equiv picture signoff \
   $(foreach entry,$(STAGE_FILES),$(addprefix $(word 1,$(subst :, ,$(entry)))-,$(LEVELS)))
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -211,3 +211,15 @@ clean-%:
 
 # The project's own checks of the targets
 include scripts/checks.mk
+
+# Sign-off: every level built to GDS, then one whole sign-off run at a time (partitions before the
+# top, whose levels check reads their runs) and the own checks. Every run and check goes ahead when
+# one before it fails, and the target fails if any did. RECORD=1 writes the figures to runs/signoff.csv.
+SIGNOFF_CORES ?= 8
+signoff: gds views eco
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -974,22 +974,38 @@ balanced to the arrivals below. The trunk is placed by script, and the
 partition trees are built beneath it. ``ring_clk`` has its own small tree from
 the north edge to each ring node.
 
-.. list-table:: Planned clock arrivals at SS, from the top's clock pin
+.. list-table:: Clock arrivals at SS, from the top's clock pin
    :header-rows: 1
 
    * - Sinks
-     - Arrival (ps)
+     - Planned (ps)
+     - Measured (ps)
    * - partition clock pins (trunk)
      - 155 to 175
+     - 208 slices, 260 ``u_mcast``
    * - partition registers
      - 440 to 490 (285 to 315 inside the partition)
+     - 367 to 444 slices (160 to 235 inside), 390 to 435 ``u_mcast``
    * - partition SRAM clock pins
      - 405 to 435 (250 to 260 inside the partition)
+     - 367 to 383 slices, 390 to 402 ``u_mcast``
    * - top registers at the external pins (lanes, ``enq*_ready``,
        ``credit_ret``)
      - 410 to 430
+     - 407 to 424, every top register
    * - other top registers
      - 430 to 480
+     - (as above)
+
+The measured column comes from the flat clock report on the layouts of commit
+45a7f6b (``runs/hierarchy.rst``). The slice tree came out 50 to 125 ps
+shorter than planned and the trunk 35 to 85 ps longer, so the partitions'
+registers (367 to 444 ps) sit around the top's own (407 to 424 ps). The top's registers at the
+external pins are balanced with the others rather than clocked early, and
+the decision outputs still meet their budget counted from the clock pin. The
+spine holds its cells to 30% of its area, so that the trunk buffers and the
+lane registers find room there. The targets below hold with the measured
+figures.
 
 .. list-table:: Clock targets
    :header-rows: 1
@@ -999,16 +1015,16 @@ the north edge to each ring node.
      - Plan
    * - insertion delay, clock pin to any flop or SRAM clock pin of any copy
      - 600 ps
-     - 490 ps
+     - 490 ps (measured 444 ps)
    * - skew within a partition
      - 80 ps
-     - 65 ps (SRAM pins 250, registers up to 315)
+     - 65 ps, SRAM pins 250, registers up to 315 (measured 75 ps)
    * - skew across the hierarchy
      - 100 ps
-     - 85 ps (405 to 490)
+     - 85 ps, 405 to 490 (measured 77 ps)
    * - arrival of the decision lane registers
      - set by the 625 ps output delay, at most about 470 ps
-     - 430 ps
+     - 430 ps (measured at most 424 ps)
 
 The first version of this plan gave the trunk 200 ps and the slice tree
 350 ps. That left 40 ps for the clock-to-output of the decision lane registers

@@ -1,0 +1,70 @@
+Whole sign-off run of the multicast partition
+=============================================
+
+We ran ``signoff run signoff/hqs_mcast.toml`` on the routed multicast
+partition with two enqueues per slot (RTL of commit e91e5bc, flow as in
+45a7f6b). It is the partition's first whole run. Every layout, timing, power
+and equivalence check passes, and the bench passes all eleven runs where the
+partition stands in the top, the multicast run included:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
+   FAIL  bench        15 of 16 items passed
+           fail pending/run/test=multicast: nothing fails under the pending row hqs_*:bench:run/test=multicast: remove the row
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 1 of 8414 compare points rest on 20000 random cycles (u_slot.stay)
+   PASS  power        4 of 4 items passed
+   FAIL  coverage     3 of 4 items passed
+           fail pending/*: nothing fails under the pending row hqs_*:coverage: remove the row
+   PASS  ir           2 of 2 items passed
+   FAIL  gatesim      22 of 23 items passed
+           fail pending/*/test=multicast: nothing fails under the pending row hqs_*:gatesim:*/test=multicast: remove the row
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 36 of the die's 56 windows; --seed draws others
+   OPEN  mutants      1 of 2 items passed
+           fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+   OPEN  record       0 of 1 items passed
+   figures: synth_cells=14984 die_area_um2=5415.4 core_area_um2=5257.2 cell_area_um2=2270.7
+            power_mw=12.227 setup_slack_ns=0.11779 hold_slack_ns=0.014481
+   SIGNOFF FAIL hqs_mcast (not signed off): 23 passed; failed: bench, coverage, gatesim; open: mutants, record
+
+The three failures are pending rows that the run proved stale: the multicast
+run and its gate-level runs now pass, and coverage reaches 99.1% of lines (458
+of 462) and 99.1% of branches (218 of 220). The rows were removed after the run
+(commit 583055a and the freeze). The uncovered lines are a ring node's orphan
+flag and the write of ``MEM_DATA_HI`` in the multicast registers.
+
+Mutants
+-------
+
+Over all modules, 26 of 30 mutants are caught, which meets the bar. In control
+logic 12 of 20 are caught against a bar of 14. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - the hold bit of one group from one slice stuck, or the group compare of
+       a hold message stuck at 0 (four mutants)
+     - the multicast run holds only one group in eight, and a mutant on a
+       group that no run holds changes nothing that the bench sees
+   * - bit 2 of the decision mask stuck at 1
+     - not found yet; the bench compares the mask of every multicast
+       decision, so the runs may not decide a group without port 2
+   * - ``MEM_CMD`` done in every phase of its slot
+     - the ring node reads the result many cycles later, when the word is
+       ready either way
+   * - the ring node's orphan flag stuck at 0, its start condition inverted
+     - the reset handshake run does not leave an access orphaned, and the
+       address it loads is the same either way
+
+These need better tests, listed in ``signoff/pending``. The run was not
+recorded, since its pending rows were stale; the next whole run records it.

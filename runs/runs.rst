@@ -155,3 +155,25 @@ in the last column.
      - 3,066 cells only
      - 24,055
      - :doc:`signoff_top`
+   * - 45a7f6b, two enqueues per multicast slot
+     - ``hqs_mcast``
+     - GDS
+     - +107.3
+     - 0
+     - +14.5 (FF)
+     - not recorded
+     - 0
+     - 2,271 cells only
+     - 16,148
+     - :doc:`signoff_mcast`
+   * - 45a7f6b
+     - ``hqs_top``
+     - GDS, flat timing
+     - +20.7
+     - 0
+     - +12.4 (FF), flat +9.6
+     - not recorded
+     - 0
+     - 3,085 cells only
+     - 24,168
+     - :doc:`hierarchy`

@@ -67,3 +67,35 @@ they are estimates.
 
 The mutants check is open because the testbench does not pass yet, and
 coverage is open until RTL freeze.
+
+Second run, layout of e4b8246
+-----------------------------
+
+A second whole run on the slice routed with the flow of e4b8246, with the
+testbench and RTL of e1c646c (one enqueue per multicast slot), gave SIGNOFF
+OPEN with 23 checks passed. The slews of the first run are gone (electrical
+13 of 13), and every layout, timing, equivalence and power check passes again:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  bench        14 of 15 items passed
+   OPEN  coverage     1 of 2 items passed
+   OPEN  mutants      0 of 1 items passed
+   OPEN  gatesim      20 of 22 items passed
+   OPEN  record       0 of 1 items passed
+   figures: setup_slack_ns=0.06466 hold_slack_ns=0.013629 power_mw=41.159 ir_drop_pct=0.627
+
+The open items were all the multicast run, which then failed (467 of 500
+slots): coverage and mutants need every run to pass before they give figures.
+The multicast change that mended it (e91e5bc) does not touch the slice, so its
+layout stands; the next whole run of the slice judges its coverage and
+mutants with the frozen RTL.
+

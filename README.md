@@ -16,39 +16,44 @@ What is seen at the pins and in the registers is specified in
 
 ## State
 
-**Nothing is signed off yet.** Every level reaches a routed layout and a GDS,
-and meets setup and hold in both modes at SS and FF in the flow's own reports
-after extraction. The whole sign-off runs of the routed slice and of the top
-pass their timing (every mode and corner), routing, equivalence, power and IR
-checks (`runs/signoff_slice.rst`, `runs/signoff_top.rst`). What fails is
-listed in `signoff/pending` with its figure: the multicast run of the
-testbench (467 of 500 slots, see below), ten slews in the slice, unbuffered
-ports of the multicast partition, and the top's LVS against a multicast view
-that was rebuilt under its run. Ten of the eleven testbench runs pass. RTL
-freeze has not been declared, so coverage and mutants are not judged yet, and
-the flat timing and clock reports across the hierarchy have not been run.
+**Nothing is signed off yet.** The RTL is frozen at commit e91e5bc
+(`runs/rtl_freeze.rst`). Every level reaches a routed layout and a GDS, all
+eleven runs of the testbench pass at every level, and flat timing across the
+four slice copies, the multicast partition and the top meets setup and hold in
+both modes at SS and FF (`runs/hierarchy.rst`). The multicast partition's
+first whole sign-off run passes every layout, timing, power and equivalence
+check (`runs/signoff_mcast.rst`); the slice's last whole run did the same
+before the multicast change (`runs/signoff_slice.rst`).
+
+Open, with their figures in `signoff/pending`: the mutant check's control
+bar (12 of 20 caught at the multicast level, 14 needed), the record of the
+partitions' whole runs, and the top's levels check, which needs both
+partitions to pass whole runs first.
 
 ## Targets
 
-Figures from the runs of commits 048fb0e to b184c49, each naming the run that gave it; the runs table in `runs/runs.rst` has the commit of each.
+Figures from the layouts built at commit 45a7f6b (RTL of e91e5bc) unless a
+row says otherwise; `runs/runs.rst` lists every run with its commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | setup slack slice +61.0 ps, multicast +76.2 ps, top +17.0 ps; sign-off slack 36 of 36 items at the slice and the top | flow final report; `runs/signoff_slice.rst`, `runs/signoff_top.rst` | met per level; flat not run |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | flat setup slack +20.7 ps (slice +61.0, multicast +107.3, top +20.7 ps) | `make check-flat`, `runs/hierarchy.rst` | met |
+| Hold at SS and FF, flat | met | flat +9.6 ps at FF, seen on all four slice copies (+14.3 ps inside each) | `make check-flat` | met |
+| Port budgets from the top clock pin | 500 ps enqueue, 560 ps credits, 625 ps decisions, 4 ns ring | met flat: +79.7 ps from the inputs, +92.3 ps to the outputs at SS | `make check-flat` | met |
 | Decisions per slice | at least 400 M/s | 400 M/s | bench `+test=workload` | met |
 | Enqueue at the west pins to decision at the east pins | at most 15 cycles | 12 cycles, unicast and multicast | bench `+test=latency` | met |
-| Multicast decisions while groups are backlogged | one per four cycles | 467 in 500 slots | bench `+test=multicast` | open |
-| Size | about 118,000 cells and 26 SRAMs | 149,145 cells after routing, 26 SRAMs | flow final reports | 26% over the estimate, see `runs/sizing.rst` |
-| Utilization at RTL freeze | 54% slice, 52% multicast | 55.3%, 53.1% after placement | `make check-util-LEVEL`, `runs/sizing.rst` | freeze not declared |
-| Channels between partitions | at most 12 um | 11.66 um | `make check-channels` on the placed top | met |
-| Input delay | 500 ps enqueue, 560 ps credits | met at the top in every mode and corner | `runs/signoff_top.rst` | met; flat not run |
-| Output delay | 625 ps decisions | met at the top in every mode and corner | `runs/signoff_top.rst` | met; flat not run |
-| Register ring ports | 4 ns | met at the top | `runs/signoff_top.rst` | met |
-| Insertion delay, top clock pin to every flop and SRAM of each slice | at most 600 ps | slice tree 236 ps at SS; flat figure not run | `runs/first_routing.rst` | not measured |
-| Skew | 80 ps in a partition, 100 ps across the hierarchy | 77 ps in the slice, SRAM pins included; across the hierarchy not run | `runs/first_routing.rst` | partly measured |
-| Hold at SS and FF | met flat, hold buffers under 10% of cell area | met at each level (FF: +14.3, +14.4, +12.6 ps); hold repair 1.25%, 0.79%, 1.24%; flat not run | flow final reports | met per level; flat not run |
-| SLVT cells | at most 32% | 1.7% slice, 0.0% multicast, 14.7% top | flow final reports | met per level |
-| Static IR drop | 3% per rail (1% partition, 2% top) | slice 0.63%; top within its 2% | `runs/signoff_slice.rst`, `runs/signoff_top.rst` | met at the slice and the top; multicast not run |
+| Multicast decisions while groups are backlogged | one per four cycles | 500 in 500 slots | bench `+test=multicast` | met |
+| Size | about 118,000 cells and 26 SRAMs | 150,676 cells after routing, 26 SRAMs | `make check-cells-hqs_top` | 28% over the estimate, see `runs/sizing.rst` |
+| Utilization at RTL freeze | 54% slice, 52% multicast | 55.6%, 53.3% placed; outlines for the targets in `runs/rtl_freeze.rst` | `make check-util-LEVEL` | within 3 points |
+| Channels between partitions | at most 12 um | 11.664 um | `make check-channels` | met |
+| Insertion delay, top clock pin to every flop and SRAM of each slice | at most 600 ps | 444.1 ps at SS | `make check-clock-hqs_top` | met |
+| Skew | 80 ps in a partition, 100 ps across the hierarchy | 75.2 ps in a slice, 45.1 ps in the multicast partition, 76.8 ps across the hierarchy at SS; `ring_clk` 11.7 ps | `make check-clock-hqs_top` | met |
+| Hold-repair cells | under 10% of cell area | 1.25% slice, 0.64% multicast, 1.37% top | `make check-cells-hqs_top` | met |
+| SLVT cells | at most 32% | 3.3% of the design (12.8% top, 1.7% slice, 0.2% multicast) | `make check-cells-hqs_top` | met |
+| Static IR drop | 1% partition, 2% top | slice 0.63% (e4b8246), multicast 0.18% | `runs/signoff_slice.rst`, `runs/signoff_mcast.rst` | met |
+| Scan | every chain shifts | 18 chains, 25,466 flops | `make check-scan-hqs_top` | met |
+| Reset | no unknown control output | 14 outputs known after reset | `make check-xreset` | met |
+| Coverage | 90% of lines and branches | multicast 99.1% and 99.1% | `runs/signoff_mcast.rst` | met at the multicast level; slice and top in their next runs |
 
 The architects accept 64 to 128 queues per port. At 128 the design placed
 205,524 cells, at 64 it placed 137,806, so 64 is built (`runs/sizing.rst`).
@@ -64,6 +69,7 @@ make place-hqs_slice      # floorplan, power grid, scan chains and placement
 make equiv-hqs_slice      # the placed netlist against the RTL
 make final-hqs_slice      # clock tree, routing, extraction, GDS
 make checks               # the project's own checks of the targets
+make signoff              # every level to GDS, a whole sign-off run a level, then the checks
 ```
 
 Results go to `build/LEVEL/`. The tools that the flow needs, and everything

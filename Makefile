@@ -45,7 +45,8 @@ STAGE_FILES := synth:1_synth.v floorplan:2_1_floorplan.odb pdn:2_2_pdn.odb scan:
 $(foreach level,$(LEVELS),$(foreach entry,$(STAGE_FILES),\
   $(eval $(word 1,$(subst :, ,$(entry)))-$(level): $(B)/$(level)/$(word 2,$(subst :, ,$(entry))))))
 
-.PHONY: FORCE all synth place cts route final gds views eco equiv picture signoff \
+.PHONY: FORCE all synth place cts route final gds views eco equiv picture signoff handoff \
+  $(addprefix handoff-,$(LEVELS)) \
   $(foreach entry,$(STAGE_FILES),$(addprefix $(word 1,$(subst :, ,$(entry)))-,$(LEVELS)))
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -177,6 +178,18 @@ $(B)/%/abstract/views.done: $(B)/%/stamps/views.sum
 
 $(foreach block,$(PARTITIONS),$(eval $(ABSTRACT_$(block)): $(B)/$(block)/abstract/views.done ;))
 
+# Hand-off views of a level, gathered in build/handoff/LEVEL: GDS, abstract LEF, Liberty and SPEF for
+# each corner, the netlist and the constraints of both modes
+handoff: $(addprefix handoff-,$(LEVELS))
+
+$(addprefix handoff-,$(LEVELS)): handoff-%: $(B)/%/6_final.gds $(B)/%/abstract/views.done
+	rm -rf $(B)/handoff/$* && mkdir -p $(B)/handoff/$*
+	cp $(B)/$*/6_final.gds $(B)/handoff/$*/$*.gds
+	cp $(B)/$*/6_final.v $(B)/handoff/$*/$*.v
+	cp $(B)/$*/abstract/$*.lef $(foreach corner,$(CORNERS),$(B)/$*/abstract/$*_$(corner).lib) $(B)/handoff/$*/
+	$(foreach corner,$(CORNERS),cp $(B)/$*/6_final.$(corner).spef $(B)/handoff/$*/$*.$(corner).spef &&) true
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(B)/handoff/$*/
+
 # ECO on the routed database, into build/LEVEL/eco/
 $(B)/%/stamps/eco.sum: $(B)/%/6_final.odb FORCE
 	@$(call hash,$< $(foreach corner,$(CORNERS),$(B)/$*/6_final.$(corner).spef) $(wildcard eco/$*.tcl) \
@@ -216,7 +229,7 @@ include scripts/checks.mk
 # top, whose levels check reads their runs) and the own checks. Every run and check goes ahead when
 # one before it fails, and the target fails if any did. RECORD=1 writes the figures to runs/signoff.csv.
 SIGNOFF_CORES ?= 8
-signoff: gds views eco
+signoff: gds views eco handoff
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) || status=1; \

@@ -53,7 +53,7 @@ row says otherwise; `runs/runs.rst` lists every run with its commit.
 | Static IR drop | 1% partition, 2% top | slice 0.63% (e4b8246), multicast 0.18% | `runs/signoff_slice.rst`, `runs/signoff_mcast.rst` | met |
 | Scan | every chain shifts | 18 chains, 25,466 flops | `make check-scan-hqs_top` | met |
 | Reset | no unknown control output | 14 outputs known after reset | `make check-xreset` | met |
-| Coverage | 90% of lines and branches | multicast 99.1% and 99.1% | `runs/signoff_mcast.rst` | met at the multicast level; slice and top in their next runs |
+| Coverage | 90% of lines and branches | lines and branches: multicast 99.1% and 99.1%, slice 98.8% and 98.3% | `runs/signoff_mcast.rst`, `signoff run signoff/hqs_slice.toml --only coverage` | met at the partitions |
 
 The architects accept 64 to 128 queues per port. At 128 the design placed
 205,524 cells, at 64 it placed 137,806, so 64 is built (`runs/sizing.rst`).
@@ -83,7 +83,7 @@ interface specification; `tb/plan.rst` lists its runs. The partitions are
 tested where they stand in the top. The test command is
 
 ```
-signoff run signoff/hqs_top.toml --only lock,design,bench
+signoff run signoff/hqs_top.toml --only lock,design,bench,coverage
 ```
 
 `signoff` is the installed sign-off command. It is not part of this
@@ -91,7 +91,9 @@ repository, but the project needs it for every check, and its configuration
 for each level is in `signoff/`. The limits that come from the specification
 are in `signoff/LEVEL.limits.toml`.
 
-CI runs `bash .ci/run`: the command above on every level, the flow through
+CI runs `bash .ci/run`: the command above on every level (coverage is
+judged since RTL freeze; the mutant check takes 10 to 15 minutes a level and
+runs in the whole sign-off runs only), the flow through
 global placement of `hqs_slice` with the equivalence check of its placed
 netlist, an early sign-off run of the constraints on every level, and
 `scripts/check_floorplan.tcl`, which holds the placed slice to its floorplan

@@ -59,3 +59,65 @@ mutants items are the multicast run of the testbench, listed as open.
 
 The partitions' own timing inside them is not part of this run: the top is
 timed with their views. Flat timing across the hierarchy is the next step.
+
+Second run, layouts of 45a7f6b
+------------------------------
+
+The top was rebuilt on the final views of both partitions (the multicast
+partition with two enqueues per slot, RTL frozen at e91e5bc) and run whole
+again, with ``--record``. The verdict is SIGNOFF OPEN with 27 checks passed;
+the run took 64 minutes on 8 cores, of which the DRC deck took most (123 of
+the die's 612 windows).
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  power        4 of 4 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 56.667 % (at least 85), 17 of 30 caught (0 others proved equivalent)
+   PASS  drc          3 of 3 items passed
+   OPEN  levels       0 of 2 items passed
+   PASS  goals        2 of 2 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: die_area_um2=56983 cell_area_um2=3084.7 power_mw=181.75
+            setup_slack_ns=0.027024 hold_slack_ns=0.012302
+   SIGNOFF OPEN hqs_top (not signed off): 27 passed; open: mutants, levels
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst mode and corner (top's own paths, partitions by their views)
+     - +27.0 ps
+   * - hold slack, worst
+     - +12.3 ps
+   * - coverage, whole RTL
+     - 98.9% of lines (1,286 of 1,300), 98.1% of branches (573 of 584)
+   * - power (workload run, TT), each partition with its own run's figure
+     - 181.7 mW
+   * - static IR drop, supplies at the top's M9 pins
+     - 1.78% VDD, 1.86% VSS (limit 2%), worst in ``u_slice0`` and ``u_slice1``
+   * - mutants, control logic
+     - 15 of 20 (bar 14)
+   * - mutants, all modules
+     - 17 of 30 (bar 26)
+
+The crossings entry for the partitions' raw reset pins, added after the first
+run, is accepted. The levels check needs each partition's own whole run to
+pass on the same RTL, and neither has yet. The mutants that survive over all
+modules sit mostly in one instance of the slices' per-queue and per-ONU logic
+that no run reaches, in the multicast hold bits and in the ring nodes; better
+runs of the testbench are the open work for them. The IR figure is read with
+ideal supplies at the top's pins, and it is within 0.2 points of the limit, so
+a real bump map needs checking before tape-out.

@@ -25,10 +25,12 @@ first whole sign-off run passes every layout, timing, power and equivalence
 check (`runs/signoff_mcast.rst`); the slice's last whole run did the same
 before the multicast change (`runs/signoff_slice.rst`).
 
-Open, with their figures in `signoff/pending`: the mutant check's control
-bar (12 of 20 caught at the multicast level, 14 needed), the record of the
-partitions' whole runs, and the top's levels check, which needs both
-partitions to pass whole runs first.
+The top's second whole run gives SIGNOFF OPEN with 27 checks passed, LVS,
+DRC, timing, gate-level simulation, coverage, power and IR among them
+(`runs/signoff_top.rst`). Open, with their figures in `signoff/pending`: the
+mutant check (17 of 30 caught over all modules at the slice and the top,
+26 needed), the record of the partitions' whole runs, and the top's levels
+check, which needs both partitions to pass whole runs first.
 
 ## Targets
 
@@ -53,7 +55,7 @@ row says otherwise; `runs/runs.rst` lists every run with its commit.
 | Static IR drop | 1% partition, 2% top | slice 0.63% (e4b8246), multicast 0.18% | `runs/signoff_slice.rst`, `runs/signoff_mcast.rst` | met |
 | Scan | every chain shifts | 18 chains, 25,466 flops | `make check-scan-hqs_top` | met |
 | Reset | no unknown control output | 14 outputs known after reset | `make check-xreset` | met |
-| Coverage | 90% of lines and branches | lines and branches: multicast 99.1% and 99.1%, slice 98.8% and 98.3% | `runs/signoff_mcast.rst`, `signoff run signoff/hqs_slice.toml --only coverage` | met at the partitions |
+| Coverage | 90% of lines and branches | lines and branches: top 98.9% and 98.1%, slice 98.8% and 98.3%, multicast 99.1% and 99.1% | whole runs of the top and the multicast partition, `--only coverage` on the slice | met |
 
 The architects accept 64 to 128 queues per port. At 128 the design placed
 205,524 cells, at 64 it placed 137,806, so 64 is built (`runs/sizing.rst`).

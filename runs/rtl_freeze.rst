@@ -18,15 +18,23 @@ Coverage
      - Lines
      - Branches
      - Run
+   * - ``hqs_top`` (the whole RTL)
+     - 98.9% (1,286 of 1,300)
+     - 98.1% (573 of 584)
+     - second whole run of the top, ``runs/signoff_top.rst``
+   * - ``hqs_slice``
+     - 98.8% (657 of 665)
+     - 98.3% (286 of 291)
+     - ``signoff run signoff/hqs_slice.toml --only coverage``
    * - ``hqs_mcast``
      - 99.1% (458 of 462)
      - 99.1% (218 of 220)
      - whole run of the multicast partition, ``runs/signoff_mcast.rst``
 
-The slice and the top are judged in their next whole runs. Before the freeze,
-Verilator's line coverage of the ten runs that then passed left four points of
-the slice's RTL and one of the top's unreached, which the multicast change did
-not touch.
+The lines left are a ring node's orphan flag, the ``MEM_DATA_HI`` write of
+the multicast registers, a second debt FIFO entry, an ONU age step and a port
+shaper's floor, each named in the coverage report of its run. CI judges
+coverage at every level from the freeze on.
 
 Outlines
 --------

@@ -68,3 +68,20 @@ logic 12 of 20 are caught against a bar of 14. The survivors:
 
 These need better tests, listed in ``signoff/pending``. The run was not
 recorded, since its pending rows were stale; the next whole run records it.
+
+Second run, frozen RTL
+----------------------
+
+Run again with ``--record`` once the stale rows were gone, the partition
+passes 26 checks, the bench, gate-level simulation and coverage among them.
+The mutant check stays open with the same draw (12 of 20 in control logic),
+and the record check failed only on its own pending row, since removed; the
+figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+           fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row hqs_mcast:record: remove the row
+   SIGNOFF FAIL hqs_mcast (not signed off): 26 passed; failed: record; open: mutants

@@ -99,3 +99,21 @@ The multicast change that mended it (e91e5bc) does not touch the slice, so its
 layout stands; the next whole run of the slice judges its coverage and
 mutants with the frozen RTL.
 
+
+Third run, frozen RTL
+---------------------
+
+With the RTL frozen at e91e5bc and the layout unchanged (the multicast change
+does not touch the slice), a whole run with ``--record`` gave 26 checks
+passed, the bench, gate-level simulation (22 of 22) and coverage (98.8% of
+lines, 98.3% of branches) among them. The mutant check stays open (17 of 30
+over all modules, bar 26; 11 of 20 in control logic, bar 14). The record
+check failed only on its own pending row, which the run made stale and which
+was then removed; the figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   OPEN  mutants      0 of 2 items passed
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row hqs_slice:record: remove the row
+   SIGNOFF FAIL hqs_slice (not signed off): 26 passed; failed: record; open: mutants

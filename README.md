@@ -20,17 +20,19 @@ What is seen at the pins and in the registers is specified in
 (`runs/rtl_freeze.rst`). Every level reaches a routed layout and a GDS, all
 eleven runs of the testbench pass at every level, and flat timing across the
 four slice copies, the multicast partition and the top meets setup and hold in
-both modes at SS and FF (`runs/hierarchy.rst`). The multicast partition's
-first whole sign-off run passes every layout, timing, power and equivalence
-check (`runs/signoff_mcast.rst`); the slice's last whole run did the same
-before the multicast change (`runs/signoff_slice.rst`).
+both modes at SS and FF (`runs/hierarchy.rst`). On the frozen RTL, the whole
+sign-off runs of the slice and of the multicast partition each pass 26 checks
+(layout, timing, equivalence, bench, gate-level simulation, coverage, power,
+IR), with only the mutant check open (`runs/signoff_slice.rst`,
+`runs/signoff_mcast.rst`). Their figures and the top's are in
+`runs/signoff.csv`.
 
 The top's second whole run gives SIGNOFF OPEN with 27 checks passed, LVS,
 DRC, timing, gate-level simulation, coverage, power and IR among them
 (`runs/signoff_top.rst`). Open, with their figures in `signoff/pending`: the
 mutant check (17 of 30 caught over all modules at the slice and the top,
-26 needed), the record of the partitions' whole runs, and the top's levels
-check, which needs both partitions to pass whole runs first.
+26 needed) and the top's levels check, which needs both partitions to pass
+whole runs first, so it waits on the mutants too.
 
 ## Targets
 

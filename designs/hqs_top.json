@@ -15,7 +15,8 @@
     "inc": [],
     "data": null,
     "plusargs": ["+test=workload", "+test=latency", "+test=bursts", "+test=enq_vs_dec", "+test=onu_block", "+test=multicast",
-                 "+test=resets", "+test=stuck_framer", "+test=lanes", "+test=conflict", "+test=regs"]
+                 "+test=resets", "+test=stuck_framer", "+test=lanes", "+test=conflict", "+test=regs",
+                 "+test=holds"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/hqs_model_pkg.sv",

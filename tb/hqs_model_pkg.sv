@@ -196,6 +196,9 @@ package hqs_model_pkg;
     real onu_min[int];
     real onu_tat[int];
     bit onu_hold[4];
+    // Latest decision after an ONU conformed with a frame ready
+    real onu_late_max[4];
+    int onu_late_onu[4];
     // Port shaper trackers
     bit port_check[16];
     real port_cum[16];
@@ -205,8 +208,8 @@ package hqs_model_pkg;
     // Debt trackers, key (slice*256 + group)*4 + local port
     longint debt_t0[4];
     longint debt_cum[int];
+    int debt_recent[int][$];
     bit debt_hold[4];
-    int group_maxlen[256];
 
     function new();
       reset_config();
@@ -239,7 +242,6 @@ package hqs_model_pkg;
         port_min[p] = 0.0;
         port_maxlen[p] = 0;
       end
-      for (int g = 0; g < 256; g++) group_maxlen[g] = 0;
     endfunction
 
     function void reset_config();
@@ -284,6 +286,7 @@ package hqs_model_pkg;
       onu_min.delete();
       onu_tat.delete();
       debt_cum.delete();
+      debt_recent.delete();
     endfunction
 
     // Core reset acting at the current edge: the design loses every frame
@@ -429,7 +432,7 @@ package hqs_model_pkg;
     endfunction
 
     // ONU bound: at most 256 T / INCR + 256 TOL / INCR + 16383 bytes in any T cycles
-    function void onu_track(int s, int lp, int idx, int len);
+    function void onu_track(int s, int lp, int idx, int len, longint ready);
       int o = lp * 64 + idx / 2;
       int prof = onu_profile[s][o];
       int incr = profile_incr[s][prof];
@@ -437,6 +440,8 @@ package hqs_model_pkg;
       real rate;
       real burst;
       real f;
+      real conforms;
+      real late;
       if (incr == 0 || onu_hold[s]) return;
       rate = 256.0 / real'(incr);
       burst = 256.0 * real'(profile_tol[s][prof]) / real'(incr) + 16383.0;
@@ -449,6 +454,13 @@ package hqs_model_pkg;
       if (onu_tat[key] > real'(cycle) + real'(profile_tol[s][prof]) + real'(shaper_jitter))
         fail($sformatf("slice %0d ONU %0d decided %0.0f cycles before it conforms (INCR %0d, TOL %0d)",
                        s, o, onu_tat[key] - real'(cycle) - real'(profile_tol[s][prof]), incr, profile_tol[s][prof]));
+      // How long after it conformed, with this frame ready, the ONU was decided
+      conforms = onu_tat[key] - real'(profile_tol[s][prof]);
+      late = real'(cycle) - (conforms > real'(ready) ? conforms : real'(ready));
+      if (late > onu_late_max[s]) begin
+        onu_late_max[s] = late;
+        onu_late_onu[s] = o;
+      end
       onu_tat[key] = (onu_tat[key] > real'(cycle) ? onu_tat[key] : real'(cycle)) + real'(len) * real'(incr) / 256.0;
       f = onu_cum[key] - rate * real'(cycle);
       if (f < onu_min[key]) onu_min[key] = f;
@@ -494,17 +506,23 @@ package hqs_model_pkg;
     endfunction
 
     // Debt bound: a group is held once a debt passes DEBT_LIMIT, and the walk repays
-    // DEBT_REPAY once every 1024 cycles, so few frames can pass the limit
+    // DEBT_REPAY once every 1024 cycles. A debt is at most DEBT_LIMIT plus the
+    // frames that passed it, of which three may be decided before the hold
+    // reaches the multicast partition.
     function void debt_track(int g, bit [15:0] mask, int len);
-      if (len > group_maxlen[g]) group_maxlen[g] = len;
       for (int p = 0; p < 16; p++) begin
         int s = p / 4;
         int key = (s * 256 + g) * 4 + p % 4;
         longint bound;
-        if (!mask[p] || debt_limit[s] >= 'h7FFF || debt_hold[s]) continue;
+        longint recent = 0;
+        if (!mask[p]) continue;
+        debt_recent[key].push_back(len);
+        if (debt_recent[key].size() > 3) void'(debt_recent[key].pop_front());
+        if (debt_limit[s] >= 'h7FFF || debt_hold[s]) continue;
         if (!debt_cum.exists(key)) debt_cum[key] = 0;
         debt_cum[key] += len;
-        bound = longint'(debt_limit[s]) + longint'(debt_repay[p]) * ((cycle - debt_t0[s]) / 1024 + 1) + 3 * group_maxlen[g];
+        foreach (debt_recent[key][i]) recent += debt_recent[key][i];
+        bound = longint'(debt_limit[s]) + longint'(debt_repay[p]) * ((cycle - debt_t0[s]) / 1024 + 1) + recent;
         if (debt_cum[key] > bound)
           fail($sformatf("group %0d decided %0d bytes on port %0d since the debt settings changed, above the hold bound %0d",
                          g, debt_cum[key], p, bound));
@@ -545,7 +563,7 @@ package hqs_model_pkg;
       n_lane[lane]++;
       n_port[p]++;
       bytes_uc_port[p] += len;
-      onu_track(lane, p % 4, idx, len);
+      onu_track(lane, p % 4, idx, len, f.accepted + 15);
       port_track(p, len);
       if (log_on) log_q.push_back('{cycle, id, len, lane, 16'(1 << p), serial, framer_depth - occ[p], pending_count(id)});
       return id;
@@ -731,6 +749,7 @@ package hqs_model_pkg;
 
     function void stats_clear();
       for (int l = 0; l < 4; l++) n_lane[l] = 0;
+      for (int s = 0; s < 4; s++) onu_late_max[s] = 0.0;
       for (int p = 0; p < 16; p++) begin
         n_port[p] = 0;
         bytes_uc_port[p] = 0;

@@ -282,6 +282,41 @@ package hqs_ops_pkg;
       stream(list);
     endtask
 
+    // Member masks without fetches, for many groups at once. A MEM_CMD waits for
+    // its SRAM slot, so it gets a longer gap than MEM_ADDR. The model follows
+    // every request that was accepted, in order, so a BUSY answer is harmless,
+    // and groups still without their mask are then written one by one.
+    task write_members(int groups[$], bit [15:0] mask);
+      int tickets[$];
+      int busy = 0;
+      if (model.mem_lo[HOP_MCAST] != {16'd0, mask}) wr(HOP_MCAST, A_MEM_LO, {16'd0, mask});
+      if (model.mem_hi[HOP_MCAST] != 0) wr(HOP_MCAST, A_MEM_HI, 0);
+      foreach (groups[i]) begin
+        tickets.push_back(ring.send(ring.frame(HOP_MCAST, 1, A_MEM_ADDR, 32'h100 | groups[i])));
+        ring.idle(3);
+        tickets.push_back(ring.send(ring.frame(HOP_MCAST, 1, A_MEM_CMD, 1)));
+        ring.idle(4);
+      end
+      foreach (tickets[i]) begin
+        bit [63:0] r;
+        bit lost;
+        bit [7:0] status;
+        int addr = i % 2 ? A_MEM_CMD : A_MEM_ADDR;
+        ring.collect(tickets[i], r, lost);
+        status = ring.status_of(r);
+        if (lost || (status != RING_ST_ACCEPTED && status != RING_ST_BUSY)) begin
+          fail($sformatf("ring: member mask stream, request to %03h answered %02h", addr, lost ? 8'h00 : status));
+        end else if (status == RING_ST_BUSY) begin
+          busy++;
+        end else begin
+          ring_accepted++;
+          model.cfg_written(HOP_MCAST, addr, i % 2 ? 32'd1 : 32'h100 | groups[i / 2]);
+        end
+      end
+      if (busy > 0) note($sformatf("member mask stream: %0d requests answered BUSY", busy));
+      foreach (groups[i]) if (model.member[groups[i]] != mask) set_member(groups[i], mask);
+    endtask
+
     // Reads STATUS of every partition until its sweep is done; reads end
     // with DONE_ERR until then
     task wait_sweep();

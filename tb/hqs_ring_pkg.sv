@@ -67,6 +67,9 @@ package hqs_ring_pkg;
           fail("ring: strobe out not low while the ring is in reset");
         return;
       end
+      // A pulse shorter than the reset's own delay ends before the reset acts,
+      // and bytes that were in the ring may still leave until then
+      if (rcycle < quiet_from) return;
       if (strobe !== 1'b0 && strobe !== 1'b1) begin
         fail("ring: ring_out_strobe is unknown");
         return;

@@ -519,6 +519,10 @@ module hqs_tb;
     longint window = 3000;
     longint t0;
     real need = 74.4e6 * 1.25e-9;
+    int onu_incr = 1536;
+    int onu_slices[3] = '{0, 2, 3};
+    int onu_ports[11] = '{0, 1, 2, 3, 8, 9, 10, 11, 12, 14, 15};
+    int slow_ports[3] = '{4, 6, 7};
     max_cycles = 100000;
     bring_up();
     wr(h, A_PROFILE_INCR, 4000);
@@ -527,8 +531,22 @@ module hqs_tb;
     wr(slice_hop(3), A_PORT_RATE + 4, 2560);
     wr(slice_hop(3), A_PORT_BURST + 4, 3000);
     model.port_track_start(13);
+    // Every ONU of slices 0, 2 and 3 on profile 0, one frame per about 400
+    // cycles each, which is within the 30 ticks that a release stamp reaches.
+    // Port 13 keeps its own test, so its ONUs stay idle and the one of its
+    // two queues goes to an open profile.
+    foreach (onu_slices[i]) begin
+      wr(slice_hop(onu_slices[i]), A_PROFILE_INCR, onu_incr);
+      wr(slice_hop(onu_slices[i]), A_PROFILE_TOL, 0);
+    end
+    set_onu_profile(3, 64 + 1, 1);
     enable(1);
     for (int i = 0; i < QUEUES_PER_PORT; i++) manager.set_backlog(5 * 128 + i, 1, 64, 80);
+    // The other ports of slice 1 share port 5's slow profile
+    foreach (slow_ports[k])
+      for (int i = 0; i < QUEUES_PER_PORT; i++) manager.set_backlog(slow_ports[k] * 128 + i, 1, 64, 72);
+    foreach (onu_ports[k])
+      for (int i = 0; i < QUEUES_PER_PORT; i++) manager.set_backlog(onu_ports[k] * 128 + i, 1, 64, 72);
     manager.set_backlog(13 * 128 + 2, 1);
     manager.set_backlog(13 * 128 + 3, 1);
     tick(1500);
@@ -551,8 +569,50 @@ module hqs_tb;
     end
     if (real'(model.bytes_uc_port[13]) < 0.8 * 10.0 * real'(cycle - t0))
       fail($sformatf("port 13 shaped to 10 bytes per cycle sent only %0d bytes in %0d cycles", model.bytes_uc_port[13], cycle - t0));
+    // An ONU is eligible at most 2^ONU_TICK + 16 cycles after it conforms
+    // (ONU_TICK is 4). These slices run at about 60% of their slots, and 96
+    // more cycles cover the turns of ONUs that conform together.
+    foreach (onu_slices[i]) begin
+      int s = onu_slices[i];
+      $display("onu_block: latest decision of a slice %0d ONU after it conforms with a frame ready: %0.0f cycles (ONU %0d)",
+               s, model.onu_late_max[s], model.onu_late_onu[s]);
+      if (model.onu_late_max[s] > real'(16 + 16 + 96))
+        fail($sformatf("slice %0d ONU %0d decided %0.0f cycles after it conformed with a frame ready",
+                       s, model.onu_late_onu[s], model.onu_late_max[s]));
+    end
+    // That wait is little against the 400 cycles of a frame, so each port
+    // gets most of what its 32 ONUs allow
+    foreach (onu_ports[k]) begin
+      int p = onu_ports[k];
+      real allowed = real'(QUEUES_PER_PORT / 2) * 256.0 / real'(onu_incr) * real'(cycle - t0);
+      $display("onu_block: port %0d %0d bytes in %0d cycles, its ONUs allow %0.0f", p, model.bytes_uc_port[p], cycle - t0, allowed);
+      if (real'(model.bytes_uc_port[p]) < 0.8 * allowed)
+        fail($sformatf("port %0d with every ONU backlogged sent %0d bytes in %0d cycles, below 80%% of the %0.0f that its ONUs allow",
+                       p, model.bytes_uc_port[p], cycle - t0, allowed));
+    end
     model.log_q.delete();
     wr(h, A_PROFILE_INCR, 0);
+    manager.stop_all_backlog();
+    drain(20000, "ONUs");
+
+    // Slice 0 ports shaped to 1/16 byte per cycle with no burst, and frames of
+    // one byte, so that a token count off by one byte shows at once. With no
+    // burst the gains during the slice's pipeline are lost, so the ports reach
+    // only about three quarters of their rate.
+    foreach (onu_slices[i]) wr(slice_hop(onu_slices[i]), A_PROFILE_INCR, 0);
+    for (int p = 0; p < 4; p++) begin
+      wr(slice_hop(0), A_PORT_RATE + 4 * p, 16);
+      wr(slice_hop(0), A_PORT_BURST + 4 * p, 0);
+      model.port_track_start(p);
+      for (int k = 0; k < 2; k++) manager.set_backlog(p * 128 + 30 + k, 1, 1, 1);
+    end
+    tick(300);
+    model.stats_clear();
+    t0 = cycle;
+    tick(1500);
+    for (int p = 0; p < 4; p++)
+      if (real'(model.bytes_uc_port[p]) < 0.5 * real'(cycle - t0) / 16.0)
+        fail($sformatf("port %0d shaped to 1/16 byte per cycle sent only %0d bytes in %0d cycles", p, model.bytes_uc_port[p], cycle - t0));
     drain(20000, "onu_block");
     check_drop_counters("onu_block");
   endtask
@@ -706,6 +766,97 @@ module hqs_tb;
     check_drop_counters("multicast");
   endtask
 
+  // Holds: each slice in turn holds every group. Every group has a port in
+  // each slice, and PORT_DISABLE keeps all but the slice under test out of
+  // the decisions, so only that slice adds debt.
+  task automatic test_holds();
+    int repay = 400;
+    longint phase_cycles = 4000;
+    access_t list[$];
+    max_cycles = 120000;
+    bring_up();
+
+    // Local port (g + s) % 4 in slice s, so four masks cover every group
+    for (int c = 0; c < 4; c++) begin
+      int groups[$];
+      bit [15:0] mask = 0;
+      for (int s = 0; s < 4; s++) mask[4 * s + (c + s) % 4] = 1;
+      for (int g = c; g < 256; g += 4) groups.push_back(g);
+      ops.write_members(groups, mask);
+    end
+    // A repayment of 400 bytes keeps a group of average length below one frame
+    // per walk, so the lane has room to show a group that should be held
+    for (int p = 0; p < 16; p++)
+      list.push_back(item(slice_hop(p / 4), 1, A_DEBT_REPAY + 4 * (p % 4), repay, "DEBT_REPAY"));
+    ops.stream(list);
+    enable(1);
+
+    // A frame of exactly DEBT_REPAY bytes, against a limit of 0 in every
+    // slice, is repaid at the group's next walk visit, which releases it.
+    // Four groups, one of each mask, get their next frame once the hold is in
+    // place, so each frame after the first waits for that release: one walk
+    // at most, and 160 cycles for the accounting, the two messages and the
+    // decision.
+    list.delete();
+    for (int s = 0; s < 4; s++) list.push_back(item(slice_hop(s), 1, A_DEBT_LIMIT, 0, "DEBT_LIMIT"));
+    ops.stream(list);
+    model.log_q.delete();
+    model.log_on = 1;
+    for (int j = 1; j <= 4; j++) begin
+      for (int g = 0; g < 4; g++) manager.add_frame(MC_BASE + g, repay);
+      for (int g = 0; g < 4; g++) wait_decided(MC_BASE + g, j, 2500, "frame of DEBT_REPAY bytes");
+      tick(100);
+    end
+    model.log_on = 0;
+    for (int g = 0; g < 4; g++) begin
+      longint last = -1;
+      foreach (model.log_q[i]) begin
+        if (model.log_q[i].id != MC_BASE + g) continue;
+        if (last >= 0 && model.log_q[i].cyc - last > 1024 + 160)
+          fail($sformatf("group %0d decided %0d cycles after a frame of DEBT_REPAY bytes, more than one walk later",
+                         g, model.log_q[i].cyc - last));
+        last = model.log_q[i].cyc;
+      end
+    end
+    model.log_q.delete();
+    list.delete();
+    for (int s = 0; s < 4; s++) list.push_back(item(slice_hop(s), 1, A_DEBT_LIMIT, 'h7FFF, "DEBT_LIMIT"));
+    ops.stream(list);
+    tick(1100);
+
+    // The slice under test gets a limit of 0 while its ports are still
+    // disabled, so every decision that charges it is judged against that
+    // limit. The slice before it gets 0x7FFF, which releases its groups
+    // within one walk.
+    for (int k = 0; k < 4; k++) begin
+      bit [15:0] slice_ports = 16'hF << (4 * k);
+      bit decided[256] = '{default: 0};
+      int missing = 0;
+      wr(slice_hop(k), A_DEBT_LIMIT, 0);
+      if (k > 0) wr(slice_hop(k - 1), A_DEBT_LIMIT, 'h7FFF);
+      model.log_q.delete();
+      model.log_on = 1;
+      wr(HOP_TOP, A_PORT_DISABLE, {16'd0, ~slice_ports});
+      if (k == 0)
+        for (int g = 0; g < 256; g++) manager.set_backlog(MC_BASE + g, 1, 64, 1518);
+      tick(int'(phase_cycles));
+      model.log_on = 0;
+      foreach (model.log_q[i])
+        if (model.log_q[i].lane == 4 && (model.log_q[i].mask & slice_ports) != 0) decided[model.log_q[i].id - MC_BASE] = 1;
+      model.log_q.delete();
+      foreach (decided[g]) if (!decided[g]) missing++;
+      $display("holds: slice %0d, %0d multicast decisions so far, %0d of 256 groups decided on its ports", k, model.n_mc, 256 - missing);
+      if (missing > 0)
+        fail($sformatf("slice %0d under test: %0d groups had no decision on its ports in %0d cycles", k, missing, phase_cycles));
+    end
+
+    manager.stop_all_backlog();
+    wr(slice_hop(3), A_DEBT_LIMIT, 'h7FFF);
+    wr(HOP_TOP, A_PORT_DISABLE, 0);
+    drain(10000, "holds");
+    check_drop_counters("holds");
+  endtask
+
   // Resets
 
   task automatic reset_traffic_on();
@@ -847,6 +998,38 @@ module hqs_tb;
     rd_check(HOP_TOP, A_STALL_LIMIT, 'h1234 + parity, "first write after a ring reset");
   endtask
 
+  // Ring reset alone, one ring cycle long, while a write frame to hop h
+  // passes its node, just after byte 0: the node drops the frame, so the
+  // register keeps its value and the first fetch after the reset answers IDLE
+  task automatic ring_reset_cut_frame(int h);
+    int addr = h == HOP_TOP ? A_STALL_LIMIT : A_QUANTUM;
+    bit [31:0] kept;
+    longint n;
+    int t;
+    bit [63:0] r;
+    bit lost;
+    rd(h, addr, kept);
+    ring.wait_slot(ring.rcycle + 1);
+    n = ring.rcycle;
+    t = ring.send(ring.frame(h, 1, addr, kept ^ 'h155));
+    // Byte k reaches hop h at ring edge n + 1 + h + k
+    while (ring.rcycle < n + 1 + h) @(negedge ring_clk);
+    #0.1;
+    ring_rst_n = 0;
+    ring.pin(0);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring.pin(1);
+    ring.collect(t, r, lost);
+    // The fetch comes after what would have been the rest of the frame
+    ring.wait_slot(ring.rcycle + 10);
+    t = ring.send(ring.frame(h, 3, 0, 0));
+    ring.collect(t, r, lost);
+    if (ring.status_of(r) != RING_ST_IDLE)
+      fail($sformatf("hop %0d: fetch after a ring reset that cut a write frame answered %02h, expected IDLE", h, ring.status_of(r)));
+    rd_check(h, addr, kept, $sformatf("hop %0d register after a ring reset cut its write frame", h));
+  endtask
+
   // Core reset while a write of CTRL.ENABLE is in flight: the access ends
   // with DONE_ERR and nothing is enabled afterwards
   task automatic core_reset_mid_access();
@@ -921,6 +1104,27 @@ module hqs_tb;
     core_pin(0);
     manager.paused = 1;
     tick(40);
+    // A read of every node while the core reset is held, fetched 40 ring
+    // cycles after its request
+    begin
+      int tickets[6];
+      longint sent[6];
+      for (int h = 0; h < 6; h++) tickets[h] = ring.send(ring.frame(h, 2, A_STATUS, 0));
+      for (int h = 0; h < 6; h++) begin
+        ring.collect(tickets[h], r, lost);
+        sent[h] = ring.rcycle;
+        if (ring.status_of(r) == RING_ST_ACCEPTED) ops.ring_accepted++;
+        else fail($sformatf("hop %0d: read in core reset answered %02h", h, ring.status_of(r)));
+      end
+      ring.wait_slot(sent[5] + 40);
+      for (int h = 0; h < 6; h++) tickets[h] = ring.send(ring.frame(h, 3, 0, 0));
+      for (int h = 0; h < 6; h++) begin
+        ring.collect(tickets[h], r, lost);
+        if (ring.status_of(r) != RING_ST_DONE_ERR)
+          fail($sformatf("hop %0d: read while the core reset is held, fetched 40 ring cycles later, answered %02h, expected DONE_ERR",
+                         h, ring.status_of(r)));
+      end
+    end
     target = ring.rcycle + 12;
     ring.wait_slot(target - 8);
     t = ring.send(ring.frame(0, 1, A_STALL_LIMIT, 'h4321));
@@ -1012,6 +1216,7 @@ module hqs_tb;
     ring_reset_idle(1);
     ring_reset_mid_access(0);
     ring_reset_mid_access(1);
+    for (int h = 0; h < 6; h++) ring_reset_cut_frame(h);
     core_reset_mid_access();
     core_reset_idle(1);
     both_resets(1);
@@ -1159,7 +1364,7 @@ module hqs_tb;
     t2 = model.last_dec[h];
     framers.set_prompt(11);
     tick(200);
-    manager.add_frame(h, 1000);
+    manager.add_frame(h, 9000);
     wait_decided(h, 3, 6000, "third frame of group 90");
     t3 = model.last_dec[h];
     $display("lanes: group 90 third frame %0d cycles after the second", t3 - t2);
@@ -1261,21 +1466,23 @@ module hqs_tb;
     max_cycles = 150000;
     bring_up();
     wr(HOP_TOP, A_FRAMER_DEPTH, 4);
-    wr(HOP_TOP, A_CLASS_QUANTUM, 32'h4000_FFFF);
+    wr(HOP_TOP, A_CLASS_QUANTUM, 32'h4000_4E20);
     set_member(60, 16'h0004);
     set_member(62, 16'h2040);
     enable(1);
 
-    // Fresh port 2: the first conflict is a tie, which unicast wins
+    // Fresh port 2: the first conflict is a tie, which unicast wins. With
+    // quanta of 20000 and 16384 bytes and frames of 5000 on both sides, the
+    // tenth conflict follows a refill that a unicast charge started.
     framers.mode[2] = MANUAL;
-    manager.set_backlog(2 * 128 + 4, 1, 500, 1500);
+    manager.set_backlog(2 * 128 + 4, 1, 5000, 5000);
     while (model.n_port[2] < 4) tick(10);
     tick(100);
-    manager.set_backlog(ga, 1, 500, 1500);
+    manager.set_backlog(ga, 1, 5000, 5000);
     tick(200);
     def_uc = 0;
     def_mc = 0;
-    conflicts(2, ga, 12, "fresh port 2");
+    conflicts(2, ga, 14, "fresh port 2");
     manager.stop_all_backlog();
     framers.set_prompt(2);
     drain(5000, "port 2 conflicts");
@@ -1368,6 +1575,58 @@ module hqs_tb;
     check_drop_counters("conflict");
   endtask
 
+  // Configuration registers of a slice with their reset values and used bits
+  typedef struct {
+    int addr;
+    bit [31:0] reset_value;
+    bit [31:0] mask;
+    string name;
+  } reg_t;
+
+  function automatic void slice_registers(ref reg_t regs[$]);
+    regs.push_back('{A_ONU_TICK, 4, 'hF, "ONU_TICK"});
+    regs.push_back('{A_DEBT_LIMIT, 'h7FFF, 'h7FFF, "DEBT_LIMIT"});
+    for (int c = 0; c < 4; c++) regs.push_back('{A_QUANTUM + 4 * c, 256, 'h3FF, $sformatf("QUANTUM[%0d]", c)});
+    for (int p = 0; p < 4; p++) begin
+      regs.push_back('{A_PORT_RATE + 4 * p, 'hFFFF, 'hFFFF, $sformatf("PORT_RATE[%0d]", p)});
+      regs.push_back('{A_PORT_BURST + 4 * p, 'hFFFF, 'hFFFF, $sformatf("PORT_BURST[%0d]", p)});
+      regs.push_back('{A_DEBT_REPAY + 4 * p, 'h7FFF, 'h7FFF, $sformatf("DEBT_REPAY[%0d]", p)});
+    end
+    for (int i = 0; i < 16; i++) begin
+      regs.push_back('{A_PROFILE_INCR + 4 * i, 0, 'hFFFF, $sformatf("PROFILE_INCR[%0d]", i)});
+      regs.push_back('{A_PROFILE_TOL + 4 * i, 'hFFFF, 'hFFFF, $sformatf("PROFILE_TOL[%0d]", i)});
+    end
+    regs.push_back('{A_MEM_LO, 0, 'hFFFF_FFFF, "MEM_DATA_LO"});
+    regs.push_back('{A_MEM_HI, 0, 'hFFFF_FFFF, "MEM_DATA_HI"});
+    regs.push_back('{A_MEM_ADDR, 0, 'h7FF, "MEM_ADDR"});
+  endfunction
+
+  task automatic slice_reset_values(int s);
+    reg_t regs[$];
+    access_t list[$];
+    slice_registers(regs);
+    foreach (regs[i])
+      list.push_back(item(slice_hop(s), 2, regs[i].addr, 0, $sformatf("slice %0d %s reset value", s, regs[i].name),
+                          RING_ST_DONE_OK, 1, regs[i].reset_value));
+    ops.stream(list);
+  endtask
+
+  // Every register gets the complement of its reset value, and all are read
+  // back once the last write, MEM_ADDR, has gone out. Its value differs from
+  // every other one, so a write that reaches a second register shows too.
+  task automatic slice_complements(int s);
+    reg_t regs[$];
+    access_t list[$];
+    slice_registers(regs);
+    foreach (regs[i])
+      list.push_back(item(slice_hop(s), 1, regs[i].addr, ~regs[i].reset_value & regs[i].mask, regs[i].name,
+                          RING_ST_DONE_OK, 0, 0, 0, 0));
+    foreach (regs[i])
+      list.push_back(item(slice_hop(s), 2, regs[i].addr, 0, $sformatf("slice %0d %s after a write of its complement", s, regs[i].name),
+                          RING_ST_DONE_OK, 1, ~regs[i].reset_value & regs[i].mask));
+    ops.stream(list);
+  endtask
+
   // Registers and the ring protocol
   task automatic rw_items(ref access_t list[$], input int hop, input int addr, input bit [31:0] reset_value,
                           input bit [31:0] mask, input string name);
@@ -1390,14 +1649,19 @@ module hqs_tb;
     int slice_unmapped[2] = '{'h050, 'h110};
     int mcast_unmapped[2] = '{'h008, 'h080};
     int other_cmds[3] = '{0, 4, 15};
-    max_cycles = 120000;
+    int onu_index[2] = '{5, 200};
+    int onu_profile[2] = '{9, 6};
+    int h;
+    max_cycles = 160000;
     bring_up();
+    slice_reset_values(0);
 
     // Top registers
     rw_items(list, HOP_TOP, A_PORT_DISABLE, 0, 'hFFFF, "PORT_DISABLE");
     rw_items(list, HOP_TOP, A_FRAMER_DEPTH, 8, 'hF, "FRAMER_DEPTH");
     rw_items(list, HOP_TOP, A_STALL_LIMIT, 'hFFFF, 'hFFFF, "STALL_LIMIT");
     rw_items(list, HOP_TOP, A_CLASS_QUANTUM, 'h3FFF3FFF, 'hFFFFFFFF, "CLASS_QUANTUM");
+    list.push_back(item(HOP_TOP, 2, A_CLASS_QUANTUM, 0, "CLASS_QUANTUM after writing its reset value back", RING_ST_DONE_OK, 1, 'h3FFF3FFF));
     list.push_back(item(HOP_TOP, 2, A_CTRL, 0, "CTRL reset value", RING_ST_DONE_OK, 1, 0));
     list.push_back(item(HOP_TOP, 2, A_STALL_STATUS, 0, "STALL_STATUS reset value", RING_ST_DONE_OK, 1, 0));
     list.push_back(item(HOP_TOP, 2, A_TOP_DROP, 0, "top DROP_COUNT reset value", RING_ST_DONE_OK, 1, 0));
@@ -1419,6 +1683,16 @@ module hqs_tb;
     // Multicast partition
     rw_items(list, HOP_MCAST, A_QUANTUM + 8, 256, 'h3FF, "multicast QUANTUM[2]");
     rw_items(list, HOP_MCAST, A_MEM_ADDR, 0, 'h1FF, "multicast MEM_ADDR");
+    // Registers of all 32 bits, so that every data byte of a frame reaches
+    // each node, read back after ones and again after zeros
+    rw_items(list, HOP_MCAST, A_MEM_LO, 0, 'hFFFF_FFFF, "multicast MEM_DATA_LO");
+    list.push_back(item(HOP_MCAST, 2, A_MEM_LO, 0, "multicast MEM_DATA_LO after writing zeros", RING_ST_DONE_OK, 1, 0));
+    rw_items(list, HOP_MCAST, A_MEM_HI, 0, 'hFFFF_FFFF, "multicast MEM_DATA_HI");
+    list.push_back(item(HOP_MCAST, 2, A_MEM_HI, 0, "multicast MEM_DATA_HI after writing zeros", RING_ST_DONE_OK, 1, 0));
+    for (int s = 0; s < 4; s++) begin
+      rw_items(list, slice_hop(s), A_MEM_LO, 0, 'hFFFF_FFFF, $sformatf("slice %0d MEM_DATA_LO", s));
+      list.push_back(item(slice_hop(s), 2, A_MEM_LO, 0, $sformatf("slice %0d MEM_DATA_LO after writing zeros", s), RING_ST_DONE_OK, 1, 0));
+    end
     // Addresses outside the map
     foreach (top_unmapped[i]) begin
       list.push_back(item(HOP_TOP, 2, top_unmapped[i], 0, "read of an unmapped top address", RING_ST_DONE_ERR));
@@ -1450,6 +1724,43 @@ module hqs_tb;
     set_member(131, 16'hA5C3);
     mem_read(HOP_MCAST, 'h100 | 131, lo, hi);
     if (lo[15:0] != 16'hA5C3 || lo[31:16] != 0) fail($sformatf("member word reads %08h, expected mask A5C3", lo));
+    // A class write with every other data bit set, on each port of slice 0,
+    // and two ONU words read back after both are written
+    h = slice_hop(0);
+    list.push_back(item(h, 1, A_MEM_LO, 'hFFFF_FFFF, "MEM_DATA_LO", RING_ST_DONE_OK, 0, 0, 0, 0));
+    list.push_back(item(h, 1, A_MEM_HI, 'hFFFF_FFFF, "MEM_DATA_HI", RING_ST_DONE_OK, 0, 0, 0, 0));
+    for (int p = 0; p < 4; p++) begin
+      list.push_back(item(h, 1, A_MEM_ADDR, {21'd0, 3'(p), 1'b0, 7'(20 + p)}, "MEM_ADDR", RING_ST_DONE_OK, 0, 0, 0, 0));
+      list.push_back(item(h, 1, A_MEM_CMD, 1, "class write"));
+    end
+    for (int p = 0; p < 4; p++) begin
+      string what = $sformatf("slice 0 port %0d queue word after a class write with all data bits set", p);
+      list.push_back(item(h, 1, A_MEM_ADDR, {21'd0, 3'(p), 1'b0, 7'(20 + p)}, "MEM_ADDR", RING_ST_DONE_OK, 0, 0, 0, 0));
+      list.push_back(item(h, 1, A_MEM_CMD, 0, "queue word read"));
+      list.push_back(item(h, 2, A_MEM_LO, 0, {what, ", low word"}, RING_ST_DONE_OK, 1, 0));
+      list.push_back(item(h, 2, A_MEM_HI, 0, {what, ", high word"}, RING_ST_DONE_OK, 1, 32'h1800_0000));
+    end
+    foreach (onu_index[i]) begin
+      bit [3:0] profile = 4'(onu_profile[i]);
+      list.push_back(item(h, 1, A_MEM_LO, {2'(profile), 30'd0}, "MEM_DATA_LO", RING_ST_DONE_OK, 0, 0, 0, 0));
+      list.push_back(item(h, 1, A_MEM_HI, {30'd0, 2'(profile >> 2)}, "MEM_DATA_HI", RING_ST_DONE_OK, 0, 0, 0, 0));
+      list.push_back(item(h, 1, A_MEM_ADDR, {21'd0, 3'd4, 8'(onu_index[i])}, "MEM_ADDR", RING_ST_DONE_OK, 0, 0, 0, 0));
+      list.push_back(item(h, 1, A_MEM_CMD, 1, "ONU word write"));
+    end
+    foreach (onu_index[i]) begin
+      bit [3:0] profile = 4'(onu_profile[i]);
+      string what = $sformatf("slice 0 ONU %0d word", onu_index[i]);
+      list.push_back(item(h, 1, A_MEM_ADDR, {21'd0, 3'd4, 8'(onu_index[i])}, "MEM_ADDR", RING_ST_DONE_OK, 0, 0, 0, 0));
+      list.push_back(item(h, 1, A_MEM_CMD, 0, "ONU word read"));
+      list.push_back(item(h, 2, A_MEM_LO, 0, {what, ", profile bits of the low word"}, RING_ST_DONE_OK, 1, {2'(profile), 30'd0}, 32'hC000_0000));
+      list.push_back(item(h, 2, A_MEM_HI, 0, {what, ", high word"}, RING_ST_DONE_OK, 1, {30'd0, 2'(profile >> 2)}));
+    end
+    ops.stream(list);
+    list.delete();
+    // The last read left a TAT that the bench cannot know in MEM_DATA_LO, so
+    // the mirror is set to a value that the next SRAM write will not skip
+    model.mem_lo[h] = 'hFFFF_FFFF;
+    model.mem_hi[h] = 'hFFFF_FFFF;
     rd_check(slice_hop(1), A_MEM_CMD, 0, "slice MEM_CMD after a write of one");
     rd_check(HOP_MCAST, A_MEM_CMD, 0, "multicast MEM_CMD after a write of one");
 
@@ -1499,6 +1810,7 @@ module hqs_tb;
     tick(300);
     drain(10000, "regs");
     check_drop_counters("regs");
+    slice_complements(0);
   endtask
 
   // Run selection
@@ -1525,6 +1837,7 @@ module hqs_tb;
       "enq_vs_dec": test_enq_vs_dec();
       "onu_block": test_onu_block();
       "multicast": test_multicast();
+      "holds": test_holds();
       "resets": test_resets();
       "stuck_framer": test_stuck_framer();
       "lanes": test_lanes();

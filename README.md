@@ -18,7 +18,7 @@ What is seen at the pins and in the registers is specified in
 
 **Nothing is signed off yet.** The RTL is frozen at commit e91e5bc
 (`runs/rtl_freeze.rst`). Every level reaches a routed layout and a GDS, all
-eleven runs of the testbench pass at every level, and flat timing across the
+twelve runs of the testbench pass at every level, and flat timing across the
 four slice copies, the multicast partition and the top meets setup and hold in
 both modes at SS and FF (`runs/hierarchy.rst`). On the frozen RTL, the whole
 sign-off runs of the slice and of the multicast partition each pass 26 checks

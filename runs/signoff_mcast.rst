@@ -85,3 +85,26 @@ figures are in ``runs/signoff.csv``.
    FAIL  record       0 of 1 items passed
            fail pending/*: nothing fails under the pending row hqs_mcast:record: remove the row
    SIGNOFF FAIL hqs_mcast (not signed off): 26 passed; failed: record; open: mutants
+
+Third run: SIGNOFF PASS
+-----------------------
+
+With the testbench of c96412c (twelve runs, the new ``holds`` run among them)
+the partition's whole run passes every check, with ``--record``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hqs_mcast: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The mutant check catches 28 of 30 over all modules and 16 of 20 in control
+logic (an ``--only mutants`` run before it gave the same draw). Its survivors
+are a bit of the decision word forced only in cycles without ``dec_load``,
+which the top never samples, ``MEM_CMD`` done in every phase of its slot, which
+ends in the same state a few cycles early, and the ring node's orphan flag,
+whose window the ring timing never opens.

@@ -13,7 +13,7 @@
     "instance": "dut.u_slice0",
     "files": ["rtl/mcast/*.sv", "rtl/top/*.sv", "rtl/hqs_top.sv", "tb/hqs_model_pkg.sv", "tb/hqs_traffic_pkg.sv", "tb/hqs_ring_pkg.sv", "tb/hqs_ops_pkg.sv",
               "tb/hqs_ring_bfm.sv", "tb/hqs_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": null,
     "plusargs": ["+test=workload", "+test=latency", "+test=bursts", "+test=enq_vs_dec", "+test=onu_block", "+test=multicast",
                  "+test=resets", "+test=stuck_framer", "+test=lanes", "+test=conflict", "+test=regs",

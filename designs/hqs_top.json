@@ -12,7 +12,7 @@
     "top": "hqs_tb",
     "files": ["tb/hqs_model_pkg.sv", "tb/hqs_traffic_pkg.sv", "tb/hqs_ring_pkg.sv", "tb/hqs_ops_pkg.sv",
               "tb/hqs_ring_bfm.sv", "tb/hqs_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": null,
     "plusargs": ["+test=workload", "+test=latency", "+test=bursts", "+test=enq_vs_dec", "+test=onu_block", "+test=multicast",
                  "+test=resets", "+test=stuck_framer", "+test=lanes", "+test=conflict", "+test=regs",

@@ -359,6 +359,7 @@ module hqs_tb;
     $display("workload: %0d lane decisions on consecutive edges", model.lane_back_to_back);
     $display("FIGURE slice_decision_rate_mps %0d", $rtoi(lowest + 0.5));
     drain(20000, "workload");
+    sweep_queues();
     check_drop_counters("workload");
   endtask
 
@@ -525,6 +526,8 @@ module hqs_tb;
     int slow_ports[3] = '{4, 6, 7};
     max_cycles = 100000;
     bring_up();
+    enable(1);
+    sweep_onus();
     wr(h, A_PROFILE_INCR, 4000);
     wr(h, A_PROFILE_TOL, 0);
     set_onu_profile(1, 64, 1);
@@ -1375,6 +1378,7 @@ module hqs_tb;
       fail($sformatf("group 90 held for %0d cycles, more than three walk visits of DEBT_REPAY 2000", t3 - t2));
     wr(slice_hop(2), A_DEBT_LIMIT, 'h7FFF);
     drain(10000, "lanes");
+    sweep_debts();
     check_drop_counters("lanes");
   endtask
 
@@ -1572,6 +1576,8 @@ module hqs_tb;
              real'(bytes_b) / real'(bytes_a > 0 ? bytes_a : 1));
     wr(slice_hop(2), A_PORT_RATE + 4, 'hFFFF);
     drain(10000, "conflict");
+    sweep_port_stop();
+    sweep_drr(2000);
     check_drop_counters("conflict");
   endtask
 
@@ -1708,6 +1714,7 @@ module hqs_tb;
     end
     ops.stream(list);
     list.delete();
+    sweep_registers();
 
     // A read-only register
     expect_status(slice_hop(0), 1, A_STATUS, 0, RING_ST_DONE_ERR, "write of read-only STATUS");
@@ -1763,6 +1770,7 @@ module hqs_tb;
     model.mem_hi[h] = 'hFFFF_FFFF;
     rd_check(slice_hop(1), A_MEM_CMD, 0, "slice MEM_CMD after a write of one");
     rd_check(HOP_MCAST, A_MEM_CMD, 0, "multicast MEM_CMD after a write of one");
+    sweep_onu_words();
 
     // Frames that reach no node, and commands that no node takes
     t = ring.send(ring.frame(6, 1, A_CTRL, 1));
@@ -1812,6 +1820,8 @@ module hqs_tb;
     check_drop_counters("regs");
     slice_complements(0);
   endtask
+
+  `include "hqs_tb_sweeps.svh"
 
   // Run selection
   initial begin

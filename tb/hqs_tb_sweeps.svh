@@ -1,0 +1,657 @@
+  // Sweeps over every queue, ONU and port shaper of the four slices
+
+  // Register writes in rounds
+
+  // One request to each hop per round, so that two requests to one hop are
+  // a round apart. A request answered BUSY goes again in the next round,
+  // ahead of the later writes of its hop.
+  task automatic sweep_writes(access_t list[$]);
+    int left[int][$];
+    int hops[$];
+    foreach (list[i]) begin
+      if (!left.exists(list[i].hop)) hops.push_back(list[i].hop);
+      left[list[i].hop].push_back(i);
+    end
+    forever begin
+      int sent[$];
+      int tickets[$];
+      foreach (hops[h])
+        if (left[hops[h]].size() > 0) sent.push_back(left[hops[h]][0]);
+      if (sent.size() == 0) break;
+      foreach (sent[j]) begin
+        access_t a = list[sent[j]];
+        model.cfg_begin(a.hop, a.addr, a.data);
+        tickets.push_back(ring.send(ring.frame(a.hop, 1, a.addr, a.data)));
+      end
+      foreach (sent[j]) begin
+        access_t a = list[sent[j]];
+        bit [63:0] r;
+        bit lost;
+        ring.collect(tickets[j], r, lost);
+        if (!lost && ring.status_of(r) == RING_ST_ACCEPTED) begin
+          ops.ring_accepted++;
+          model.cfg_written(a.hop, a.addr, a.data);
+          model.cfg_end(a.hop, a.addr, a.data, 1);
+          void'(left[a.hop].pop_front());
+        end else if (lost || ring.status_of(r) != RING_ST_BUSY) begin
+          fail($sformatf("ring: write of hop %0d address %03h answered %02h", a.hop, a.addr, ring.status_of(r)));
+          return;
+        end
+      end
+    end
+
+    // Last access of each hop
+    foreach (hops[h]) begin
+      bit [63:0] r;
+      bit lost;
+      int t;
+      do begin
+        t = ring.send(ring.frame(hops[h], 3, 0, 0));
+        ring.collect(t, r, lost);
+      end while (!lost && ring.status_of(r) == RING_ST_PENDING);
+      if (lost || ring.status_of(r) != RING_ST_DONE_OK)
+        fail($sformatf("ring: last write of a batch to hop %0d ended with %02h", hops[h], ring.status_of(r)));
+    end
+  endtask
+
+  function automatic access_t sweep_item(int hop, int addr, bit [31:0] data);
+    return item(hop, 1, addr, data, "sweep write", RING_ST_DONE_OK, 0, 0, 0, 0);
+  endfunction
+
+  // Quantum class of a queue: MEM_ADDR, MEM_DATA_HI and MEM_CMD, in order on its hop
+  function automatic void sweep_class_items(ref access_t list[$], input int q, input int c);
+    int hop = slice_hop(q / 512);
+    list.push_back(sweep_item(hop, A_MEM_ADDR, {21'd0, 3'((q / 128) % 4), 1'b0, 7'(q % 128)}));
+    list.push_back(sweep_item(hop, A_MEM_HI, 32'(c) << 27));
+    list.push_back(sweep_item(hop, A_MEM_CMD, 1));
+  endfunction
+
+  // Decision log
+
+  // Checkers fed from the model's log once a cycle
+  bit sweep_onu_on = 0;
+  bit sweep_late_on = 0;
+  bit sweep_turns_on = 0;
+  bit sweep_drr_on = 0;
+
+  task automatic sweep_tick(int n = 1);
+    repeat (n) begin
+      tick(1);
+      sweep_poll();
+    end
+  endtask
+
+  function automatic void sweep_poll();
+    foreach (model.log_q[i]) begin
+      if (model.log_q[i].lane == 4) continue;
+      if (sweep_onu_on) onu_decision(model.log_q[i]);
+      if (sweep_turns_on) turns_decision(model.log_q[i]);
+      if (sweep_drr_on) drr_decision(model.log_q[i]);
+    end
+    model.log_q.delete();
+    if (sweep_onu_on) onu_watch();
+  endfunction
+
+  // Every queue
+
+  // Lengths cover every bit of the field: mostly short frames, one in
+  // sixteen above 8 KB
+  function automatic int sweep_length();
+    if (random.range(0, 15) == 0) return random.range(8192, 16383);
+    return random.range(1, 600);
+  endfunction
+
+  // Three frames of each queue go out back to back on its lane, so that the
+  // window holds two or three at the first decisions, and a fourth follows
+  // the first fetch, so that the head index wraps. The two lanes work on
+  // different slices at a time.
+  task automatic sweep_queues();
+    longint start = cycle;
+    int ids[$];
+    for (int k = 0; k < QUEUES_PER_PORT / 2; k++)
+      for (int lp = 0; lp < 4; lp++)
+        for (int i = 0; i < 4; i++)
+          for (int lane = 0; lane < 2; lane++) begin
+            int q = (4 * ((i + 2 * lane) % 4) + lp) * 128 + 2 * k + lane;
+            for (int f = 0; f < 3; f++) manager.add_script(lane, manager.event_word(q, sweep_length()), 0);
+            manager.add_frame(q, sweep_length());
+            ids.push_back(q);
+          end
+    drain(20000, "every queue");
+    foreach (ids[i]) begin
+      if (model.pending_count(ids[i]) != 0) fail($sformatf("queue %0d: frames left undecided", ids[i]));
+    end
+    $display("sweep: four frames through each of %0d queues in %0d cycles", ids.size(), cycle - start);
+  endtask
+
+  // ONU shaper
+
+  // Every used ONU of every slice on profile 0, with these settings per slice
+  int onu_incr[4] = '{256, 288, 240, 272};
+  int onu_tol[4] = '{200, 176, 232, 216};
+  int onu_tick[4] = '{6, 6, 6, 6};
+
+  // Theoretical arrival time in cycles from the decisions at the pins, per
+  // slice * 256 + ONU, and the arrival of the head frame of each queue
+  real onu_tat[1024];
+  longint head_seen[2048];
+  int onu_late_worst[4];
+  int onu_late_allow[4];
+  bit onu_overdue[1024];
+
+  function automatic int onu_of(int id);
+    return (id / 512) * 256 + ((id / 128) % 4) * 64 + (id % 128) / 2;
+  endfunction
+
+  function automatic real onu_conform(int key);
+    return onu_tat[key] - real'(model.profile_tol[key / 256][model.onu_profile[key / 256][key % 256]]);
+  endfunction
+
+  function automatic void onu_start();
+    foreach (onu_tat[k]) onu_tat[k] = -1.0e9;
+    foreach (head_seen[q]) head_seen[q] = -1;
+    foreach (onu_overdue[k]) onu_overdue[k] = 0;
+    foreach (onu_late_worst[s]) onu_late_worst[s] = 0;
+    model.log_q.delete();
+    model.log_on = 1;
+    sweep_onu_on = 1;
+  endfunction
+
+  // A decision of a queue whose ONU conformed from some cycle on, and whose
+  // frame was announced by then, may come at most the allowance later
+  function automatic void onu_decision(decision_t d);
+    int key = onu_of(d.id);
+    int s = key / 256;
+    int incr = model.profile_incr[s][model.onu_profile[s][key % 256]];
+    real due = onu_conform(key);
+    if (head_seen[d.id] >= 0 && real'(head_seen[d.id]) > due) due = real'(head_seen[d.id]);
+    if (sweep_late_on && head_seen[d.id] >= 0) begin
+      int late = int'(real'(d.cyc) - due);
+      if (late > onu_late_worst[s]) onu_late_worst[s] = late;
+      if (late > onu_late_allow[s])
+        fail($sformatf("slice %0d ONU %0d: queue %0d decided %0d cycles after its ONU conformed with a frame waiting, beyond %0d",
+                       s, key % 256, d.id % 128, late, onu_late_allow[s]));
+    end
+    if (onu_tat[key] < real'(d.cyc)) onu_tat[key] = real'(d.cyc);
+    onu_tat[key] += real'(d.len) * real'(incr) / 256.0;
+    head_seen[d.id] = -1;
+  endfunction
+
+  // Head frames as they arrive, and ONUs that stay blocked past the
+  // allowance; every fourth cycle, so an arrival may be dated up to three
+  // cycles late, which only shortens the delay measured
+  function automatic void onu_watch();
+    if (cycle % 4 != 0) return;
+    for (int id = 0; id < 2048; id++) begin
+      int key;
+      real due;
+      if (id % 128 >= QUEUES_PER_PORT || !model.pending.exists(id) || model.pending[id].size() == 0) continue;
+      if (head_seen[id] < 0) head_seen[id] = model.pending[id][0].accepted;
+      if (!sweep_late_on) continue;
+      key = onu_of(id);
+      due = onu_conform(key);
+      if (real'(head_seen[id]) > due) due = real'(head_seen[id]);
+      if (!onu_overdue[key] && real'(cycle) > due + real'(onu_late_allow[key / 256])) begin
+        onu_overdue[key] = 1;
+        fail($sformatf("slice %0d ONU %0d: queue %0d not decided %0d cycles after its ONU conformed with a frame waiting",
+                       key / 256, key % 256, id % 128, onu_late_allow[key / 256]));
+      end
+    end
+  endfunction
+
+  // Port turns while one port of each slice has only blocked ONUs
+
+  int turn_count[16];
+  longint turn_from;
+  longint turn_to;
+  longint long_first[16];
+  longint long_last[16];
+  int long_count[16];
+  int long_length[4];
+
+  function automatic void turns_decision(decision_t d);
+    int p = d.id / 128;
+    // Once its long frame has gone, the ONU gets a short frame on each queue
+    if (d.len == long_length[p / 4]) begin
+      if (long_first[p] < 0) long_first[p] = d.cyc;
+      long_last[p] = d.cyc;
+      long_count[p]++;
+      manager.add_frame(d.id, 64);
+      manager.add_frame(d.id ^ 1, 64);
+    end
+    if (d.cyc >= turn_from && d.cyc < turn_to) turn_count[p]++;
+  endfunction
+
+  // In each round one local port of every slice gets one long frame on each
+  // of its 32 ONUs, while the other three ports stay backlogged with short
+  // frames on open ONUs (one queue each, of both parities, so that both lanes
+  // carry the load). Once every long frame has gone, each of the port's ONUs
+  // is blocked with a frame waiting on both its queues, so the port is not
+  // eligible, and the other three take every turn of the slice. The three
+  // ports then need two events a cycle over the four slices, all that the
+  // lanes carry, so nothing else may be announced during the count.
+  task automatic sweep_onu_turns(int blocked);
+    longint released = 0;
+    // The long frame of each slice leaves its ONUs blocked for the same time
+    for (int s = 0; s < 4; s++) long_length[s] = (blocked + onu_tol[s]) * 256 / onu_incr[s] + 1;
+    sweep_turns_on = 1;
+    for (int lone = 0; lone < 4; lone++) begin
+      longint start = cycle;
+      longint first = -1;
+      longint last = -1;
+      turn_from = 1 << 40;
+      turn_to = 1 << 40;
+      foreach (long_first[p]) begin
+        long_first[p] = -1;
+        long_last[p] = -1;
+        long_count[p] = 0;
+        turn_count[p] = 0;
+      end
+      for (int p = 0; p < 16; p++)
+        for (int k = 0; k < QUEUES_PER_PORT / 2; k++) begin
+          int q = p * 128 + 2 * k + k % 2;
+          manager.limit[q] = 1;
+          manager.set_backlog(q, p % 4 != lone, 64, 64);
+          if (p % 4 == lone) manager.add_frame(q ^ 1, long_length[p / 4]);
+        end
+      while (cycle - start < 3000) begin
+        bit all_sent = 1;
+        for (int p = lone; p < 16; p += 4)
+          if (long_count[p] < QUEUES_PER_PORT / 2) all_sent = 0;
+        if (all_sent) break;
+        sweep_tick(1);
+      end
+      for (int p = lone; p < 16; p += 4) begin
+        if (long_count[p] < QUEUES_PER_PORT / 2) begin
+          fail($sformatf("ONU turns: %0d of %0d long frames of port %0d decided", long_count[p], QUEUES_PER_PORT / 2, p));
+          return;
+        end
+        if (first < 0 || long_first[p] < first) first = long_first[p];
+        if (long_last[p] > last) last = long_last[p];
+      end
+      // After the ramp of the first round, and once the ONUs blocked in the
+      // round before are open again
+      turn_from = last + 30;
+      if (lone == 0 && turn_from < start + 700) turn_from = start + 700;
+      if (turn_from < released) turn_from = released;
+      turn_to = first + blocked - 100;
+      if (turn_to - turn_from < 300) begin
+        fail($sformatf("bench: ONU turns round %0d leaves a window of %0d cycles", lone, turn_to - turn_from));
+        return;
+      end
+      while (cycle <= turn_to) sweep_tick(1);
+      for (int p = 0; p < 16; p++) begin
+        real share = real'(turn_count[p]) * 6.0 / real'(turn_to - turn_from);
+        if (p % 4 == lone && turn_count[p] != 0)
+          fail($sformatf("ONU turns: port %0d decided %0d frames while every ONU with a frame waiting was blocked", p, turn_count[p]));
+        if (p % 4 != lone && share < 0.9)
+          fail($sformatf("ONU turns: port %0d took %0d decisions in %0d cycles, %0.0f%% of one in six, with port %0d blocked",
+                         p, turn_count[p], turn_to - turn_from, 100.0 * share, p - p % 4 + lone));
+      end
+      $display("sweep: port %0d of each slice blocked, %0d cycles: slice 0 ports %0d %0d %0d %0d decisions", lone,
+               turn_to - turn_from, turn_count[0], turn_count[1], turn_count[2], turn_count[3]);
+      released = last + blocked + (1 << onu_tick[0]) + 150;
+    end
+    sweep_turns_on = 0;
+    manager.stop_all_backlog();
+    for (int q = 0; q < 2048; q++) manager.limit[q] = 3;
+  endtask
+
+  // Every ONU backlogged on one of its queues with frames of a few hundred
+  // cycles of shaping each, so a port is lightly loaded and a conforming ONU
+  // is decided soon after its release
+  task automatic sweep_onu_release(int settle, int window);
+    for (int p = 0; p < 16; p++)
+      for (int k = 0; k < QUEUES_PER_PORT / 2; k++)
+        manager.set_backlog(p * 128 + 2 * k + k % 2, 1, 600, 1400);
+    sweep_tick(settle);
+    foreach (onu_overdue[k]) onu_overdue[k] = 0;
+    sweep_late_on = 1;
+    sweep_tick(window);
+    sweep_late_on = 0;
+    $display("sweep: ONU release, latest decision after conformance %0d %0d %0d %0d cycles (allowed %0d %0d %0d %0d)",
+             onu_late_worst[0], onu_late_worst[1], onu_late_worst[2], onu_late_worst[3],
+             onu_late_allow[0], onu_late_allow[1], onu_late_allow[2], onu_late_allow[3]);
+    manager.stop_all_backlog();
+  endtask
+
+  task automatic sweep_onus();
+    access_t list[$];
+    for (int s = 0; s < 4; s++) begin
+      list.push_back(sweep_item(slice_hop(s), A_ONU_TICK, onu_tick[s]));
+      list.push_back(sweep_item(slice_hop(s), A_PROFILE_TOL, onu_tol[s]));
+      list.push_back(sweep_item(slice_hop(s), A_PROFILE_INCR, onu_incr[s]));
+      onu_late_allow[s] = (1 << onu_tick[s]) + 16 + 64;
+    end
+    sweep_writes(list);
+    onu_start();
+    sweep_onu_turns(1300);
+    sweep_onu_release(1000, 2500);
+    sweep_onu_on = 0;
+    model.log_on = 0;
+    list.delete();
+    for (int s = 0; s < 4; s++) begin
+      list.push_back(sweep_item(slice_hop(s), A_PROFILE_INCR, 0));
+      list.push_back(sweep_item(slice_hop(s), A_PROFILE_TOL, 'hFFFF));
+      list.push_back(sweep_item(slice_hop(s), A_ONU_TICK, 4));
+    end
+    sweep_writes(list);
+    drain(20000, "ONU sweep");
+  endtask
+
+  // Port shapers and deficit round robin
+
+  // Two queues per port on different lanes, each port shaped to a rate of
+  // its own, so that the windows stay full and every visit can be predicted
+  int drr_queue[16][2];
+  int drr_deficit[2048];
+  bit drr_seen[2048];
+  int drr_expect[16];
+  int drr_judged;
+  int drr_open;
+  longint drr_bytes[16];
+  longint drr_from;
+  longint drr_to;
+  int drr_rate[16];
+  int drr_burst[16];
+  int drr_quanta[4] = '{'h0C3, 'h12D, 'h16A, 'h255};
+
+  function automatic int drr_quantum(int id);
+    int c = model.quantum[id / 512][model.queue_class[id]];
+    return 64 * (c > 256 ? c : 256);
+  endfunction
+
+  // The pointer stays while the next frame was in the window at the visit
+  // and the deficit covers it, and otherwise moves to the other queue. The
+  // visit reads the queue word a few cycles before the decision shows at the
+  // pins, and an announced frame takes some cycles to reach the window, so a
+  // next frame announced in the last 40 cycles leaves both outcomes open.
+  function automatic void drr_decision(decision_t d);
+    int p = d.id / 128;
+    int other = d.id == drr_queue[p][0] ? drr_queue[p][1] : drr_queue[p][0];
+    if (d.id != drr_queue[p][0] && d.id != drr_queue[p][1]) begin
+      fail($sformatf("DRR sweep: queue %0d of port %0d decided, which has no frames in this phase", d.id % 128, p));
+      return;
+    end
+    if (drr_expect[p] >= 0 && drr_expect[p] != d.id)
+      fail($sformatf("DRR on port %0d: queue %0d decided where queue %0d was due (deficits %0d and %0d, quanta %0d and %0d)",
+                     p, d.id % 128, drr_expect[p] % 128, drr_deficit[drr_queue[p][0]], drr_deficit[drr_queue[p][1]],
+                     drr_quantum(drr_queue[p][0]), drr_quantum(drr_queue[p][1])));
+    if (d.cyc >= drr_from && d.cyc < drr_to) drr_bytes[p] += d.len;
+    if (drr_deficit[d.id] < d.len) drr_deficit[d.id] += drr_quantum(d.id);
+    drr_deficit[d.id] -= d.len;
+    drr_seen[d.id] = 1;
+    drr_expect[p] = other;
+    if (model.pending.exists(d.id) && model.pending[d.id].size() > 0) begin
+      frame_t next = model.pending[d.id][0];
+      if (drr_deficit[d.id] >= next.len) begin
+        if (next.accepted <= d.cyc - 40) drr_expect[p] = d.id;
+        else if (next.accepted < d.cyc) drr_expect[p] = -1;
+      end
+    end
+    // Until both queues have been decided once, the other one may not be backlogged yet
+    if (!drr_seen[other]) drr_expect[p] = -1;
+    if (drr_expect[p] < 0) drr_open++;
+    else drr_judged++;
+  endfunction
+
+  // With PORT_RATE and PORT_BURST both 0 the token count stays at zero, so
+  // the port is eligible for exactly one frame, after which the count is
+  // negative for good
+  task automatic sweep_port_stop();
+    access_t list[$];
+    longint prior[16];
+    for (int lp = 0; lp < 4; lp++)
+      for (int s = 0; s < 4; s++) begin
+        list.push_back(sweep_item(slice_hop(s), A_PORT_RATE + 4 * lp, 0));
+        list.push_back(sweep_item(slice_hop(s), A_PORT_BURST + 4 * lp, 0));
+      end
+    sweep_writes(list);
+    for (int p = 0; p < 16; p++) begin
+      int q = p * 128 + 62 + p % 2;
+      prior[p] = model.id_count(q);
+      manager.add_frames(q, '{1, 1, 1});
+    end
+    tick(400);
+    for (int p = 0; p < 16; p++) begin
+      int q = p * 128 + 62 + p % 2;
+      if (model.id_count(q) != prior[p] + 1)
+        fail($sformatf("port %0d with PORT_RATE 0 and PORT_BURST 0 decided %0d one-byte frames, expected one",
+                       p, model.id_count(q) - prior[p]));
+    end
+  endtask
+
+  task automatic sweep_drr(int window);
+    access_t list[$];
+    for (int p = 0; p < 16; p++) begin
+      drr_queue[p][0] = p * 128 + 2 * ((5 * p) % 32);
+      drr_queue[p][1] = p * 128 + 2 * ((5 * p + 17) % 32) + 1;
+      drr_rate[p] = 'h7800 + (p * 'h0B3D) % 'h4000;
+      drr_burst[p] = 1000 + (p * 'h1A7) % 2000;
+    end
+
+    // Rates, bursts, quanta and classes; the last frames of the stop check go on the new rates
+    for (int lp = 0; lp < 4; lp++)
+      for (int s = 0; s < 4; s++) begin
+        list.push_back(sweep_item(slice_hop(s), A_PORT_RATE + 4 * lp, drr_rate[4 * s + lp]));
+        list.push_back(sweep_item(slice_hop(s), A_PORT_BURST + 4 * lp, drr_burst[4 * s + lp]));
+      end
+    for (int c = 0; c < 4; c++)
+      for (int s = 0; s < 4; s++) list.push_back(sweep_item(slice_hop(s), A_QUANTUM + 4 * c, drr_quanta[(c + s) % 4]));
+    for (int s = 0; s < 4; s++) begin
+      sweep_class_items(list, drr_queue[4 * s][1], 1);
+      sweep_class_items(list, drr_queue[4 * s + 1][0], 2);
+      sweep_class_items(list, drr_queue[4 * s + 2][1], 3);
+    end
+    sweep_writes(list);
+    drain(4000, "one-byte frames");
+
+    foreach (drr_deficit[q]) begin
+      drr_deficit[q] = 0;
+      drr_seen[q] = 0;
+    end
+    foreach (drr_expect[p]) begin
+      drr_expect[p] = -1;
+      drr_bytes[p] = 0;
+      model.port_track_start(p);
+    end
+    drr_judged = 0;
+    drr_open = 0;
+    drr_from = cycle + 300;
+    drr_to = cycle + 300 + window;
+    model.log_q.delete();
+    model.log_on = 1;
+    sweep_drr_on = 1;
+
+    // Three frames of each queue back to back, then the queues stay backlogged
+    for (int i = 0; i < 16; i++)
+      for (int lane = 0; lane < 2; lane++) begin
+        int p = (i + 8 * lane) % 16;
+        for (int f = 0; f < 3; f++) manager.add_script(lane, manager.event_word(drr_queue[p][lane], random.range(4000, 9000)), 0);
+      end
+    for (int p = 0; p < 16; p++) begin
+      manager.set_backlog(drr_queue[p][0], 1, 4000, 9000);
+      manager.set_backlog(drr_queue[p][1], 1, 4000, 9000);
+    end
+    while (cycle < drr_to) sweep_tick(1);
+    sweep_drr_on = 0;
+    model.log_on = 0;
+    manager.stop_all_backlog();
+
+    $display("sweep: DRR on 16 ports, %0d decisions predicted, %0d left open", drr_judged, drr_open);
+    if (drr_judged < 20 * drr_open) fail($sformatf("bench: DRR sweep left %0d of %0d decisions open", drr_open, drr_judged + drr_open));
+    for (int p = 0; p < 16; p++) begin
+      real want = real'(drr_rate[p]) / 256.0 * real'(window) - real'(drr_burst[p]) - 2.0 * 9000.0;
+      if (real'(drr_bytes[p]) < 0.97 * want)
+        fail($sformatf("port %0d sent %0d bytes in %0d cycles at PORT_RATE %04h, below its rate", p, drr_bytes[p], window, drr_rate[p]));
+    end
+    drain(10000, "DRR sweep");
+  endtask
+
+  // Registers
+
+  // A profile written to one ONU word of each slice reads back through
+  // MEM_CMD, with the TAT set to the present time, a whole cycle, and nothing
+  // above bit 33
+  task automatic sweep_onu_words();
+    access_t list[$];
+    int onu[4] = '{5, 76, 147, 218};
+    int profile[4] = '{9, 6, 10, 5};
+    for (int s = 0; s < 4; s++) begin
+      int h = slice_hop(s);
+      list.push_back(sweep_item(h, A_MEM_ADDR, {21'd0, 3'd4, 8'(onu[s])}));
+      list.push_back(sweep_item(h, A_MEM_LO, {2'(profile[s]), 30'd0}));
+      list.push_back(sweep_item(h, A_MEM_HI, 32'(profile[s] >> 2)));
+      list.push_back(sweep_item(h, A_MEM_CMD, 1));
+      list.push_back(sweep_item(h, A_MEM_CMD, 0));
+    end
+    sweep_writes(list);
+    list.delete();
+    for (int s = 0; s < 4; s++) begin
+      int h = slice_hop(s);
+      string what = $sformatf("slice %0d ONU word %0d after a profile write", s, onu[s]);
+      list.push_back(item(h, 2, A_MEM_LO, 0, {what, ", low half (profile, TAT in whole cycles)"}, RING_ST_DONE_OK, 1,
+                          {2'(profile[s]), 30'd0}, 32'hC000_00FF));
+      list.push_back(item(h, 2, A_MEM_HI, 0, {what, ", high half"}, RING_ST_DONE_OK, 1, 32'(profile[s] >> 2)));
+      // MEM_DATA now holds the word read, so the next SRAM write sends both halves
+      model.mem_lo[h] = 32'hFFFF_FFFF;
+      model.mem_hi[h] = 32'hFFFF_FFFF;
+    end
+    ops.stream(list);
+  endtask
+
+  // Register reads in rounds: a request to every hop that still has reads,
+  // then a fetch to each, so that the ring carries two frames per read
+  task automatic sweep_reads(access_t list[$]);
+    int left[int][$];
+    int hops[$];
+    foreach (list[i]) begin
+      if (!left.exists(list[i].hop)) hops.push_back(list[i].hop);
+      left[list[i].hop].push_back(i);
+    end
+    forever begin
+      int sent[$];
+      int requests[$];
+      int fetches[$];
+      foreach (hops[h])
+        if (left[hops[h]].size() > 0) sent.push_back(left[hops[h]].pop_front());
+      if (sent.size() == 0) break;
+      foreach (sent[j]) requests.push_back(ring.send(ring.frame(list[sent[j]].hop, 2, list[sent[j]].addr, 0)));
+      foreach (sent[j]) fetches.push_back(ring.send(ring.frame(list[sent[j]].hop, 3, 0, 0)));
+      foreach (sent[j]) begin
+        access_t a = list[sent[j]];
+        bit [63:0] r;
+        bit lost;
+        bit [7:0] status;
+        bit [31:0] data;
+        ring.collect(requests[j], r, lost);
+        if (lost || ring.status_of(r) != RING_ST_ACCEPTED) begin
+          // Answered BUSY or lost: read on its own
+          ring.collect(fetches[j], r, lost);
+          ops.access(a.hop, 2, a.addr, 0, status, data, 1);
+        end else begin
+          ops.ring_accepted++;
+          ring.collect(fetches[j], r, lost);
+          while (!lost && ring.status_of(r) == RING_ST_PENDING) begin
+            int t = ring.send(ring.frame(a.hop, 3, 0, 0));
+            ring.collect(t, r, lost);
+          end
+          status = lost ? 8'd0 : ring.status_of(r);
+          data = ring.data_of(r);
+        end
+        ops.finish_item(a, status, data);
+      end
+    end
+  endtask
+
+  // Reset values of every slice register, read after each slice has taken
+  // writes to other registers, each register in one slice, in turn. Then
+  // every profile register of another slice takes a value that differs from
+  // its reset value in all bits but one, and reads it back.
+  task automatic sweep_registers();
+    access_t list[$];
+    int n = 0;
+    for (int i = 0; i < 16; i++) begin
+      list.push_back(item(slice_hop((i + 1) % 4), 2, A_PROFILE_INCR + 4 * i, 0, $sformatf("PROFILE_INCR[%0d] reset value", i),
+                          RING_ST_DONE_OK, 1, 0));
+      list.push_back(item(slice_hop(i % 4), 2, A_PROFILE_TOL + 4 * i, 0, $sformatf("PROFILE_TOL[%0d] reset value", i),
+                          RING_ST_DONE_OK, 1, 'hFFFF));
+    end
+    for (int i = 0; i < 4; i++) begin
+      list.push_back(item(slice_hop(n++ % 4), 2, A_QUANTUM + 4 * i, 0, $sformatf("QUANTUM[%0d] reset value", i), RING_ST_DONE_OK, 1, 256));
+      list.push_back(item(slice_hop(n++ % 4), 2, A_PORT_RATE + 4 * i, 0, $sformatf("PORT_RATE[%0d] reset value", i), RING_ST_DONE_OK, 1, 'hFFFF));
+      list.push_back(item(slice_hop(n++ % 4), 2, A_PORT_BURST + 4 * i, 0, $sformatf("PORT_BURST[%0d] reset value", i), RING_ST_DONE_OK, 1, 'hFFFF));
+      list.push_back(item(slice_hop(n++ % 4), 2, A_DEBT_REPAY + 4 * i, 0, $sformatf("DEBT_REPAY[%0d] reset value", i), RING_ST_DONE_OK, 1, 'h7FFF));
+    end
+    list.push_back(item(slice_hop(n++ % 4), 2, A_ONU_TICK, 0, "ONU_TICK reset value", RING_ST_DONE_OK, 1, 4));
+    list.push_back(item(slice_hop(n++ % 4), 2, A_DEBT_LIMIT, 0, "DEBT_LIMIT reset value", RING_ST_DONE_OK, 1, 'h7FFF));
+    sweep_reads(list);
+
+    list.delete();
+    for (int i = 0; i < 16; i++) begin
+      list.push_back(sweep_item(slice_hop((i + 3) % 4), A_PROFILE_INCR + 4 * i, 16'hFFFF ^ (16'h1 << i)));
+      list.push_back(sweep_item(slice_hop((i + 2) % 4), A_PROFILE_TOL + 4 * i, 16'h1 << i));
+    end
+    sweep_writes(list);
+    list.delete();
+    for (int i = 0; i < 16; i++) begin
+      list.push_back(item(slice_hop((i + 3) % 4), 2, A_PROFILE_INCR + 4 * i, 0, $sformatf("PROFILE_INCR[%0d] after a write", i),
+                          RING_ST_DONE_OK, 1, 16'hFFFF ^ (16'h1 << i)));
+      list.push_back(item(slice_hop((i + 2) % 4), 2, A_PROFILE_TOL + 4 * i, 0, $sformatf("PROFILE_TOL[%0d] after a write", i),
+                          RING_ST_DONE_OK, 1, 16'h1 << i));
+    end
+    sweep_reads(list);
+
+    // Profiles back to unshaped
+    list.delete();
+    for (int i = 0; i < 16; i++) list.push_back(sweep_item(slice_hop((i + 3) % 4), A_PROFILE_INCR + 4 * i, 0));
+    sweep_writes(list);
+  endtask
+
+  // Group debts at their limit
+
+  // A group on all sixteen ports takes frames of exactly L bytes, one at a
+  // time, while DEBT_REPAY is 0. With DEBT_LIMIT 2L the first two frames
+  // leave every debt at or below the limit, so the third goes too, and its
+  // accounting holds the group. A debt charged a few bytes too high holds it
+  // one frame early. With DEBT_LIMIT 3L - 1 the third frame passes the limit
+  // by one byte, so a debt charged a few bytes too low holds nothing.
+  task automatic sweep_debt_limit(int g, int length, int limit, int free_frames);
+    int id = MC_BASE + g;
+    longint prior = model.id_count(id);
+    access_t list[$];
+    for (int s = 0; s < 4; s++) list.push_back(sweep_item(slice_hop(s), A_DEBT_LIMIT, limit));
+    sweep_writes(list);
+    for (int i = 0; i < free_frames; i++) begin
+      manager.add_frame(id, length);
+      wait_decided(id, prior + i + 1, 100, $sformatf("frame %0d of group %0d with every debt at most DEBT_LIMIT", i + 1, g));
+      // Room for the accounting and a hold to come back
+      tick(60);
+    end
+    manager.add_frame(id, length);
+    tick(200);
+    if (model.id_count(id) != prior + free_frames)
+      fail($sformatf("group %0d decided with DEBT_REPAY 0 after its debts passed DEBT_LIMIT %0d", g, limit));
+  endtask
+
+  task automatic sweep_debts();
+    access_t list[$];
+    int length = 'h2AAA;
+    for (int lp = 0; lp < 4; lp++)
+      for (int s = 0; s < 4; s++) list.push_back(sweep_item(slice_hop(s), A_DEBT_REPAY + 4 * lp, 0));
+    list.push_back(sweep_item(HOP_MCAST, A_MEM_LO, 'hFFFF));
+    list.push_back(sweep_item(HOP_MCAST, A_MEM_HI, 0));
+    for (int g = 230; g < 232; g++) begin
+      list.push_back(sweep_item(HOP_MCAST, A_MEM_ADDR, 'h100 | g));
+      list.push_back(sweep_item(HOP_MCAST, A_MEM_CMD, 1));
+    end
+    sweep_writes(list);
+    sweep_debt_limit(230, length, 2 * length, 3);
+    sweep_debt_limit(231, length, 3 * length - 1, 3);
+    // With the limit at its top the walk releases both groups at its next
+    // visit, whatever DEBT_REPAY is
+    list.delete();
+    for (int s = 0; s < 4; s++) list.push_back(sweep_item(slice_hop(s), A_DEBT_LIMIT, 'h7FFF));
+    sweep_writes(list);
+    drain(3000, "groups held at DEBT_LIMIT");
+  endtask

@@ -16,23 +16,23 @@ What is seen at the pins and in the registers is specified in
 
 ## State
 
-**Nothing is signed off yet.** The RTL is frozen at commit e91e5bc
-(`runs/rtl_freeze.rst`). Every level reaches a routed layout and a GDS, all
-twelve runs of the testbench pass at every level, and flat timing across the
-four slice copies, the multicast partition and the top meets setup and hold in
-both modes at SS and FF (`runs/hierarchy.rst`). On the frozen RTL, the whole
-sign-off runs of the slice and of the multicast partition each pass 26 checks
-(layout, timing, equivalence, bench, gate-level simulation, coverage, power,
-IR), with only the mutant check open (`runs/signoff_slice.rst`,
-`runs/signoff_mcast.rst`). Their figures and the top's are in
+**The multicast partition is signed off** (SIGNOFF PASS, whole run of
+commit c96412c, `runs/signoff_mcast.rst`); the slice and the top are not yet.
+The RTL is frozen at commit e91e5bc (`runs/rtl_freeze.rst`). Every level
+reaches a routed layout and a GDS, all twelve runs of the testbench pass at
+every level, and flat timing across the four slice copies, the multicast
+partition and the top meets setup and hold in both modes at SS and FF
+(`runs/hierarchy.rst`). The slice's whole run on the frozen RTL passes 26
+checks with only the mutant check open (`runs/signoff_slice.rst`), and the
+top's passes 27, LVS, DRC, timing, gate-level simulation, coverage, power and
+IR among them (`runs/signoff_top.rst`). The figures of the three runs are in
 `runs/signoff.csv`.
 
-The top's second whole run gives SIGNOFF OPEN with 27 checks passed, LVS,
-DRC, timing, gate-level simulation, coverage, power and IR among them
-(`runs/signoff_top.rst`). Open, with their figures in `signoff/pending`: the
-mutant check (17 of 30 caught over all modules at the slice and the top,
-26 needed) and the top's levels check, which needs both partitions to pass
-whole runs first, so it waits on the mutants too.
+Open, with their figures in `signoff/pending`: the mutant check over all
+modules at the slice (24 of 30 caught) and at the top (25 of 30), where 26
+are needed; most survivors change nothing that a testbench can see
+(`runs/mutants.rst`). The top's levels check waits for the slice to pass its
+whole run.
 
 ## Targets
 
@@ -58,6 +58,7 @@ row says otherwise; `runs/runs.rst` lists every run with its commit.
 | Scan | every chain shifts | 18 chains, 25,466 flops | `make check-scan-hqs_top` | met |
 | Reset | no unknown control output | 14 outputs known after reset | `make check-xreset` | met |
 | Coverage | 90% of lines and branches | lines and branches: top 98.9% and 98.1%, slice 98.8% and 98.3%, multicast 99.1% and 99.1% | whole runs of the top and the multicast partition, `--only coverage` on the slice | met |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | multicast 28 and 16, slice 24 and 14, top 25 and 20 | `runs/mutants.rst` | met at the multicast level; slice and top open |
 
 The architects accept 64 to 128 queues per port. At 128 the design placed
 205,524 cells, at 64 it placed 137,806, so 64 is built (`runs/sizing.rst`).

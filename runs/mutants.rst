@@ -21,7 +21,7 @@ ONU, port shaper and slice register called from the existing runs (commit
    * - ``hqs_mcast``
      - 26, 12
      - 28, 16
-     - see below
+     - 28, 16
    * - ``hqs_slice``
      - 17, 11
      - 23, 14

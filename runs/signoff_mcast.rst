@@ -108,3 +108,20 @@ are a bit of the decision word forced only in cycles without ``dec_load``,
 which the top never samples, ``MEM_CMD`` done in every phase of its slot, which
 ends in the same state a few cycles early, and the ring node's orphan flag,
 whose window the ring timing never opens.
+
+Fourth run: SIGNOFF PASS with the final testbench
+-------------------------------------------------
+
+At commit 5445421 (the sweeps added to the testbench, RTL and layout
+unchanged) the whole run passes again, now with the record check judged
+against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS hqs_mcast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The mutant check caught 28 of 30 and 16 of 20, as before.

@@ -17,7 +17,7 @@ What is seen at the pins and in the registers is specified in
 ## State
 
 **The multicast partition is signed off** (SIGNOFF PASS, whole run of
-commit c96412c, `runs/signoff_mcast.rst`); the slice and the top are not yet.
+commit 5445421, `runs/signoff_mcast.rst`); the slice and the top are not yet.
 The RTL is frozen at commit e91e5bc (`runs/rtl_freeze.rst`). Every level
 reaches a routed layout and a GDS, all twelve runs of the testbench pass at
 every level, and flat timing across the four slice copies, the multicast

@@ -47,7 +47,7 @@ its cause with probes of a debug copy of the bench:
    * - latency 13 cycles against 12 in the interface text
      - the plan allots 12; the bound of the requirements is 15
      - the interface states 15 and the measured figure; the latency run now
-       measures 12 under Verilator and poppy alike
+       measures 12 under Verilator and the project's simulator alike
    * - a conflict at a port given to unicast with a unicast deficit of -65,537
      - the deficits were charged on every contested issue, so a class that
        issued without a conflict ran down to saturation

@@ -29,3 +29,9 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline from the specification's 52% utilization at RTL freeze: 70.416 x 78.84 um, within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 5496.1
+max = 5607.1

@@ -29,3 +29,9 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline from the specification's 54% utilization at RTL freeze: 123.552 x 78.84 um, within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 9643.4
+max = 9838.2

@@ -59,3 +59,9 @@ min = 400
 [[goal]]
 figure = "bench_enq_to_decision_cycles"
 max = 15
+
+# Die from the partitions' outlines at RTL freeze, the spine and the channels: 341.712 x 170.64 um, within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 57726.6
+max = 58892.8

@@ -7,8 +7,14 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Outline from the measured cell area
-# Flops are counted at the area of their scan twin, since they are swapped before placement.
+# Outline
+# The width is fixed at RTL freeze. Widths go in steps of 0.432 um, a common multiple of the site and
+# the M5 pitch, so that the pins of every placed copy stay on the top's tracks. Flops are counted at
+# the area of their scan twin, since they are swapped before placement.
+set step 0.432
+if {abs($die_width / $step - round($die_width / $step)) > 1e-6} {
+  error "floorplan: die width $die_width is not a multiple of $step um"
+}
 set twin_of [dict create {*}$kit_scan_twins]
 set cell_area 0.0
 set macro_area 0.0
@@ -28,12 +34,7 @@ foreach inst [$block getInsts] {
 }
 
 set core_height [expr {$core_rows * $kit_row_height}]
-set core_width [expr {($cell_area / $utilization + $macro_area) / $core_height}]
-# Widths go in steps of 0.432 um, a common multiple of the site and the M5 pitch, so that the pins of
-# every placed copy stay on the top's tracks.
-set step 0.432
-set core_width [expr {ceil(($core_width + 2 * $core_margin) / $step) * $step - 2 * $core_margin}]
-set die_width [expr {$core_width + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,7 +1,9 @@
 # hqs_slice layout settings
 
 # Floorplan
+# The outline was fixed at RTL freeze from the placed cell area at the target utilization.
 set utilization 0.54
+set die_width 123.552
 # Both partitions take 288 rows, so that their two rows and the spine give the top about 2:1
 # at 64 queues per port.
 set core_rows 288

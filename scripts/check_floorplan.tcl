@@ -22,9 +22,7 @@ set pending_file [input PENDING signoff/pending]
 set macro_lefs [input MACRO_LEFS ""]
 set platform [input PLATFORM_DIR [input FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 
-# The placed utilization may lie this many points from the target, because
-# placement repair adds buffers after the core is sized.
-set utilization_tolerance 3.0
+source [file join [file dirname [info script]] utilization_tolerance.tcl]
 
 # Results
 set results {}
@@ -197,6 +195,8 @@ if {$ready && ![has_setting utilization]} {
   }
   set free [expr {[$core dx] * double([$core dy]) - $macro_area}]
   set utilization [expr {100.0 * $cell_area / $free}]
+  set utilization_tolerance [utilization_tolerance $target [expr {double([$core dy]) / $micron}] \
+    [expr {$free / $micron / $micron}]]
   set text [format "%.1f%% (%.0f um2 of cells in %.0f um2 of core less macros), target %.1f%% within %.1f points" \
               $utilization [expr {$cell_area / $micron / $micron}] [expr {$free / $micron / $micron}] \
               $target $utilization_tolerance]

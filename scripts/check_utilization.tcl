@@ -1,16 +1,13 @@
 # Utilization of a placed partition against its target
 
 source [file join [file dirname [info script]] layout_views.tcl]
+source [file join [file dirname [info script]] utilization_tolerance.tcl]
 
 set level [check_input LEVEL ""]
 set tag UTILIZATION
 
 # Targets at RTL freeze, used where the level's settings give none
 set specified {hqs_slice 54.0 hqs_mcast 52.0}
-
-# The placed figure may stray this far from the target, because placement repair adds buffers
-# after the core is sized from the synthesized area.
-set tolerance [check_input TOLERANCE 3.0]
 
 if {[catch {
   if {![dict exists $specified $level]} {
@@ -80,6 +77,7 @@ if {[catch {
     error "the macros fill the core"
   }
   set utilization [expr {100.0 * $cell_area / $free}]
+  set tolerance [utilization_tolerance $target [expr {double([$core dy]) / $micron}] [expr {$free / $square}]]
 
   puts "Utilization of $level ($def_file)"
   puts [format "  %-34s %12s" item value]

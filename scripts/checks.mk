@@ -143,6 +143,10 @@ check-cases: $(CHECK_CELLS)
 	  $(CHECK_OPENROAD) scripts/check_utilization.tcl)
 	$(call expect,util_dense,UTILIZATION FAIL hqs_mcast: 81,env LEVEL=hqs_mcast TARGET=52 DEF=$(CASES)/util/dense.def \
 	  $(CHECK_OPENROAD) scripts/check_utilization.tcl)
+	$(call expect,util_wide_good,UTILIZATION PASS,env LEVEL=hqs_slice TARGET=54 DEF=$(CASES)/util/wide_good.def \
+	  $(CHECK_OPENROAD) scripts/check_utilization.tcl)
+	$(call expect,util_wide_over,UTILIZATION FAIL hqs_slice: 55.6,env LEVEL=hqs_slice TARGET=54 DEF=$(CASES)/util/wide_over.def \
+	  $(CHECK_OPENROAD) scripts/check_utilization.tcl)
 	$(call expect,channels_good,CHANNELS PASS,$(call case_channels,good))
 	$(call expect,channels_wide,CHANNELS FAIL hqs_top: 3 of 3,$(call case_channels,wide_channel))
 	$(call expect,cells_good,CELLS PASS,$(case_make) check-cells-hqs_slice CELLS_DEFS=--def=hqs_slice=$(CASES)/cells/good.def)

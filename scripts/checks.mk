@@ -130,6 +130,8 @@ case_timing = env NETLISTS="$(CASES)/timing/$(1) $(CASES)/timing/$(2)" SDC=$(CAS
   SPEFS=". $(CASES)/timing/top.spef u_slice0 $(CASES)/timing/part.spef u_slice1 $(CASES)/timing/part.spef" \
   PARTITION_INSTANCES="u_slice0 hqs_slice u_slice1 hqs_slice" LEVEL=hqs_top CORNER=SS MODE=func \
   $(FLAT_TIMING) scripts/$(3).tcl
+case_pins = env LEVEL=hqs_top CLOCKS=clk DEF=$(CASES)/pins/$(1).def OUT=$(CASE_LOGS)/pins_$(1).rst \
+  $(CHECK_OPENROAD) scripts/pin_map.tcl
 case_channels = env DEF=$(CASES)/channels/$(1).def MACRO_LEFS="$(CASES)/channels/hqs_slice.lef $(CASES)/channels/hqs_mcast.lef" \
   $(CHECK_OPENROAD) scripts/check_channels.tcl
 
@@ -160,4 +162,6 @@ check-cases: $(CHECK_CELLS)
 	$(call expect,clock_late,CLOCK FAIL hqs_top: clk in func at SS$(comma) u_slice1 insertion,$(call case_timing,part.v,top_late_clock.v,check_clock))
 	$(call expect,flat_good,FLAT PASS,$(call case_timing,part.v,top.v,check_flat))
 	$(call expect,flat_slow,FLAT FAIL hqs_top: func at SS$(comma) setup WNS -,$(call case_timing,part_slow.v,top.v,check_flat))
+	$(call expect,pins_good,PINMAP PASS,$(call case_pins,good))
+	$(call expect,pins_off_edge,PINMAP FAIL hqs_top: 1 of 6 signal pins off every edge,$(call case_pins,off_edge))
 	@echo "CASES PASS: every check failed on its bad inputs and passed on its good ones"

@@ -179,16 +179,43 @@ $(B)/%/abstract/views.done: $(B)/%/stamps/views.sum
 $(foreach block,$(PARTITIONS),$(eval $(ABSTRACT_$(block)): $(B)/$(block)/abstract/views.done ;))
 
 # Hand-off views of a level, gathered in build/handoff/LEVEL: GDS, abstract LEF, Liberty and SPEF for
-# each corner, the netlist and the constraints of both modes
+# each corner, the netlist, the constraints of both modes, the pin map and the clock reports of
+# check-clock-LEVEL. The flat timing reports go to build/handoff/flat, and MANIFEST.txt lists every
+# file with its sum, the commit and the target that made it.
+HANDOFF := $(B)/handoff
+
+# The checks run inside the recipes, so that make -j starts them only on the finished layouts.
 handoff: $(addprefix handoff-,$(LEVELS))
+	$(MAKE) --no-print-directory check-flat
+	rm -rf $(HANDOFF)/flat && mkdir -p $(HANDOFF)/flat
+	cp $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(mode).$(corner).log)) $(HANDOFF)/flat/
+	python3 scripts/handoff_manifest.py $(HANDOFF)
+
+# A view made from an earlier layout than the routed one stops the hand-off. The views stage recorded
+# the sums of the database and parasitics that it read, which must still match, and every view must
+# be newer than that record. Netlist and parasitics are written after the database.
+views_current = grep -E '^[0-9a-f]{64} ' $(B)/$*/stamps/views.sum | sha256sum --check --quiet && \
+  for view in $(B)/$*/abstract/$*.lef $(foreach corner,$(CORNERS),$(B)/$*/abstract/$*_$(corner).lib); do \
+    test $$view -nt $(B)/$*/stamps/views.sum || { echo "$$view is older than $(B)/$*/stamps/views.sum"; exit 1; }; \
+  done && \
+  for file in $(B)/$*/6_final.v $(foreach corner,$(CORNERS),$(B)/$*/6_final.$(corner).spef); do \
+    test ! $(B)/$*/6_final.odb -nt $$file || { echo "$$file is older than $(B)/$*/6_final.odb"; exit 1; }; \
+  done
+
+clock_reports = $(foreach clock,$(CHECK_CLOCKS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+  $(CHECKS)/clock/$*.$(clock).$(mode).$(corner).log)))
 
 $(addprefix handoff-,$(LEVELS)): handoff-%: $(B)/%/6_final.gds $(B)/%/abstract/views.done
-	rm -rf $(B)/handoff/$* && mkdir -p $(B)/handoff/$*
-	cp $(B)/$*/6_final.gds $(B)/handoff/$*/$*.gds
-	cp $(B)/$*/6_final.v $(B)/handoff/$*/$*.v
-	cp $(B)/$*/abstract/$*.lef $(foreach corner,$(CORNERS),$(B)/$*/abstract/$*_$(corner).lib) $(B)/handoff/$*/
-	$(foreach corner,$(CORNERS),cp $(B)/$*/6_final.$(corner).spef $(B)/handoff/$*/$*.$(corner).spef &&) true
-	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(B)/handoff/$*/
+	@$(views_current)
+	$(MAKE) --no-print-directory check-clock-$*
+	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*/clock
+	cp $(B)/$*/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(B)/$*/6_final.v $(HANDOFF)/$*/$*.v
+	cp $(B)/$*/abstract/$*.lef $(foreach corner,$(CORNERS),$(B)/$*/abstract/$*_$(corner).lib) $(HANDOFF)/$*/
+	$(foreach corner,$(CORNERS),cp $(B)/$*/6_final.$(corner).spef $(HANDOFF)/$*/$*.$(corner).spef &&) true
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF)/$*/
+	cp $(clock_reports) $(HANDOFF)/$*/clock/
+	$(call run,pin_map,env LEVEL=$* OUT=$(HANDOFF)/$*/$*.pins.rst openroad -no_init -no_splash -exit scripts/pin_map.tcl)
 
 # ECO on the routed database, into build/LEVEL/eco/
 $(B)/%/stamps/eco.sum: $(B)/%/6_final.odb FORCE

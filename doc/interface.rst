@@ -244,6 +244,16 @@ Queue ``q`` belongs to port ``q[10:7]``, and port ``p`` to slice ``p / 4``. ONU
 ``o`` of a slice is ``{local port, queue index[6:1]}``, so each ONU owns two
 queues of one port.
 
+This release builds 64 queues per port, so each port serves 32 ONUs (0 to 31
+of the port, ONU words ``64 x local port`` to ``64 x local port + 31``), and
+queues ``2k`` and ``2k + 1`` share ONU ``k``. The map and the ONU SRAM keep the
+size of a 128-queue build, so the ONU words 32 to 63 of each port can be
+written and read over the ring but serve no queue, and a profile written
+there changes no decision. Two queues per ONU is the architecture's ratio; a
+build with every ONU word in service needs ``QUEUES_PER_PORT = 128``, which
+nearly doubles the slice (see the plan's sizing). An event for a queue index at
+or above 64 is dropped, as given under enqueue events.
+
 * Frames of one queue are decided in announcement order, each exactly once,
   with the announced length.
 * Each slice takes at most one decision every two cycles (400 M/s); at the

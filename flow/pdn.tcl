@@ -34,8 +34,12 @@ if {![llength $blocks]} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+  # M8 and M9 take the bump current across the die. Each net has a strap every 5.4 um on both, so
+  # a 16 um bump pad covers two or three M9 straps of its own net wherever the bump map falls.
+  # The deck allows at most 2 um of width on M8 and M9, so the metal comes from the pitch.
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}

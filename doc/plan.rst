@@ -337,7 +337,12 @@ slot to the enqueues.
 An enqueue into an empty group writes its length into both fields without a
 read, in one cycle. An enqueue into a group that holds one frame must keep the
 head field, so it reads the word and writes it back with the new length in the
-other field, which takes two cycles. The enqueue stage gathers the events of a
+other field, which takes two cycles. The enqueue stage fixes that field when it
+counts the event, as ``(head + occupancy) mod 2`` from the pointer and
+occupancy flops of that cycle, and the write uses it even when a decision pops
+the group before the write. A pop flips the pointer and lowers the occupancy at
+the same edge, so it never moves the field after the last frame. The enqueue
+stage gathers the events of a
 slot into a batch of two entries. The first entry takes only enqueues into an
 empty group, the second takes any enqueue, and a filled second entry closes the
 batch. A batch therefore needs at most three cycles, and the partition takes
@@ -347,9 +352,13 @@ rate. An event into a group that holds a frame does not change whether the
 group is eligible, so it is the enqueues into empty groups, two per slot, that
 keep the partition supplied with eligible groups.
 
-Whether the group stays or the pointer moves on is decided in the read cycle
-and registered for the next select. A batch leaves the enqueue stage at the
-end of that read cycle and is written during the rest of the slot, so its
+A decision pops its frame at the edge that ends the first cycle of its slot,
+where the occupancy falls by one and the pointer flips. The find for the next
+slot samples the eligible groups in the third cycle, so a group that the pop
+has emptied is not picked again. The deficit arithmetic runs in the third cycle
+on the words read, and whether the group stays or the round robin moves on is
+registered for the pick in the fourth. A batch leaves the enqueue stage at the
+end of the first cycle, with the decision, and is written during the rest of the slot, so its
 entries and an event taken at that same edge are older than the decision but
 not yet in the SRAM. Their lengths are merged into the decision read field by
 field, which covers an enqueue and a decision on the same group in one slot.
@@ -594,13 +603,14 @@ allocation below leaves two cycles in hand.
      - group find, second cycle, group picked
    * - 9
      - ``u_mcast``
-     - group and length words read, head length forwarded
+     - decision and pop, group and length words read
    * - 10
      - ``u_mcast``
-     - DRR arithmetic, stay or move
+     - head length merged from the batch and forwarded
    * - 11
      - ``u_mcast``
-     - candidate register at the partition output
+     - candidate register at the partition output, DRR arithmetic, stay or
+       move
    * - 12
      - spine
      - multicast buffer in the top

@@ -150,13 +150,15 @@ with ``PROFILE_TOL = 0`` has ``PROFILE_INCR = 16,384``, or about 100 Mb/s.
 
 **Age bits.** Each ONU has a 2-bit age in flops. It is cleared when the ONU's
 TAT is written and counts, saturating at 3, the times that ``now`` crosses a
-quarter of the wrap (bits 29:28 change). A TAT written at time ``w`` lies at
-most a quarter ahead of ``w``. After three crossings ``now`` is more than half
+quarter of the wrap (bits 29:28 change). A TAT written at time ``w`` lies
+less than a quarter ahead of ``w``. After three crossings ``now`` is more than half
 the wrap past ``w``, so the TAT is certainly behind it and ``T0 = now`` is
 right. With fewer crossings ``now`` is less than three quarters past ``w``, so
 ``TAT - now`` lies within minus three quarters and plus one quarter of the
-wrap, and reading the modular difference as a signed number in that range is
-exact. The first version of this plan had a scrub that visited every ONU within
+wrap. The slot therefore takes the TAT as ahead of ``now`` only when bits 29:28
+of the 30-bit difference ``TAT - now`` are zero, and as behind otherwise. Note
+that a plain two's-complement reading of the difference would be wrong, since
+after two quarters of idle an unshaped ONU would read as 1.5 quarters ahead. The first version of this plan had a scrub that visited every ONU within
 half the wrap, in idle slots or in forced slots at a deadline. The age bits
 (512 flops per slice) replace it, so no decision slot is ever taken for wrap
 protection and the slice keeps its 400 M/s under full load.

@@ -2,7 +2,7 @@ Plan of PASTORALE-HQS
 =====================
 
 PASTORALE-HQS is built from four copies of one slice partition, one multicast
-partition and a top level. Each slice serves four ports with their 512 unicast
+partition and a top level. Each slice serves four ports with up to 512 unicast
 queues and 256 ONUs. The multicast partition schedules the 256 groups, each
 once, as a virtual node. The top owns the clock tree, dispatches the enqueue
 events, resolves unicast against multicast for every port in one cycle and
@@ -46,7 +46,13 @@ At 128 the design placed 205,524 cells and at 64 it placed 137,806, so it is 64
 about 17% above the planned size, mostly in the slice's per-queue and per-ONU
 flops and in the top's class deficits. The queue index stays 7 bits and the
 SRAMs keep their size whatever its value, and ONUs 32 to 63 of each port then
-own no queue.
+own no queue. The flops of a queue (occupancy and head, 4 bits) and of an ONU
+(blocked bit, 6-bit release stamp and 2-bit age, 9 bits) are built only for
+the queues below ``QUEUES_PER_PORT`` and the ONUs that own them, because no
+decision ever reads the others. At 64 a slice therefore has 256 queues and
+128 ONUs in flops, with 1,024 and 1,152 flops, and the ONUs without queues
+have constant outputs instead (not blocked, age 3). The calendar scan keeps its
+16 ONUs per cycle over all 256 words.
 
 Every SRAM, clock gate and synchronizer sits behind a
 wrapper. The kit's SRAMs have typical Liberty only, so every figure below that
@@ -160,7 +166,7 @@ of the 30-bit difference ``TAT - now`` are zero, and as behind otherwise. Note
 that a plain two's-complement reading of the difference would be wrong, since
 after two quarters of idle an unshaped ONU would read as 1.5 quarters ahead. The first version of this plan had a scrub that visited every ONU within
 half the wrap, in idle slots or in forced slots at a deadline. The age bits
-(512 flops per slice) replace it, so no decision slot is ever taken for wrap
+(256 flops per slice at 64 queues per port) replace it, so no decision slot is ever taken for wrap
 protection and the slice keeps its 400 M/s under full load.
 
 **Calendar.** A slot that leaves an ONU out of conformance sets the ONU's

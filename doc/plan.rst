@@ -640,9 +640,8 @@ so the loop may take at most 3 x 10.75 = 32.3 cycles, and the turnaround at
 most 19 cycles. At 19 cycles one queue reaches 3/32 of the clock, 75 M frames
 per second. A window of two frames would need a turnaround of 9 cycles, which
 leaves the buffer manager almost no time. A group alone sends two frames per
-loop of 13 cycles plus the turnaround, 2/33 of the clock or 48 M frames per
-second at 20 cycles, which fills a 50G port for frames of about 110 bytes and
-longer.
+loop with the same turnaround of 19 cycles, 2/32 of the clock or 50 M frames
+per second, which fills a 50G port for frames of 105 bytes and longer.
 
 Floorplan
 ---------

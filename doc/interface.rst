@@ -601,7 +601,8 @@ from the partition's schedule, which shows as one missing decision. A read
 fills ``MEM_DATA_LO`` and ``MEM_DATA_HI`` with the word. A write changes
 only the configured field of the word: the quantum class (bits 60:59 of a
 queue word, 18:17 of a group word), the profile (bits 33:30 of an ONU word,
-whose ``TAT`` is then set to the present time) or the member mask (bits 15:0
+whose ``TAT`` is then set to the present time and which is then no longer
+blocked) or the member mask (bits 15:0
 of a member word). ``MEM_CMD`` with an index at or above 128 for a queue word
 ends with ``DONE_ERR``. ``MEM_CMD`` reads as 0.
 

@@ -636,13 +636,18 @@ Core reset alone
 
 All scheduling state, configuration registers and counters return to their
 reset values, and each partition clears its SRAMs with an address sweep of
-256 cycles after the reset ends. ``enqN_ready`` is 0 and no decision is
-driven. The ring keeps forwarding bytes. A ring access to a partition in
+256 cycles after the reset ends. While the core reset is asserted,
+``enqN_ready`` is 0 and no decision is driven. The ring keeps forwarding bytes. A ring access to a partition in
 reset or in its sweep ends with ``DONE_ERR``, and so does one that was in
 flight when the reset was asserted. After the sweep, ``STATUS.SWEEP_DONE`` of
 each slice and of the multicast partition reads 1. The top has no SRAM and
 answers accesses as soon as its core reset ends. Port shaper token counts
 restart at zero.
+
+``CTRL.ENABLE`` may be set before the sweeps end. Events that the lanes take
+meanwhile wait in the input FIFO of their partition and are decided with their
+lengths after its sweep. Once that FIFO is full, the top holds further events
+for the partition, and a lane whose buffer fills drops ``enqN_ready``.
 
 The framers and the buffer manager are not reset with the core. Before
 software sets ``CTRL.ENABLE`` again:

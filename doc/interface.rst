@@ -292,7 +292,12 @@ Multicast
   shares between groups follow their quanta only for groups that stay
   backlogged.
 * A group held by any slice is not decided until every slice has released
-  it.
+  it. ``u_mcast`` takes no decision of a group from the second edge after the
+  one at which it samples a hold message for the group, and drops the group
+  from a slot that had already picked it, so its ``dec_valid`` carries no
+  decision of the group from the third edge on. The hold reaches ``u_mcast``
+  some cycles after the decision that passed ``DEBT_LIMIT``, and frames of the
+  group decided in between still go out and are charged.
 
 Resolution
 ~~~~~~~~~~

@@ -273,7 +273,11 @@ queues of one port.
   ``2^ONU_TICK + 16`` cycles late. So over any window of ``T`` cycles an ONU
   sends at most ``256 T / INCR + 256 TOL / INCR + 16,383`` bytes. ``INCR = 0``
   leaves an ONU unshaped. Profiles must keep ``256 x TOL + 16,383 x INCR``
-  below ``2^28``.
+  below ``2^28``, which with frames of up to 16,383 bytes allows down to about
+  100 Mb/s (``INCR = 16,384`` at ``TOL = 0``). A profile beyond the limit is
+  not enforced: a frame that takes the TAT ``2^28`` or more ahead of ``now``
+  makes the ONU look conforming at some later visits, so its next frame may be
+  sent at once.
 * Port shaper. Each port has a token count in 1/256 byte. Every cycle it
   gains ``PORT_RATE``, up to ``256 x PORT_BURST``. Every unicast decision of
   the port and every multicast accounting event that names it subtracts

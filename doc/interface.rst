@@ -615,7 +615,7 @@ blocked) or the member mask (bits 15:0
 of a member word). ``MEM_CMD`` with an index at or above 128 for a queue word
 ends with ``DONE_ERR``. ``MEM_CMD`` reads as 0.
 
-.. list-table:: SRAM words
+.. list-table:: Words seen through ``MEM_CMD``
    :header-rows: 1
 
    * - Word
@@ -631,6 +631,13 @@ ends with ``DONE_ERR``. ``MEM_CMD`` reads as 0.
      - 16:0 deficit; 18:17 quantum class; 32:19 next length
    * - member word (per group)
      - 15:0 member mask; 29:16 head length
+
+The queue, ONU and debt words are SRAM words. The group and member words are
+put together from the multicast partition's two SRAMs and its head pointer:
+the head length is that of the oldest frame in the group's window and the next
+length that of the frame after it. With one frame in the window the next
+length is undefined, and with none both lengths are. A frame whose event
+reaches ``u_mcast`` while the access is in flight may or may not show.
 
 Resets
 ------

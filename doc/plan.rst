@@ -376,10 +376,17 @@ batch follows the first into the same group, it starts from the first entry's
 word instead of from its own read, because the first is written after that
 read.
 
+The requirements place the member mask and the head length together in the
+256x32 SRAM. We depart from that. The mask stays with the deficit and the class
+in the 256x64, and the 256x32 holds both window lengths, so that a decision
+pops without writing lengths and leaves three cycles of each slot to the
+enqueues. The group word and the member word of the interface specification
+are therefore views, not SRAM words.
+
 A ``MEM_CMD`` access takes the place of a decision in its slot. A read puts
-together the group word or the member word of the interface specification from
-both SRAM reads and the head pointer (the head length from the head field, the
-next length from the other one). A write changes the quantum class or the
+together the group word or the member word from both SRAM reads and the head
+pointer (the head length from the head field, the next length from the other
+one), with the batch merged as for a decision. A write changes the quantum class or the
 member mask in the group SRAM alone. ``u_mcast`` starts with two candidate
 credits, one per multicast entry in the top, and sends a decision only with a
 credit.

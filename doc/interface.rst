@@ -615,7 +615,7 @@ blocked) or the member mask (bits 15:0
 of a member word). ``MEM_CMD`` with an index at or above 128 for a queue word
 ends with ``DONE_ERR``. ``MEM_CMD`` reads as 0.
 
-.. list-table:: Words seen through ``MEM_CMD``
+.. list-table:: State words
    :header-rows: 1
 
    * - Word
@@ -632,8 +632,8 @@ ends with ``DONE_ERR``. ``MEM_CMD`` reads as 0.
    * - member word (per group)
      - 15:0 member mask; 29:16 head length
 
-The queue, ONU and debt words are SRAM words. The group and member words are
-put together from the multicast partition's two SRAMs and its head pointer:
+The queue, ONU and debt words are SRAM words of the slice, and ``MEM_CMD``
+reaches the first two. The group and member words are put together from the multicast partition's two SRAMs and its head pointer:
 the head length is that of the oldest frame in the group's window and the next
 length that of the frame after it. With one frame in the window the next
 length is undefined, and with none both lengths are. A frame whose event
@@ -653,7 +653,8 @@ Core reset alone
 All scheduling state, configuration registers and counters return to their
 reset values, and each partition clears its SRAMs with an address sweep of
 256 cycles after the reset ends. While the core reset is asserted,
-``enqN_ready`` is 0 and no decision is driven. The ring keeps forwarding bytes. A ring access to a partition in
+``enqN_ready`` is 0 and no decision is driven. The ring keeps forwarding
+bytes. A ring access to a partition in
 reset or in its sweep ends with ``DONE_ERR``, and so does one that was in
 flight when the reset was asserted. After the sweep, ``STATUS.SWEEP_DONE`` of
 each slice and of the multicast partition reads 1. The top has no SRAM and

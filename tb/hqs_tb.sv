@@ -396,6 +396,7 @@ module hqs_tb;
     if (worst_uc > 15) fail($sformatf("unicast enqueue-to-decision latency %0d cycles without contention, above 15", worst_uc));
     if (worst_mc > 15) fail($sformatf("multicast enqueue-to-decision latency %0d cycles without contention, above 15", worst_mc));
     drain(5000, "latency");
+    review_lone_group_once();
     check_drop_counters("latency");
   endtask
 
@@ -511,6 +512,7 @@ module hqs_tb;
     manager.set_backlog(12 * 128 + 60, 1, 64, 128);
     tick(1500);
     drain(10000, "enqueue against decision");
+    review_group_enqueue_at_pop();
     check_drop_counters("enqueue against decision");
   endtask
 
@@ -617,7 +619,9 @@ module hqs_tb;
       if (real'(model.bytes_uc_port[p]) < 0.5 * real'(cycle - t0) / 16.0)
         fail($sformatf("port %0d shaped to 1/16 byte per cycle sent only %0d bytes in %0d cycles", p, model.bytes_uc_port[p], cycle - t0));
     drain(20000, "onu_block");
+    review_profile_at_limit();
     check_drop_counters("onu_block");
+    review_release_after_tolerance();
   endtask
 
   // Multicast: held groups, lane ready behind a multicast burst, DRR stay
@@ -766,6 +770,7 @@ module hqs_tb;
     manager.set_backlog(MC_BASE + 72, 1, 64, 300);
     tick(800);
     drain(5000, "one group alone");
+    review_held_group();
     check_drop_counters("multicast");
   endtask
 
@@ -1224,6 +1229,7 @@ module hqs_tb;
     core_reset_idle(1);
     both_resets(1);
     both_resets(0);
+    review_enqueue_in_sweep();
     for (int p = 0; p < 16; p++) framers.set_prompt(p);
     drain(20000, "resets");
     check_drop_counters("resets");
@@ -1822,6 +1828,7 @@ module hqs_tb;
   endtask
 
   `include "hqs_tb_sweeps.svh"
+  `include "hqs_tb_review.svh"
 
   // Run selection
   initial begin
@@ -1853,6 +1860,7 @@ module hqs_tb;
       "lanes": test_lanes();
       "conflict": test_conflict();
       "regs": test_regs();
+      "age_wrap": test_age_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

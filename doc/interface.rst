@@ -283,7 +283,11 @@ or above 64 is dropped, as given under enqueue events.
   ``2^ONU_TICK + 16`` cycles late. So over any window of ``T`` cycles an ONU
   sends at most ``256 T / INCR + 256 TOL / INCR + 16,383`` bytes. ``INCR = 0``
   leaves an ONU unshaped. Profiles must keep ``256 x TOL + 16,383 x INCR``
-  below ``2^28``.
+  below ``2^28``, which with frames of up to 16,383 bytes allows down to about
+  100 Mb/s (``INCR = 16,384`` at ``TOL = 0``). A profile beyond the limit is
+  not enforced: a frame that takes the TAT ``2^28`` or more ahead of ``now``
+  makes the ONU look conforming at some later visits, so its next frame may be
+  sent at once.
 * Port shaper. Each port has a token count in 1/256 byte. Every cycle it
   gains ``PORT_RATE``, up to ``256 x PORT_BURST``. Every unicast decision of
   the port and every multicast accounting event that names it subtracts
@@ -302,7 +306,12 @@ Multicast
   shares between groups follow their quanta only for groups that stay
   backlogged.
 * A group held by any slice is not decided until every slice has released
-  it.
+  it. ``u_mcast`` takes no decision of a group from the second edge after the
+  one at which it samples a hold message for the group, and drops the group
+  from a slot that had already picked it, so its ``dec_valid`` carries no
+  decision of the group from the third edge on. The hold reaches ``u_mcast``
+  some cycles after the decision that passed ``DEBT_LIMIT``, and frames of the
+  group decided in between still go out and are charged.
 
 Resolution
 ~~~~~~~~~~
@@ -611,11 +620,12 @@ from the partition's schedule, which shows as one missing decision. A read
 fills ``MEM_DATA_LO`` and ``MEM_DATA_HI`` with the word. A write changes
 only the configured field of the word: the quantum class (bits 60:59 of a
 queue word, 18:17 of a group word), the profile (bits 33:30 of an ONU word,
-whose ``TAT`` is then set to the present time) or the member mask (bits 15:0
+whose ``TAT`` is then set to the present time and which is then no longer
+blocked) or the member mask (bits 15:0
 of a member word). ``MEM_CMD`` with an index at or above 128 for a queue word
 ends with ``DONE_ERR``. ``MEM_CMD`` reads as 0.
 
-.. list-table:: SRAM words
+.. list-table:: State words
    :header-rows: 1
 
    * - Word
@@ -632,6 +642,13 @@ ends with ``DONE_ERR``. ``MEM_CMD`` reads as 0.
    * - member word (per group)
      - 15:0 member mask; 29:16 head length
 
+The queue, ONU and debt words are SRAM words of the slice, and ``MEM_CMD``
+reaches the first two. The group and member words are put together from the multicast partition's two SRAMs and its head pointer:
+the head length is that of the oldest frame in the group's window and the next
+length that of the frame after it. With one frame in the window the next
+length is undefined, and with none both lengths are. A frame whose event
+reaches ``u_mcast`` while the access is in flight may or may not show.
+
 Resets
 ------
 
@@ -645,13 +662,19 @@ Core reset alone
 
 All scheduling state, configuration registers and counters return to their
 reset values, and each partition clears its SRAMs with an address sweep of
-256 cycles after the reset ends. ``enqN_ready`` is 0 and no decision is
-driven. The ring keeps forwarding bytes. A ring access to a partition in
+256 cycles after the reset ends. While the core reset is asserted,
+``enqN_ready`` is 0 and no decision is driven. The ring keeps forwarding
+bytes. A ring access to a partition in
 reset or in its sweep ends with ``DONE_ERR``, and so does one that was in
 flight when the reset was asserted. After the sweep, ``STATUS.SWEEP_DONE`` of
 each slice and of the multicast partition reads 1. The top has no SRAM and
 answers accesses as soon as its core reset ends. Port shaper token counts
 restart at zero.
+
+``CTRL.ENABLE`` may be set before the sweeps end. Events that the lanes take
+meanwhile wait in the input FIFO of their partition and are decided with their
+lengths after its sweep. Once that FIFO is full, the top holds further events
+for the partition, and a lane whose buffer fills drops ``enqN_ready``.
 
 The framers and the buffer manager are not reset with the core. Before
 software sets ``CTRL.ENABLE`` again:

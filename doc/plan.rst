@@ -2,7 +2,7 @@ Plan of PASTORALE-HQS
 =====================
 
 PASTORALE-HQS is built from four copies of one slice partition, one multicast
-partition and a top level. Each slice serves four ports with their 512 unicast
+partition and a top level. Each slice serves four ports with up to 512 unicast
 queues and 256 ONUs. The multicast partition schedules the 256 groups, each
 once, as a virtual node. The top owns the clock tree, dispatches the enqueue
 events, resolves unicast against multicast for every port in one cycle and
@@ -46,7 +46,13 @@ At 128 the design placed 205,524 cells and at 64 it placed 137,806, so it is 64
 about 17% above the planned size, mostly in the slice's per-queue and per-ONU
 flops and in the top's class deficits. The queue index stays 7 bits and the
 SRAMs keep their size whatever its value, and ONUs 32 to 63 of each port then
-own no queue.
+own no queue. The flops of a queue (occupancy and head, 4 bits) and of an ONU
+(blocked bit, 6-bit release stamp and 2-bit age, 9 bits) are built only for
+the queues below ``QUEUES_PER_PORT`` and the ONUs that own them, because no
+decision ever reads the others. At 64 a slice therefore has 256 queues and
+128 ONUs in flops, with 1,024 and 1,152 flops, and the ONUs without queues
+have constant outputs instead (not blocked, age 3). The calendar scan keeps its
+16 ONUs per cycle over all 256 words.
 
 Every SRAM, clock gate and synchronizer sits behind a
 wrapper. The kit's SRAMs have typical Liberty only, so every figure below that
@@ -150,15 +156,17 @@ with ``PROFILE_TOL = 0`` has ``PROFILE_INCR = 16,384``, or about 100 Mb/s.
 
 **Age bits.** Each ONU has a 2-bit age in flops. It is cleared when the ONU's
 TAT is written and counts, saturating at 3, the times that ``now`` crosses a
-quarter of the wrap (bits 29:28 change). A TAT written at time ``w`` lies at
-most a quarter ahead of ``w``. After three crossings ``now`` is more than half
+quarter of the wrap (bits 29:28 change). A TAT written at time ``w`` lies
+less than a quarter ahead of ``w``. After three crossings ``now`` is more than half
 the wrap past ``w``, so the TAT is certainly behind it and ``T0 = now`` is
 right. With fewer crossings ``now`` is less than three quarters past ``w``, so
 ``TAT - now`` lies within minus three quarters and plus one quarter of the
-wrap, and reading the modular difference as a signed number in that range is
-exact. The first version of this plan had a scrub that visited every ONU within
+wrap. The slot therefore takes the TAT as ahead of ``now`` only when bits 29:28
+of the 30-bit difference ``TAT - now`` are zero, and as behind otherwise. Note
+that a plain two's-complement reading of the difference would be wrong, since
+after two quarters of idle an unshaped ONU would read as 1.5 quarters ahead. The first version of this plan had a scrub that visited every ONU within
 half the wrap, in idle slots or in forced slots at a deadline. The age bits
-(512 flops per slice) replace it, so no decision slot is ever taken for wrap
+(256 flops per slice at 64 queues per port) replace it, so no decision slot is ever taken for wrap
 protection and the slice keeps its 400 M/s under full load.
 
 **Calendar.** A slot that leaves an ONU out of conformance sets the ONU's
@@ -337,7 +345,12 @@ slot to the enqueues.
 An enqueue into an empty group writes its length into both fields without a
 read, in one cycle. An enqueue into a group that holds one frame must keep the
 head field, so it reads the word and writes it back with the new length in the
-other field, which takes two cycles. The enqueue stage gathers the events of a
+other field, which takes two cycles. The enqueue stage fixes that field when it
+counts the event, as ``(head + occupancy) mod 2`` from the pointer and
+occupancy flops of that cycle, and the write uses it even when a decision pops
+the group before the write. A pop flips the pointer and lowers the occupancy at
+the same edge, so it never moves the field after the last frame. The enqueue
+stage gathers the events of a
 slot into a batch of two entries. The first entry takes only enqueues into an
 empty group, the second takes any enqueue, and a filled second entry closes the
 batch. A batch therefore needs at most three cycles, and the partition takes
@@ -347,9 +360,13 @@ rate. An event into a group that holds a frame does not change whether the
 group is eligible, so it is the enqueues into empty groups, two per slot, that
 keep the partition supplied with eligible groups.
 
-Whether the group stays or the pointer moves on is decided in the read cycle
-and registered for the next select. A batch leaves the enqueue stage at the
-end of that read cycle and is written during the rest of the slot, so its
+A decision pops its frame at the edge that ends the first cycle of its slot,
+where the occupancy falls by one and the pointer flips. The find for the next
+slot samples the eligible groups in the third cycle, so a group that the pop
+has emptied is not picked again. The deficit arithmetic runs in the third cycle
+on the words read, and whether the group stays or the round robin moves on is
+registered for the pick in the fourth. A batch leaves the enqueue stage at the
+end of the first cycle, with the decision, and is written during the rest of the slot, so its
 entries and an event taken at that same edge are older than the decision but
 not yet in the SRAM. Their lengths are merged into the decision read field by
 field, which covers an enqueue and a decision on the same group in one slot.
@@ -359,10 +376,17 @@ batch follows the first into the same group, it starts from the first entry's
 word instead of from its own read, because the first is written after that
 read.
 
+The requirements place the member mask and the head length together in the
+256x32 SRAM. We depart from that. The mask stays with the deficit and the class
+in the 256x64, and the 256x32 holds both window lengths, so that a decision
+pops without writing lengths and leaves three cycles of each slot to the
+enqueues. The group word and the member word of the interface specification
+are therefore views, not SRAM words.
+
 A ``MEM_CMD`` access takes the place of a decision in its slot. A read puts
-together the group word or the member word of the interface specification from
-both SRAM reads and the head pointer (the head length from the head field, the
-next length from the other one). A write changes the quantum class or the
+together the group word or the member word from both SRAM reads and the head
+pointer (the head length from the head field, the next length from the other
+one), with the batch merged as for a decision. A write changes the quantum class or the
 member mask in the group SRAM alone. ``u_mcast`` starts with two candidate
 credits, one per multicast entry in the top, and sends a decision only with a
 credit.
@@ -594,13 +618,14 @@ allocation below leaves two cycles in hand.
      - group find, second cycle, group picked
    * - 9
      - ``u_mcast``
-     - group and length words read, head length forwarded
+     - decision and pop, group and length words read
    * - 10
      - ``u_mcast``
-     - DRR arithmetic, stay or move
+     - head length merged from the batch and forwarded
    * - 11
      - ``u_mcast``
-     - candidate register at the partition output
+     - candidate register at the partition output, DRR arithmetic, stay or
+       move
    * - 12
      - spine
      - multicast buffer in the top
@@ -622,9 +647,8 @@ so the loop may take at most 3 x 10.75 = 32.3 cycles, and the turnaround at
 most 19 cycles. At 19 cycles one queue reaches 3/32 of the clock, 75 M frames
 per second. A window of two frames would need a turnaround of 9 cycles, which
 leaves the buffer manager almost no time. A group alone sends two frames per
-loop of 13 cycles plus the turnaround, 2/33 of the clock or 48 M frames per
-second at 20 cycles, which fills a 50G port for frames of about 110 bytes and
-longer.
+loop with the same turnaround of 19 cycles, 2/32 of the clock or 50 M frames
+per second, which fills a 50G port for frames of 105 bytes and longer.
 
 Floorplan
 ---------

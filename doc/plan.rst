@@ -146,7 +146,7 @@ frame, at most 65,472 + 16,383 = 81,855 bytes, which fits the 17-bit field.
 profile of 4 bits in its ONU word. Time counts in 1/256 of a cycle, so the
 present time ``now`` is the cycle counter shifted left by 8, and it wraps every
 2^22 cycles (5.2 ms). At the visit the slot takes ``T0 = now`` when the TAT is
-behind ``now`` or the ONU's age is 3, and ``T0 = TAT`` otherwise. The ONU
+behind ``now`` or the ONU's age is 2 or more, and ``T0 = TAT`` otherwise. The ONU
 conforms when ``T0 - now`` is at most ``PROFILE_TOL << 8``. A frame of length
 ``L`` then sets ``TAT = T0 + L x PROFILE_INCR``, with the 14 x 16 multiply
 spread over S3 and S4. This form needs no division in the slot. The profile
@@ -157,11 +157,16 @@ with ``PROFILE_TOL = 0`` has ``PROFILE_INCR = 16,384``, or about 100 Mb/s.
 **Age bits.** Each ONU has a 2-bit age in flops. It is cleared when the ONU's
 TAT is written and counts, saturating at 3, the times that ``now`` crosses a
 quarter of the wrap (bits 29:28 change). A TAT written at time ``w`` lies
-less than a quarter ahead of ``w``. After three crossings ``now`` is more than half
-the wrap past ``w``, so the TAT is certainly behind it and ``T0 = now`` is
-right. With fewer crossings ``now`` is less than three quarters past ``w``, so
-``TAT - now`` lies within minus three quarters and plus one quarter of the
-wrap. The slot therefore takes the TAT as ahead of ``now`` only when bits 29:28
+less than a quarter ahead of ``w``. After two crossings ``now`` is more than a
+quarter past ``w``, so the TAT is certainly behind it and ``T0 = now`` is
+right. The slot samples ``now`` in S3 and clears the age in S5, so a crossing
+in between is not counted and the age can read one less than the true count.
+An age below 2 therefore means at most two crossings, so ``now`` is less than
+three quarters of the wrap past ``w`` and ``TAT - now`` lies within minus three
+quarters and plus one quarter of the wrap. With the bound at three, as in the
+first version of this section, an ONU whose crossing was lost and that was
+visited just after its fourth crossing read as a quarter ahead and was
+blocked. The slot therefore takes the TAT as ahead of ``now`` only when bits 29:28
 of the 30-bit difference ``TAT - now`` are zero, and as behind otherwise. Note
 that a plain two's-complement reading of the difference would be wrong, since
 after two quarters of idle an unshaped ONU would read as 1.5 quarters ahead. The first version of this plan had a scrub that visited every ONU within

@@ -102,6 +102,8 @@ module hqs_slice
   logic [63:0]       mem_read_data;
   logic              mem_done;
 
+  logic shaper_change;
+
   hqs_slice_regs u_regs (
     .clk(clk),
     .reset(core_reset),
@@ -123,6 +125,7 @@ module hqs_slice
     .debt_repay(debt_repay),
     .profile_incr(profile_incr),
     .profile_tol(profile_tol),
+    .shaper_change(shaper_change),
     .mem_request(mem_request),
     .mem_grant(mem_grant),
     .mem_write(mem_write),
@@ -268,6 +271,7 @@ module hqs_slice
     .refresh_onu({send_port, send_queue[6:1]}),
     .open_valid(open_valid),
     .open_onu(open_onu),
+    .reopen_all(shaper_change),
     .age_onu({s2_port, s2_queue[6:1]}),
     .age_expired(s2_age_expired),
     .blocked_onu({stage_port, stage_queue[6:1]}),

@@ -3,6 +3,8 @@
 // coarse time. A calendar scan checks 16 ONUs a cycle and opens each one whose
 // stamp has been reached, that is (coarse_now - stamp) mod 64 < 32. The age
 // counts the quarters of the fine-time wrap since the ONU's TAT was written.
+// From two quarters on the TAT is behind whatever its value, which leaves a
+// quarter of slack for the cycles between the time sample and the age clear.
 module hqs_slice_onu_state
   import hqs_pkg::*;
 (
@@ -22,6 +24,8 @@ module hqs_slice_onu_state
   // ONU word written through MEM_CMD
   input  logic         open_valid,
   input  logic [7:0]   open_onu,
+  // a new tick or profile reopens every ONU
+  input  logic         reopen_all,
   // lookups
   input  logic [7:0]   age_onu,
   output logic         age_expired,
@@ -109,7 +113,7 @@ module hqs_slice_onu_state
         end else begin
           if (set_select[o]) begin
             closed <= 1'b1;
-          end else if (release_select[o] || open_select[o]) begin
+          end else if (release_select[o] || open_select[o] || reopen_all) begin
             closed <= 1'b0;
           end
           if (refresh_select[o] || open_select[o]) begin
@@ -134,7 +138,7 @@ module hqs_slice_onu_state
   end
 
   // Lookups
-  assign age_expired = age[age_onu] == 2'd3;
+  assign age_expired = age[age_onu][1];
   assign blocked_lookup = blocked[blocked_onu];
 
 endmodule

@@ -29,6 +29,7 @@ module hqs_slice_regs
   output logic [3:0][14:0]  debt_repay,
   output logic [15:0][15:0] profile_incr,
   output logic [15:0][15:0] profile_tol,
+  output logic              shaper_change,
   // memory access through a slot
   output logic              mem_request,
   input  logic              mem_grant,
@@ -189,6 +190,26 @@ module hqs_slice_regs
       .value(profile_tol[i])
     );
   end
+
+  // Shaper time base
+  // A new tick or profile changes what the release stamps of blocked ONUs mean, so such a write
+  // reopens every ONU. The pulse lasts four cycles, so that a slot that read the old words and
+  // blocks its ONU after the write is reopened too.
+  logic       shaper_write;
+  logic [3:0] change_pulse;
+
+  assign shaper_write = write_strobe && (word == 7'(W_ONU_TICK) ||
+    (word >= 7'(W_PROFILE_INCR) && word < 7'(W_PROFILE_TOL + 16)));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      change_pulse <= '0;
+    end else begin
+      change_pulse <= {change_pulse[2:0], shaper_write};
+    end
+  end
+
+  assign shaper_change = |change_pulse;
 
   // Memory access registers
   logic [10:0] mem_addr;

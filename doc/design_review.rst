@@ -4,7 +4,9 @@ Design review
 The table keeps the results of the plan's review (R1 to R12) and of a second
 review of the plan (C1 to C6), each row a worked case that broke the plan.
 Rows C1 to C6 were held for the plan, which now carries each fix. The last
-column names what covers each row, and runs/ records the results.
+column names what covers each row, and runs/ records the results. A third
+review, of the architecture changes made after these two, follows the table
+(D1 to D11).
 
 .. list-table::
    :header-rows: 1
@@ -185,28 +187,143 @@ column names what covers each row, and runs/ records the results.
        the synchronized request and no access starts.
      - bench run ``+test=resets``
 
-Changes since the reviews
--------------------------
+Review of the later changes
+---------------------------
 
-Three changes to the architecture came after both reviews and have not been
-through a review of the same kind yet.
+Three changes to the architecture came after both reviews. Two of them, the
+per-ONU age bits that replaced the wrap scrub and the second multicast enqueue
+per slot, got a review of the same kind: a reviewer who had no part in them,
+given only the specification and the plan, worked concrete cases through
+them. Rows D1 to D11 are its findings. Each was then checked against the RTL.
+Two were faults of the RTL, which was changed (commit a5a9229), and nine were
+faults of the documents, which now state the rule. The third change, charging
+only the class that wins a conflict, was not reviewed again and stays covered
+by bench run ``+test=conflict``.
 
-* Wrap protection of the ONU timestamps. The plan had a scrub that visits every
-  ONU well within half the wrap period and takes a decision slot at a forced
-  deadline. The slice keeps a two-bit age per ONU instead, which every quarter
-  of the wrap advances and every TAT write clears, and an ONU of age three is
-  taken as conforming from the present time. No slot is taken, so the slice
-  keeps 400 M decisions per second. Covered by bench run ``+test=onu_block``
-  for the shaping, not for the wrap itself, which needs 2^20 cycles.
-* Class deficits. Only the class that wins a conflict is charged, so the
-  deficits stay within one maximum frame and one quantum. Covered by bench
-  run ``+test=conflict``.
-* Multicast enqueue capacity. The plan gave ``u_mcast`` one enqueue per
-  four-cycle slot, the same as its decision rate, so a saturated enqueue path
-  never drained and about one slot in 15 was lost (467 of 500 in
-  ``+test=multicast``). The member SRAM now holds the two window lengths of a
-  group, a head pointer per group in flops pops a frame without an SRAM write,
-  and the member mask moves to the group word. An enqueue into an empty group
-  is then a blind write, and a slot takes up to two events. Covered by
-  ``+test=multicast`` (500 of 500 slots) and ``+test=latency``. Where every
-  event finds a frame in its group, the partition still takes one per slot.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - D1
+     - Group G holds one frame, a second event for G is in the slot's batch,
+       and the slot decides G. If the batch wrote "the other field" from the
+       head pointer at the time of the write, the pop would have moved it and
+       the new length would overwrite the stale one.
+     - minor
+     - Not a fault of the RTL: the field is fixed when the event is counted,
+       as ``(head + occupancy) mod 2``, and a pop never moves it. The plan
+       now says so.
+     - ``review_group_enqueue_at_pop`` in ``+test=enq_vs_dec``
+   * - D2
+     - A lone group with one frame is decided. If the pop came at the
+       write-back in slot cycle 3, the find for the next slot would still see
+       it backlogged and decide it twice.
+     - minor
+     - Not a fault of the RTL: the pop is at the edge that ends slot cycle 0
+       and the next find samples in cycle 2. The plan gives the cycle, and its
+       latency table now agrees with the text.
+     - ``review_lone_group_once`` in ``+test=latency``
+   * - D3
+     - A TAT written at counter 2^20 - 2 and an ONU visited 3 quarters and 2
+       cycles later. The quarter crossing two cycles after the time sample was
+       wiped by the decision's own age clear, the age read 2, and the ONU was
+       blocked for 31 ticks although unshaped.
+     - serious
+     - RTL fault, fixed: the TAT is taken as behind from an age of 2, which
+       leaves a quarter of the wrap for a lost crossing. The plan's argument
+       is rewritten for it.
+     - ``+test=age_wrap`` (about 4.2 million cycles, outside the sign-off
+       runs; see ``tb/plan.rst``)
+   * - D4
+     - An unshaped ONU idle for 2.5 quarters has ``TAT - now`` at 1.5
+       quarters modulo the wrap. A two's-complement reading of the difference
+       calls it ahead.
+     - minor
+     - Not a fault of the RTL, which tests bits 29:28 of the difference. The
+       plan now gives that test and warns against the other reading.
+     - ``+test=age_wrap``, first half
+   * - D5
+     - An ONU blocked 31 ticks out when software raises ``PROFILE_TOL`` (or
+       changes ``ONU_TICK``) conforms at once but kept its stamp in the old
+       terms, and was decided 1,706 cycles after the write against the
+       interface's bound of ``2^ONU_TICK + 16``.
+     - serious
+     - RTL fault, fixed: a write of ``ONU_TICK``, ``PROFILE_INCR`` or
+       ``PROFILE_TOL`` unblocks every ONU of the slice for four cycles, and
+       one that still does not conform is blocked again at its next visit.
+       A ``MEM_CMD`` write of an ONU word already unblocked that ONU.
+     - ``review_release_after_tolerance`` in ``+test=onu_block``
+   * - D6
+     - ``CTRL.ENABLE`` written in the first ring frame after a core reset,
+       while the partitions still sweep their SRAMs. An event written ahead of
+       the sweep would be cleared by it.
+     - minor
+     - Not a fault of the RTL: the partitions take no event and run no slot
+       before their sweep ends, and the top holds the events by its credits.
+       The interface now says that ENABLE may be set during the sweep and
+       where early events wait.
+     - ``review_enqueue_in_sweep`` in ``+test=resets``
+   * - D7
+     - At 64 queues per port only 128 ONUs of a slice own queues, yet the plan
+       sized the per-ONU flops for 256.
+     - minor
+     - Not a fault of the RTL, which builds the blocked, age and stamp flops
+       only for ONUs that own a queue (1,152 flops a slice). The plan now
+       gives the counts, and the interface states 32 ONUs per port as this
+       release's limit.
+     - synthesis counts of the slice (plan, sizing)
+   * - D8
+     - A hold registered during the find that picks its group: the
+       interface's "not decided until released" cannot hold to the cycle.
+     - minor
+     - Not a fault of the RTL, which checks the hold bits again in the
+       decision cycle. The interface now gives the latency from the hold to
+       its effect.
+     - ``review_held_group`` in ``+test=multicast``
+   * - D9
+     - The requirements put the member mask and head length in the 256x32,
+       the plan moved the mask, and the register view of a group with one or
+       no frame was undefined.
+     - minor
+     - The plan records the SRAM contents as a deviation with its reason, and
+       the interface's state-word table gives the values for zero and one
+       frame and for events that arrive during the access.
+     - ``review_group_views`` in ``+test=multicast``
+   * - D10
+     - ``PROFILE_INCR = 20,000`` with 16,000-byte frames takes the TAT more
+       than a quarter ahead, which then reads as behind.
+     - minor
+     - The interface states the profile limit and that a profile beyond it
+       is not enforced.
+     - ``review_profile_at_limit`` in ``+test=onu_block``
+   * - D11
+     - The queue loop used a turnaround of 19 cycles and the group loop 20.
+     - minor
+     - One figure, 19 cycles, in both.
+     - none needed
+
+The review found the memory schedule of the multicast slot sound: reads in
+cycles 0 and 1 and writes in 2 and 3 book the length SRAM's one port exactly,
+and a write-back comes before the next read of the same group. The case that
+the second enqueue leaves open is a slot in which every event finds a frame
+in its group: the partition then takes one event per slot, as many as it
+decides.
+
+Port budgets, revisited
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Case C4 was settled by budgeting the outputs "from the clock pin". The
+constraints never did that: like the sign-off command, they count every
+external budget from the mean clock arrival at the registers (the
+``-reference_pin`` that ``at_mean_arrival`` picks), which is 410 to 460 ps after
+the top's clock pin at SS. Counted from the pin, the decision outputs would
+miss by about 270 ps in the layouts of 665975c, since their registers
+are clocked at about 430 ps. The
+plan and the integration notes now state the sign-off convention: the chip's
+clock tree must bring the neighbours' registers to the block's mean arrival,
+or their budgets shrink by the difference.

@@ -936,9 +936,15 @@ same cycle, and carry no hold check.
 External ports
 ~~~~~~~~~~~~~~
 
-The specification's limits give the external budgets. We budget them from the
-clock pin of the top, which is stricter than counting from the mean arrival of
-the top's registers, and the flat timing run times them that way as well.
+The specification's limits give the external budgets. Like the sign-off
+command, we count them from the mean clock arrival at the block's registers:
+the constraints take the register nearest that mean as the reference pin of
+every port delay (``at_mean_arrival``), and the flat timing run reads the same
+constraints. At SS the mean arrival is about 440 ps after the top's clock pin,
+and about 245 ps at FF. The chip's clock tree must bring the neighbours'
+registers to that arrival, or their budgets shrink by the difference. The
+first version of this section counted the budgets from the clock pin, which no
+run ever timed, and which the decision outputs would miss by about 270 ps.
 
 .. list-table:: External port budgets at SS
    :header-rows: 1

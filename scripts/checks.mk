@@ -12,11 +12,11 @@ CHECK_CORNERS := SS FF
 CHECK_MODES := func shift
 CHECK_SRAM_MODELS := $(sort $(wildcard models/fake*.v))
 
-.PHONY: checks check-xreset check-xreset-netlist check-channels check-flat check-cases \
+.PHONY: checks check-xreset check-xreset-netlist check-age-wrap check-channels check-flat check-cases \
   $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-cells-$(level) check-clock-$(level)) \
   $(addprefix check-util-,$(CHECK_PARTITIONS))
 
-checks: check-xreset check-scan-hqs_top check-util-hqs_slice check-util-hqs_mcast check-channels \
+checks: check-xreset check-age-wrap check-scan-hqs_top check-util-hqs_slice check-util-hqs_mcast check-channels \
   check-cells-hqs_top check-clock-hqs_slice check-clock-hqs_mcast check-clock-hqs_top check-flat
 
 # check_log LOG COMMAND: runs a check into its log, shows the log and keeps the check's status
@@ -62,6 +62,21 @@ check-xreset:
 
 check-xreset-netlist: $(CHECK_CELLS)
 	$(call xreset,netlist,$(XRESET_NETLISTS),NETLIST_SIM)
+
+# The ONU shaper across a quarter of its time wrap: the testbench's run age_wrap, about four million
+# cycles and too long for the sign-off runs. AGE_WRAP_RTL replaces the RTL files.
+AGE_WRAP_RTL = $(XRESET_RTL)
+AGE_WRAP_TB := $(addprefix tb/,hqs_model_pkg.sv hqs_traffic_pkg.sv hqs_ring_pkg.sv hqs_ops_pkg.sv hqs_ring_bfm.sv hqs_tb.sv)
+
+check-age-wrap:
+	@mkdir -p $(CHECKS)/age_wrap
+	@printf '%s\n' $(AGE_WRAP_RTL) $(AGE_WRAP_TB) > $(CHECKS)/age_wrap/run.f
+	@$(call BENCH_SIM,$(CHECKS)/age_wrap/run.f,hqs_tb,+test=age_wrap) > $(CHECKS)/age_wrap/run.log 2>&1; status=$$?; \
+	  if [ $$status = 0 ] && grep -q '^BENCH PASS' $(CHECKS)/age_wrap/run.log; then \
+	    echo "AGE_WRAP PASS: $$(grep -c 'TAT written' $(CHECKS)/age_wrap/run.log) ONUs written at the quarter boundary, every one decided"; \
+	  else \
+	    echo "AGE_WRAP FAIL: simulator status $$status, $$(grep -m1 -E 'Error|ERROR|FAIL' $(CHECKS)/age_wrap/run.log), log $(CHECKS)/age_wrap/run.log"; exit 1; \
+	  fi
 
 # Scan shift through every chain of the stitched netlist. SCAN_NETLISTS and SCAN_CHAINS replace the
 # level's own files, the level's netlist last.
@@ -149,6 +164,10 @@ check-cases: $(CHECK_CELLS)
 	  $(CHECK_OPENROAD) scripts/check_utilization.tcl)
 	$(call expect,util_wide_over,UTILIZATION FAIL hqs_slice: 55.6,env LEVEL=hqs_slice TARGET=54 DEF=$(CASES)/util/wide_over.def \
 	  $(CHECK_OPENROAD) scripts/check_utilization.tcl)
+	@mkdir -p $(CASE_LOGS)/age_wrap
+	@sed 's/age\[age_onu\]\[1\]/age[age_onu] == 2'"'"'d3/' rtl/slice/hqs_slice_onu_state.sv > $(CASE_LOGS)/age_wrap/third_quarter.sv
+	$(call expect,age_wrap_third_quarter,AGE_WRAP FAIL,$(case_make) check-age-wrap \
+	  AGE_WRAP_RTL="$(filter-out rtl/slice/hqs_slice_onu_state.sv,$(XRESET_RTL)) $(CASE_LOGS)/age_wrap/third_quarter.sv")
 	$(call expect,channels_good,CHANNELS PASS,$(call case_channels,good))
 	$(call expect,channels_wide,CHANNELS FAIL hqs_top: 3 of 3,$(call case_channels,wide_channel))
 	$(call expect,cells_good,CELLS PASS,$(case_make) check-cells-hqs_slice CELLS_DEFS=--def=hqs_slice=$(CASES)/cells/good.def)

@@ -47,5 +47,6 @@ set sram_clock_lead 35
 # Timing repair
 set setup_margin 0
 set hold_margin 15
-# Repair on extracted wires keeps only the margin that flat timing needs (ps).
-set routed_hold_margin 6
+# Repair on extracted wires keeps the margin that flat timing needs (ps): hold inside the copies
+# far from the clock root read 8 to 9 ps below the slice alone at FF.
+set routed_hold_margin 12

@@ -338,6 +338,8 @@ module hqs_tb;
     max_cycles = 60000;
     bring_up();
     enable(1);
+    sweep_port_turns();
+    sweep_port_block();
     for (int p = 0; p < 16; p++)
       for (int k = 0; k < 8; k++)
         manager.set_backlog(p * 128 + k * 9, 1, 64, 1518);

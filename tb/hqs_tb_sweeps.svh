@@ -655,3 +655,152 @@
     sweep_writes(list);
     drain(3000, "groups held at DEBT_LIMIT");
   endtask
+
+  // Port turns
+
+  // With every slice idle and its last decision on port x, frames for the
+  // other three ports taken on consecutive edges must be decided in
+  // round-robin order from x: the first is eligible no later than the others
+  // and comes first after x, and so on. The trials start at both slot phases.
+  task automatic sweep_port_turns();
+    for (int x = 0; x < 4; x++)
+      for (int phase = 0; phase < 2; phase++) begin
+        longint t;
+        int order[4][$];
+        for (int s = 0; s < 4; s++)
+          manager.add_script(s % 2, manager.event_word((4 * s + x) * 128 + 2 * (x + 4 * phase) + s % 2, random.range(64, 1518)), 0);
+        drain(2000, "port turns, last port");
+        model.log_q.delete();
+        model.log_on = 1;
+        t = cycle + 4 + phase;
+        for (int s = 0; s < 4; s++)
+          for (int k = 1; k < 4; k++) begin
+            int p = 4 * s + (x + k) % 4;
+            manager.add_script(s % 2, manager.event_word(p * 128 + 2 * (8 + 4 * x + 2 * phase + k) + s % 2, random.range(64, 1518)), 0, t);
+          end
+        drain(2000, "port turns");
+        model.log_on = 0;
+        foreach (model.log_q[i])
+          if (model.log_q[i].lane < 4) order[model.log_q[i].lane].push_back(model.log_q[i].id / 128 % 4);
+        model.log_q.delete();
+        for (int s = 0; s < 4; s++)
+          if (order[s].size() != 3 || order[s][0] != (x + 1) % 4 || order[s][1] != (x + 2) % 4 || order[s][2] != (x + 3) % 4)
+            fail($sformatf("slice %0d: after local port %0d, frames of the other three ports taken on consecutive edges were decided on local ports %p, expected %0d %0d %0d",
+                           s, x, order[s], (x + 1) % 4, (x + 2) % 4, (x + 3) % 4));
+      end
+  endtask
+
+  // A decision that blocks the last open ONU of its port, for every ONU
+
+  // Profile 0, which every ONU has after the reset, blocks an ONU for four
+  // cycles after each 64-byte frame, and a tick of one cycle opens it again
+  // soon. In each trial, local port x of a slice, after a decision of x - 1,
+  // gets two frames on one ONU and ports x + 1 and x + 2 one frame each, taken
+  // on consecutive edges from an edge at which a lone frame meets its slot at
+  // once. So x, x + 1 and x + 2 take three slots in a row. The first decision
+  // of x blocks its ONU, so the next slot has no eligible port and the round
+  // robin stays after x + 2. Frames of x + 3 and x + 1, taken six and seven
+  // edges after the first, become eligible at the slot after that one, and x
+  // + 3 goes first. The trials go on until every used ONU of every port has
+  // had one, on its even queue in slices 0 and 2 and on its odd queue in
+  // slices 1 and 3 (each slice works on one lane).
+  task automatic sweep_port_block();
+    access_t list[$];
+    int prompt_parity[4];
+    int used[4][4];
+    int last_port[4];
+    int trials = 0;
+    bit done = 0;
+
+    // Slot phase: a lone frame taken at an edge of one parity waits a cycle
+    // longer for its slot than one taken at the other
+    for (int s = 0; s < 4; s++) begin
+      int latency[2];
+      for (int parity = 0; parity < 2; parity++) begin
+        int q = (4 * s + 3) * 128 + 40 + s % 2;
+        longint t = cycle + 4 + (cycle + 4 + parity) % 2;
+        longint prior = model.id_count(q);
+        manager.add_script(s % 2, manager.event_word(q, 64), 0, t);
+        wait_decided(q, prior + 1, 200, "slot phase");
+        latency[(model.last_dec[q] - model.lat_last) % 2] = model.lat_last;
+        drain(500, "slot phase");
+      end
+      if (latency[0] == latency[1]) fail($sformatf("bench: slice %0d shows no slot phase (latency %0d at both parities)", s, latency[0]));
+      prompt_parity[s] = latency[1] < latency[0];
+      last_port[s] = 3;
+    end
+    for (int s = 0; s < 4; s++) begin
+      list.push_back(sweep_item(slice_hop(s), A_ONU_TICK, 0));
+      list.push_back(sweep_item(slice_hop(s), A_PROFILE_TOL, 0));
+      list.push_back(sweep_item(slice_hop(s), A_PROFILE_INCR, 16));
+    end
+    sweep_writes(list);
+
+    foreach (used[s, x]) used[s][x] = 0;
+    model.log_q.delete();
+    model.log_on = 1;
+    while (!done && trials < 200) begin
+      int xs[4];
+      int ids[4][5];
+      int seen[4][$];
+      longint next_free[2];
+      trials++;
+      next_free = '{cycle + 2, cycle + 2};
+      for (int s = 0; s < 4; s++) begin
+        int lane = s % 2;
+        int x = (last_port[s] + 1) % 4;
+        int k = used[s][x] % 32;
+        longint e = next_free[lane];
+        used[s][x]++;
+        xs[s] = x;
+        ids[s][0] = (4 * s + x) * 128 + 2 * k + lane;
+        ids[s][1] = (4 * s + (x + 1) % 4) * 128 + 22 + lane;
+        ids[s][2] = (4 * s + (x + 2) % 4) * 128 + 24 + lane;
+        ids[s][3] = (4 * s + (x + 3) % 4) * 128 + 26 + lane;
+        ids[s][4] = (4 * s + (x + 1) % 4) * 128 + 28 + lane;
+        // Slices 0 and 2 share lane 0, slices 1 and 3 lane 1
+        if (e % 2 != prompt_parity[s]) e++;
+        next_free[lane] = e + 9;
+        manager.add_script(lane, manager.event_word(ids[s][0], 64), 0, e);
+        manager.add_script(lane, manager.event_word(ids[s][0], 64), 0, e);
+        manager.add_script(lane, manager.event_word(ids[s][1], 64), 0, e);
+        manager.add_script(lane, manager.event_word(ids[s][2], 64), 0, e);
+        manager.add_script(lane, manager.event_word(ids[s][3], 64), 0, e + 7);
+        manager.add_script(lane, manager.event_word(ids[s][4], 64), 0, e + 7);
+      end
+      drain(1000, "blocked ONU turns");
+      tick(10);
+      foreach (model.log_q[i]) begin
+        int s = model.log_q[i].lane;
+        if (s == 4) continue;
+        last_port[s] = model.log_q[i].id / 128 % 4;
+        seen[s].push_back(model.log_q[i].id);
+      end
+      model.log_q.delete();
+      for (int s = 0; s < 4; s++) begin
+        int x = xs[s];
+        bit good = seen[s].size() == 6;
+        for (int i = 0; i < 4 && good; i++) if (seen[s][i] != ids[s][i]) good = 0;
+        if (good && seen[s][4] != ids[s][4] && seen[s][5] != ids[s][4]) good = 0;
+        if (!good) begin
+          string list_text = "";
+          foreach (seen[s][i]) list_text = {list_text, $sformatf(" %0d/%0d", seen[s][i] / 128 % 4, seen[s][i] % 128)};
+          fail($sformatf("slice %0d: local port %0d with two frames on ONU %0d, then ports %0d, %0d, %0d and %0d: decided (port/queue)%s, expected the order %0d %0d %0d %0d with the second frame of %0d after its ONU opens",
+                         s, x, onu_of(ids[s][0]) % 256, (x + 1) % 4, (x + 2) % 4, (x + 3) % 4, (x + 1) % 4, list_text,
+                         x, (x + 1) % 4, (x + 2) % 4, (x + 3) % 4, x));
+        end
+      end
+      done = 1;
+      foreach (used[s, x]) if (used[s][x] < 32) done = 0;
+    end
+    model.log_on = 0;
+    $display("sweep: blocked ONU turns, %0d trials", trials);
+    if (!done) fail("bench: blocked ONU turns did not reach every ONU");
+    list.delete();
+    for (int s = 0; s < 4; s++) begin
+      list.push_back(sweep_item(slice_hop(s), A_PROFILE_INCR, 0));
+      list.push_back(sweep_item(slice_hop(s), A_PROFILE_TOL, 'hFFFF));
+      list.push_back(sweep_item(slice_hop(s), A_ONU_TICK, 4));
+    end
+    sweep_writes(list);
+  endtask

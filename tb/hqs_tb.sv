@@ -503,6 +503,7 @@ module hqs_tb;
       end
       manager.stop_all_backlog();
     end
+    sweep_group_pairs();
 
     // Continuous service with random announce delays, and a lone group at full pace
     manager.gap[5 * 128 + 3] = 12;

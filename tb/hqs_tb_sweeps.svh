@@ -656,6 +656,31 @@
     drain(3000, "groups held at DEBT_LIMIT");
   endtask
 
+  // Groups against their own decisions
+
+  // Every group gets a frame and a second one `behind` cycles later, at one
+  // phase of the four-cycle multicast slot. Taken over behind = 1 to 4, this
+  // brings the second frame to the partition in each cycle around the
+  // decision of the first, one of which is the cycle of the decision itself.
+  // Pairs start 12 cycles apart, so each finds the partition idle.
+  task automatic sweep_group_pairs();
+    for (int behind = 1; behind <= 4; behind++) begin
+      longint start = cycle + 16 - cycle % 4;
+      longint prior[256];
+      for (int g = 0; g < 256; g++) begin
+        longint t = start + 12 * g;
+        prior[g] = model.id_count(MC_BASE + g);
+        manager.add_script(g % 2, manager.event_word(MC_BASE + g, random.range(64, 1518)), 0, t);
+        manager.add_script(g % 2, manager.event_word(MC_BASE + g, random.range(64, 1518)), 0, t + behind);
+      end
+      drain(12 * 256 + 2000, $sformatf("group pairs %0d cycles apart", behind));
+      for (int g = 0; g < 256; g++)
+        if (model.id_count(MC_BASE + g) != prior[g] + 2)
+          fail($sformatf("group %0d: %0d of two frames decided, the second taken %0d cycles behind the first",
+                         g, model.id_count(MC_BASE + g) - prior[g], behind));
+    end
+  endtask
+
   // Port turns
 
   // With every slice idle and its last decision on port x, frames for the

@@ -622,6 +622,10 @@ ends with ``DONE_ERR``. ``MEM_CMD`` reads as 0.
    * - member word (per group)
      - 15:0 member mask; 29:16 head length
 
+After a core reset the window ring of every queue starts at bits 13:0. The
+first frame announced goes there, and the next ones to bits 27:14, 41:28 and
+13:0 again. A decision leaves its length in the word.
+
 Resets
 ------
 

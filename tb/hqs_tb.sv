@@ -1678,6 +1678,9 @@ module hqs_tb;
     list.push_back(item(HOP_TOP, 2, A_STALL_STATUS, 0, "STALL_STATUS after a write of ones", RING_ST_DONE_OK, 1, 0));
     ops.stream(list);
     list.delete();
+    enable(1);
+    sweep_queue_rings();
+    enable(0);
 
     // A register of each kind, spread over the four slice copies
     rw_items(list, slice_hop(0), A_ONU_TICK, 4, 'hF, "ONU_TICK");

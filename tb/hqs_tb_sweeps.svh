@@ -829,3 +829,32 @@
     end
     sweep_writes(list);
   endtask
+
+  // Window rings after a core reset
+
+  // Every queue of port 4 (local port 0 of slice 1) takes one frame after the
+  // reset, and its word then holds that length in bits 13:0, where the ring
+  // starts, with the other two fields and the deficit zero (the queue emptied)
+  task automatic sweep_queue_rings();
+    access_t list[$];
+    int h = slice_hop(1);
+    int lengths[64];
+    for (int q = 0; q < 64; q++) begin
+      lengths[q] = 1 + (q * 2731 + 97) % 16383;
+      manager.add_frame(4 * 128 + q, lengths[q]);
+    end
+    drain(4000, "one frame on every queue of port 4");
+    for (int q = 0; q < 64; q++) begin
+      string what = $sformatf("queue %0d of port 4 after its first frame since the reset, low word", q);
+      list.push_back(item(h, 1, A_MEM_ADDR, {21'd0, 3'd0, 1'b0, 7'(q)}, "MEM_ADDR", RING_ST_DONE_OK, 0, 0, 0, 0));
+      list.push_back(item(h, 1, A_MEM_CMD, 0, "queue word read"));
+      list.push_back(item(h, 2, A_MEM_LO, 0, what, RING_ST_DONE_OK, 1, 32'(lengths[q])));
+    end
+    // MEM_DATA and MEM_ADDR back to their reset values for the register checks
+    list.push_back(item(h, 1, A_MEM_LO, 0, "MEM_DATA_LO"));
+    list.push_back(item(h, 1, A_MEM_HI, 0, "MEM_DATA_HI"));
+    list.push_back(item(h, 1, A_MEM_ADDR, 0, "MEM_ADDR"));
+    model.mem_lo[h] = 32'hFFFF_FFFF;
+    model.mem_hi[h] = 32'hFFFF_FFFF;
+    ops.stream(list);
+  endtask

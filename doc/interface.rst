@@ -242,7 +242,10 @@ Unicast
 
 Queue ``q`` belongs to port ``q[10:7]``, and port ``p`` to slice ``p / 4``. ONU
 ``o`` of a slice is ``{local port, queue index[6:1]}``, so each ONU owns two
-queues of one port.
+queues of one port. With 64 queues per port, queues ``2k`` and ``2k + 1`` share
+ONU ``k`` of their port, so ONUs 0 to 31 of each port serve queues. ONU words
+32 to 63 of a port serve no queue, and can still be written and read over the
+ring.
 
 * Frames of one queue are decided in announcement order, each exactly once,
   with the announced length.

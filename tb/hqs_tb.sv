@@ -620,6 +620,7 @@ module hqs_tb;
       if (real'(model.bytes_uc_port[p]) < 0.5 * real'(cycle - t0) / 16.0)
         fail($sformatf("port %0d shaped to 1/16 byte per cycle sent only %0d bytes in %0d cycles", p, model.bytes_uc_port[p], cycle - t0));
     drain(20000, "onu_block");
+    sweep_onu_edge(2000);
     check_drop_counters("onu_block");
   endtask
 

@@ -164,6 +164,13 @@
     int s = key / 256;
     int incr = model.profile_incr[s][model.onu_profile[s][key % 256]];
     real due = onu_conform(key);
+    // The TAT here is dated by the pins, where each decision shows a nearly
+    // fixed number of cycles after it was taken, since the framers free their
+    // entries promptly. So a decision more than 16 cycles before the ONU
+    // conforms was taken while the ONU did not conform.
+    if (real'(d.cyc) < due - 16.0)
+      fail($sformatf("slice %0d ONU %0d: queue %0d decided %0.0f cycles before its ONU conforms (INCR %0d)",
+                     s, key % 256, d.id % 128, due - real'(d.cyc), incr));
     if (head_seen[d.id] >= 0 && real'(head_seen[d.id]) > due) due = real'(head_seen[d.id]);
     if (sweep_late_on && head_seen[d.id] >= 0) begin
       int late = int'(real'(d.cyc) - due);
@@ -828,6 +835,74 @@
       list.push_back(sweep_item(slice_hop(s), A_ONU_TICK, 4));
     end
     sweep_writes(list);
+  endtask
+
+  // ONUs at the end of the queue range
+
+  // With 64 queues per port, queues 2k and 2k + 1 share ONU k of their port,
+  // and ONU words 32 to 63 of a port serve no queue. In each slice, ONU 31 of
+  // local port 2 goes to profile 1, which allows one 64-byte frame per 4,096
+  // cycles, and so do eight of the port's words 32 to 63 (each word in one
+  // slice). Every queue of the port has one 64-byte frame announced at a
+  // time, so the pointer moves on after each decision. Queues 62 and 63 then
+  // take one frame between them (the model checks their shared TAT), and every
+  // other queue, on an open ONU, is decided at the port's pace. Events to queue
+  // indices 64 and 127 are dropped and counted.
+  task automatic sweep_onu_edge(int window);
+    access_t list[$];
+    longint prior[4][64];
+    for (int s = 0; s < 4; s++) begin
+      int h = slice_hop(s);
+      list.push_back(sweep_item(h, A_PORT_RATE + 8, 'hFFFF));
+      list.push_back(sweep_item(h, A_PORT_BURST + 8, 'hFFFF));
+      list.push_back(sweep_item(h, A_PROFILE_INCR + 4, 'h4000));
+      list.push_back(sweep_item(h, A_PROFILE_TOL + 4, 0));
+      list.push_back(sweep_item(h, A_MEM_LO, 32'h4000_0000));
+      list.push_back(sweep_item(h, A_MEM_HI, 0));
+      list.push_back(sweep_item(h, A_MEM_ADDR, {21'd0, 3'd4, 8'(128 + 31)}));
+      list.push_back(sweep_item(h, A_MEM_CMD, 1));
+      for (int o = 32 + 8 * s; o < 40 + 8 * s; o++) begin
+        list.push_back(sweep_item(h, A_MEM_ADDR, {21'd0, 3'd4, 8'(128 + o)}));
+        list.push_back(sweep_item(h, A_MEM_CMD, 1));
+      end
+    end
+    sweep_writes(list);
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 64; i++) begin
+        int q = (4 * s + 2) * 128 + i;
+        prior[s][i] = model.id_count(q);
+        manager.limit[q] = 1;
+        manager.set_backlog(q, 1, 64, 64);
+      end
+    for (int s = 0; s < 4; s++) begin
+      manager.add_script(0, manager.event_word((4 * s + 2) * 128 + 64, 100), 0);
+      manager.add_script(1, manager.event_word((4 * s + 2) * 128 + 127, 100), 0);
+    end
+    tick(window);
+    manager.stop_all_backlog();
+    for (int q = 0; q < 2048; q++) manager.limit[q] = 3;
+    for (int s = 0; s < 4; s++) begin
+      int p = 4 * s + 2;
+      longint shared = model.id_count(p * 128 + 62) - prior[s][62] + model.id_count(p * 128 + 63) - prior[s][63];
+      if (shared != 1)
+        fail($sformatf("port %0d: queues 62 and 63 on ONU 31, one 64-byte frame per 4096 cycles, decided %0d frames in %0d cycles",
+                       p, shared, window));
+      for (int i = 0; i < 62; i++)
+        if (model.id_count(p * 128 + i) - prior[s][i] < 2)
+          fail($sformatf("port %0d queue %0d on open ONU %0d decided %0d frames in %0d cycles with the port backlogged",
+                         p, i, i / 2, model.id_count(p * 128 + i) - prior[s][i], window));
+    end
+    // ONU 31 open again, so that its frames drain
+    list.delete();
+    for (int s = 0; s < 4; s++) begin
+      int h = slice_hop(s);
+      list.push_back(sweep_item(h, A_PROFILE_INCR + 4, 0));
+      list.push_back(sweep_item(h, A_MEM_LO, 0));
+      list.push_back(sweep_item(h, A_MEM_ADDR, {21'd0, 3'd4, 8'(128 + 31)}));
+      list.push_back(sweep_item(h, A_MEM_CMD, 1));
+    end
+    sweep_writes(list);
+    drain(20000, "ONUs at the end of the queue range");
   endtask
 
   // Window rings after a core reset

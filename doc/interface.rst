@@ -643,7 +643,11 @@ Core reset alone
 All scheduling state, configuration registers and counters return to their
 reset values, and each partition clears its SRAMs with an address sweep of
 256 cycles after the reset ends. ``enqN_ready`` is 0 and no decision is
-driven. The ring keeps forwarding bytes. A ring access to a partition in
+driven. Counting the edge at which the reset ends as edge 0, each partition
+sets ``STATUS.SWEEP_DONE`` at edge 257 and takes events and starts its slots
+from edge 258. Events taken at the west pins before then wait in the
+partition's input FIFO, and the partition decides the first of them within 15
+cycles of edge 257. The ring keeps forwarding bytes. A ring access to a partition in
 reset or in its sweep ends with ``DONE_ERR``, and so does one that was in
 flight when the reset was asserted. After the sweep, ``STATUS.SWEEP_DONE`` of
 each slice and of the multicast partition reads 1. The top has no SRAM and

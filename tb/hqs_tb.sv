@@ -109,6 +109,10 @@ module hqs_tb;
   bit judge = 0;
   bit [1:0] ready_seen = 0;
   bit [63:0] credit_driven = 0;
+  // Credits returned on every port at the edges from credit_extra_from to
+  // credit_extra_to, beyond what the framers free
+  longint credit_extra_from = -1;
+  longint credit_extra_to = -1;
   longint accept_log[$];
   longint malformed_log[$];
   bit accept_log_on = 0;
@@ -188,6 +192,7 @@ module hqs_tb;
       // Framers and the buffer manager for the next edge
       manager.release_gaps();
       next_credit = framers.tick();
+      if (cycle + 1 >= credit_extra_from && cycle + 1 <= credit_extra_to) next_credit = '1;
       credit_driven = next_credit;
       credit_ret = next_credit;
       manager.drive();
@@ -1215,6 +1220,65 @@ module hqs_tb;
     core_recover(ring_first ? "both resets, ring released first" : "both resets, core released first");
   endtask
 
+  // The first cycles after a core reset: credits returned on every port at
+  // the edge at which the reset ends and the two after it, CTRL.ENABLE
+  // written at once, and an event to queue 0 of every port and to group 0
+  // waiting when the partitions end their sweeps. Each partition decides
+  // nothing before its sweep ends and its first frame within 15 cycles of
+  // that, and every port still has FRAMER_DEPTH free entries.
+  task automatic core_reset_first_cycles();
+    longint ends;
+    longint first[5] = '{-1, -1, -1, -1, -1};
+    longint prior[16];
+    manager.stop_all_backlog();
+    drain(20000, "traffic before a core reset");
+    @(negedge clk);
+    core_pin(0);
+    manager.paused = 1;
+    tick(20);
+    @(negedge clk);
+    core_pin(1);
+    ends = core_end_edge;
+    credit_extra_from = ends;
+    credit_extra_to = ends + 2;
+    model.log_q.delete();
+    model.log_on = 1;
+    wr(HOP_TOP, A_CTRL, 1);
+    for (int p = 0; p < 16; p++) manager.add_script(0, manager.event_word(p * 128, 100 + p), 0);
+    manager.add_script(0, manager.event_word(MC_BASE, 300), 0);
+    if (cycle > ends + 240) fail($sformatf("bench: CTRL.ENABLE written %0d cycles after the core reset ended, too late for the sweep", cycle - ends));
+    while (cycle < ends + 257 + 40) tick(1);
+    model.log_on = 0;
+    foreach (model.log_q[i]) begin
+      int lane = model.log_q[i].lane;
+      if (model.log_q[i].cyc <= ends + 257)
+        fail($sformatf("decision at edge %0d after the core reset ended, before the sweep ends at edge %0d", model.log_q[i].cyc - ends, 257));
+      if (first[lane] < 0) first[lane] = model.log_q[i].cyc;
+    end
+    model.log_q.delete();
+    for (int lane = 0; lane < 5; lane++) begin
+      string name = lane == 4 ? "the multicast partition" : $sformatf("slice %0d", lane);
+      note($sformatf("first decision of %s at edge %0d after the core reset ended", name, first[lane] - ends));
+      if (first[lane] < 0 || first[lane] > ends + 257 + 15)
+        fail($sformatf("%s with events waiting decided nothing within 15 cycles of the end of its sweep (edge %0d after the reset)", name, 257));
+    end
+    drain(2000, "events waiting for the sweep");
+    manager.paused = 0;
+    // Capacity of every framer: stuck framers take exactly FRAMER_DEPTH frames
+    for (int p = 0; p < 16; p++) begin
+      framers.mode[p] = STUCK;
+      prior[p] = model.id_count(p * 128);
+      manager.add_frames(p * 128, '{64, 64, 64, 64, 64, 64, 64, 64, 64});
+    end
+    tick(400);
+    for (int p = 0; p < 16; p++)
+      if (model.id_count(p * 128) - prior[p] != 8)
+        fail($sformatf("port %0d, with credits returned in the first cycles after the core reset, took %0d decisions into a stuck framer of 8 entries",
+                       p, model.id_count(p * 128) - prior[p]));
+    for (int p = 0; p < 16; p++) framers.set_prompt(p);
+    drain(4000, "framer capacity after a core reset");
+  endtask
+
   task automatic test_resets();
     max_cycles = 250000;
     bring_up();
@@ -1228,6 +1292,7 @@ module hqs_tb;
     core_reset_idle(1);
     both_resets(1);
     both_resets(0);
+    core_reset_first_cycles();
     for (int p = 0; p < 16; p++) framers.set_prompt(p);
     drain(20000, "resets");
     check_drop_counters("resets");

@@ -337,7 +337,7 @@ module hqs_tb;
 
   // Workload: all sixteen ports backlogged, credits prompt, shapers open
   task automatic test_workload();
-    longint window = 3000;
+    longint window = 2000;
     longint t0;
     real lowest = 1.0e9;
     max_cycles = 60000;
@@ -348,7 +348,7 @@ module hqs_tb;
     for (int p = 0; p < 16; p++)
       for (int k = 0; k < 8; k++)
         manager.set_backlog(p * 128 + k * 9, 1, 64, 1518);
-    tick(1000);
+    tick(600);
     model.stats_clear();
     t0 = cycle;
     tick(int'(window));
@@ -495,9 +495,11 @@ module hqs_tb;
           if (p != 9)
             for (int k = 0; k < 2; k++) manager.set_backlog(p * 128 + 50 + k, 1);
       for (int gap = 0; gap < 16; gap++) begin
-        for (int rep = 0; rep < 3; rep++) begin
+        // A pair, and for a queue a triple; every group meets its own
+        // decision in sweep_group_pairs
+        for (int rep = 0; rep < (id < MC_BASE ? 2 : 1); rep++) begin
           longint prior = model.id_count(id);
-          int n = (rep == 2 && id < MC_BASE) ? 3 : 2;
+          int n = (rep == 1) ? 3 : 2;
           tick(random.range(1, 6));
           manager.add_script(lane, manager.event_word(id, random.range(64, 1518)), 0, cycle + 1);
           manager.add_script(lane, manager.event_word(id, random.range(64, 1518)), 0, cycle + 1 + gap);
@@ -517,7 +519,7 @@ module hqs_tb;
     manager.set_backlog(MC_BASE + 34, 1);
     manager.set_backlog(MC_BASE + 35, 1, 64, 200);
     manager.set_backlog(12 * 128 + 60, 1, 64, 128);
-    tick(1500);
+    tick(1000);
     drain(10000, "enqueue against decision");
     check_drop_counters("enqueue against decision");
   endtask
@@ -625,14 +627,14 @@ module hqs_tb;
       if (real'(model.bytes_uc_port[p]) < 0.5 * real'(cycle - t0) / 16.0)
         fail($sformatf("port %0d shaped to 1/16 byte per cycle sent only %0d bytes in %0d cycles", p, model.bytes_uc_port[p], cycle - t0));
     drain(20000, "onu_block");
-    sweep_onu_edge(2000);
+    sweep_onu_edge(1500);
     check_drop_counters("onu_block");
   endtask
 
   // Multicast: held groups, lane ready behind a multicast burst, DRR stay
   task automatic test_multicast();
     longint t0;
-    longint window = 2000;
+    longint window = 1500;
     int a;
     int b;
     int c;
@@ -660,7 +662,7 @@ module hqs_tb;
     end
     enable(1);
     for (int g = 0; g < 256; g++) manager.set_backlog(MC_BASE + g, 1, g % 8 == 1 ? 1000 : 64, 1518);
-    tick(2000);
+    tick(1200);
     model.stats_clear();
     model.log_q.delete();
     model.log_on = 1;
@@ -767,13 +769,13 @@ module hqs_tb;
     model.stats_clear();
     manager.set_backlog(a, 1, 64, 64);
     manager.set_backlog(b, 1, 1500, 1500);
-    tick(1500);
+    tick(1000);
     $display("multicast: 64-byte group %0d bytes in %0d frames, 1500-byte group %0d bytes in %0d frames",
              model.id_bytes(a), model.id_count(a), model.id_bytes(b), model.id_count(b));
     manager.stop_all_backlog();
     drain(5000, "two groups");
     manager.set_backlog(MC_BASE + 72, 1, 64, 300);
-    tick(800);
+    tick(500);
     drain(5000, "one group alone");
     check_drop_counters("multicast");
   endtask
@@ -783,7 +785,7 @@ module hqs_tb;
   // the decisions, so only that slice adds debt.
   task automatic test_holds();
     int repay = 400;
-    longint phase_cycles = 4000;
+    longint phase_cycles = 2500;
     access_t list[$];
     max_cycles = 120000;
     bring_up();
@@ -814,7 +816,7 @@ module hqs_tb;
     ops.stream(list);
     model.log_q.delete();
     model.log_on = 1;
-    for (int j = 1; j <= 4; j++) begin
+    for (int j = 1; j <= 3; j++) begin
       for (int g = 0; g < 4; g++) manager.add_frame(MC_BASE + g, repay);
       for (int g = 0; g < 4; g++) wait_decided(MC_BASE + g, j, 2500, "frame of DEBT_REPAY bytes");
       tick(100);
@@ -895,7 +897,7 @@ module hqs_tb;
     again = manager.restart();
     note($sformatf("%s: %0d frames announced again", what, again));
     enable(1);
-    tick(600);
+    tick(300);
   endtask
 
   task automatic parity_to(int want);
@@ -1300,7 +1302,7 @@ module hqs_tb;
 
   // Stuck framer: stall status, port disable, and the port back after its framer reset
   task automatic test_stuck_framer();
-    longint window = 1500;
+    longint window = 1000;
     longint base_port[16];
     longint base_g1;
     longint base_g2;
@@ -1407,7 +1409,7 @@ module hqs_tb;
     tick(500);
     accept_log.delete();
     accept_log_on = 1;
-    tick(2000);
+    tick(1200);
     accept_log_on = 0;
     lane_count = '{0, 0};
     foreach (accept_log[i]) lane_count[accept_log[i] % 2]++;

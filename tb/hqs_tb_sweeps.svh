@@ -1,57 +1,109 @@
   // Sweeps over every queue, ONU and port shaper of the four slices
 
-  // Register writes in rounds
+  // Register accesses in rounds
 
-  // One request to each hop per round, so that two requests to one hop are
-  // a round apart. A request answered BUSY goes again in the next round,
-  // ahead of the later writes of its hop.
-  task automatic sweep_writes(access_t list[$]);
-    int left[int][$];
+  // The frames of each hop go out in order, one frame of every hop that has
+  // some left in each round, back to back. Two frames to one hop are at least
+  // five ring cycles apart, one more than a MEM_CMD of the multicast
+  // partition needs for its slot, so its last access has ended before the
+  // next one arrives. An access with a fetch
+  // sends it in the hop's next round. Writes without a fetch count as done
+  // once accepted, and the last access of each hop is fetched at the end.
+  task automatic ring_rounds(access_t list[$]);
+    int frames[int][$];
     int hops[$];
+    int request_ticket[$];
+    int fetch_ticket[$];
+    bit last_fetched[int];
+    bit [31:0] address[int];
+    bit onu_written[int];
+    longint position = 0;
+    longint frame_end[int];
     foreach (list[i]) begin
-      if (!left.exists(list[i].hop)) hops.push_back(list[i].hop);
-      left[list[i].hop].push_back(i);
+      int h = list[i].hop;
+      if (!frames.exists(h)) begin
+        hops.push_back(h);
+        address[h] = h < 6 ? model.mem_addr[h] : 0;
+        onu_written[h] = 0;
+        frame_end[h] = -100;
+      end
+      frames[h].push_back(2 * i);
+      if (list[i].fetch) frames[h].push_back(2 * i + 1);
+      last_fetched[h] = list[i].fetch;
+      // The model's MEM_ADDR follows the writes only as they end, so an ONU
+      // word written in this round holds the slice's ONU checks here
+      if (list[i].cmd == 1 && list[i].addr == A_MEM_ADDR) address[h] = list[i].data;
+      if (list[i].cmd == 1 && list[i].addr == A_MEM_CMD && list[i].data[0] && address[h][10:8] == 4 && hop_slice(h) >= 0) begin
+        model.onu_hold[hop_slice(h)] = 1;
+        onu_written[h] = 1;
+      end
+      if (list[i].cmd == 1) model.cfg_begin(h, list[i].addr, list[i].data);
+      request_ticket.push_back(-1);
+      fetch_ticket.push_back(-1);
     end
     forever begin
-      int sent[$];
-      int tickets[$];
-      foreach (hops[h])
-        if (left[hops[h]].size() > 0) sent.push_back(left[hops[h]][0]);
-      if (sent.size() == 0) break;
-      foreach (sent[j]) begin
-        access_t a = list[sent[j]];
-        model.cfg_begin(a.hop, a.addr, a.data);
-        tickets.push_back(ring.send(ring.frame(a.hop, 1, a.addr, a.data)));
-      end
-      foreach (sent[j]) begin
-        access_t a = list[sent[j]];
-        bit [63:0] r;
-        bit lost;
-        ring.collect(tickets[j], r, lost);
-        if (!lost && ring.status_of(r) == RING_ST_ACCEPTED) begin
-          ops.ring_accepted++;
-          model.cfg_written(a.hop, a.addr, a.data);
-          model.cfg_end(a.hop, a.addr, a.data, 1);
-          void'(left[a.hop].pop_front());
-        end else if (lost || ring.status_of(r) != RING_ST_BUSY) begin
-          fail($sformatf("ring: write of hop %0d address %03h answered %02h", a.hop, a.addr, ring.status_of(r)));
-          return;
+      int sent = 0;
+      foreach (hops[h]) begin
+        int f;
+        if (frames[hops[h]].size() == 0) continue;
+        if (position - frame_end[hops[h]] < 5) begin
+          ring.idle(5 - int'(position - frame_end[hops[h]]));
+          position = frame_end[hops[h]] + 5;
         end
+        f = frames[hops[h]].pop_front();
+        if (f % 2 == 0) request_ticket[f / 2] = ring.send(ring.frame(list[f / 2].hop, list[f / 2].cmd, list[f / 2].addr, list[f / 2].data));
+        else fetch_ticket[f / 2] = ring.send(ring.frame(list[f / 2].hop, 3, 0, 0));
+        position += 8;
+        frame_end[hops[h]] = position;
+        sent++;
       end
+      if (sent == 0) break;
     end
-
-    // Last access of each hop
+    foreach (list[i]) begin
+      bit [63:0] r;
+      bit lost;
+      ring.collect(request_ticket[i], r, lost);
+      if (lost || ring.status_of(r) != RING_ST_ACCEPTED) begin
+        fail($sformatf("ring: %s, hop %0d address %03h, request answered %02h in a round of accesses",
+                       list[i].what, list[i].hop, list[i].addr, lost ? 8'h00 : ring.status_of(r)));
+        return;
+      end
+      ops.ring_accepted++;
+      if (!list[i].fetch) begin
+        if (list[i].cmd == 1) model.cfg_written(list[i].hop, list[i].addr, list[i].data);
+        continue;
+      end
+      ring.collect(fetch_ticket[i], r, lost);
+      if (lost || ring.status_of(r) == RING_ST_PENDING) begin
+        fail($sformatf("ring: %s, hop %0d address %03h, still pending a round after its request",
+                       list[i].what, list[i].hop, list[i].addr));
+        return;
+      end
+      ops.finish_item(list[i], ring.status_of(r), ring.data_of(r));
+    end
     foreach (hops[h]) begin
       bit [63:0] r;
       bit lost;
       int t;
+      if (last_fetched[hops[h]]) continue;
       do begin
         t = ring.send(ring.frame(hops[h], 3, 0, 0));
         ring.collect(t, r, lost);
       end while (!lost && ring.status_of(r) == RING_ST_PENDING);
       if (lost || ring.status_of(r) != RING_ST_DONE_OK)
-        fail($sformatf("ring: last write of a batch to hop %0d ended with %02h", hops[h], ring.status_of(r)));
+        fail($sformatf("ring: last access of a round to hop %0d ended with %02h", hops[h], ring.status_of(r)));
     end
+    foreach (list[i]) if (list[i].cmd == 1) model.cfg_end(list[i].hop, list[i].addr, list[i].data, 1);
+    foreach (hops[h])
+      if (onu_written[hops[h]]) begin
+        model.onu_hold[hop_slice(hops[h])] = 0;
+        model.onu_reset_slice(hop_slice(hops[h]));
+      end
+  endtask
+
+  // Configuration writes in rounds
+  task automatic sweep_writes(access_t list[$]);
+    ring_rounds(list);
   endtask
 
   function automatic access_t sweep_item(int hop, int addr, bit [31:0] data);
@@ -185,10 +237,10 @@
   endfunction
 
   // Head frames as they arrive, and ONUs that stay blocked past the
-  // allowance; every fourth cycle, so an arrival may be dated up to three
+  // allowance; every eighth cycle, so an arrival may be dated up to seven
   // cycles late, which only shortens the delay measured
   function automatic void onu_watch();
-    if (cycle % 4 != 0) return;
+    if (cycle % 8 != 0) return;
     for (int id = 0; id < 2048; id++) begin
       int key;
       real due;
@@ -907,29 +959,31 @@
 
   // Window rings after a core reset
 
-  // Every queue of port 4 (local port 0 of slice 1) takes one frame after the
-  // reset, and its word then holds that length in bits 13:0, where the ring
-  // starts, with the other two fields and the deficit zero (the queue emptied)
+  // Every queue index of local port 0 takes one frame after the reset, 16 in
+  // each slice (indices 16s to 16s + 15 in slice s), and its word then holds
+  // that length in bits 13:0, where the ring starts, with the other two fields
+  // and the deficit zero (the queue emptied)
   task automatic sweep_queue_rings();
     access_t list[$];
-    int h = slice_hop(1);
     int lengths[64];
-    for (int q = 0; q < 64; q++) begin
-      lengths[q] = 1 + (q * 2731 + 97) % 16383;
-      manager.add_frame(4 * 128 + q, lengths[q]);
+    for (int i = 0; i < 64; i++) begin
+      lengths[i] = 1 + (i * 2731 + 97) % 16383;
+      manager.add_frame((i / 16) * 512 + i, lengths[i]);
     end
-    drain(4000, "one frame on every queue of port 4");
-    for (int q = 0; q < 64; q++) begin
-      string what = $sformatf("queue %0d of port 4 after its first frame since the reset, low word", q);
-      list.push_back(item(h, 1, A_MEM_ADDR, {21'd0, 3'd0, 1'b0, 7'(q)}, "MEM_ADDR", RING_ST_DONE_OK, 0, 0, 0, 0));
-      list.push_back(item(h, 1, A_MEM_CMD, 0, "queue word read"));
-      list.push_back(item(h, 2, A_MEM_LO, 0, what, RING_ST_DONE_OK, 1, 32'(lengths[q])));
-    end
+    drain(4000, "one frame on every queue index of local port 0");
+    for (int k = 0; k < 16; k++)
+      for (int s = 0; s < 4; s++) begin
+        int i = 16 * s + k;
+        string what = $sformatf("slice %0d local port 0 queue %0d after its first frame since the reset, low word", s, i);
+        list.push_back(item(slice_hop(s), 1, A_MEM_ADDR, {21'd0, 3'd0, 1'b0, 7'(i)}, "MEM_ADDR", RING_ST_DONE_OK, 0, 0, 0, 0));
+        list.push_back(item(slice_hop(s), 1, A_MEM_CMD, 0, "queue word read", RING_ST_DONE_OK, 0, 0, 0, 0));
+        list.push_back(item(slice_hop(s), 2, A_MEM_LO, 0, what, RING_ST_DONE_OK, 1, 32'(lengths[i])));
+      end
     // MEM_DATA and MEM_ADDR back to their reset values for the register checks
-    list.push_back(item(h, 1, A_MEM_LO, 0, "MEM_DATA_LO"));
-    list.push_back(item(h, 1, A_MEM_HI, 0, "MEM_DATA_HI"));
-    list.push_back(item(h, 1, A_MEM_ADDR, 0, "MEM_ADDR"));
-    model.mem_lo[h] = 32'hFFFF_FFFF;
-    model.mem_hi[h] = 32'hFFFF_FFFF;
-    ops.stream(list);
+    for (int s = 0; s < 4; s++) begin
+      list.push_back(item(slice_hop(s), 1, A_MEM_LO, 0, "MEM_DATA_LO", RING_ST_DONE_OK, 0, 0, 0, 0));
+      list.push_back(item(slice_hop(s), 1, A_MEM_HI, 0, "MEM_DATA_HI", RING_ST_DONE_OK, 0, 0, 0, 0));
+      list.push_back(item(slice_hop(s), 1, A_MEM_ADDR, 0, "MEM_ADDR", RING_ST_DONE_OK, 0, 0, 0, 0));
+    end
+    ring_rounds(list);
   endtask

@@ -652,6 +652,10 @@ length that of the frame after it. With one frame in the window the next
 length is undefined, and with none both lengths are. A frame whose event
 reaches ``u_mcast`` while the access is in flight may or may not show.
 
+After a core reset the window ring of every queue starts at bits 13:0. The
+first frame announced goes there, and the next ones to bits 27:14, 41:28 and
+13:0 again. A decision leaves its length in the word.
+
 Resets
 ------
 
@@ -666,8 +670,12 @@ Core reset alone
 All scheduling state, configuration registers and counters return to their
 reset values, and each partition clears its SRAMs with an address sweep of
 256 cycles after the reset ends. While the core reset is asserted,
-``enqN_ready`` is 0 and no decision is driven. The ring keeps forwarding
-bytes. A ring access to a partition in
+``enqN_ready`` is 0 and no decision is driven. Counting the edge at which the
+reset ends as edge 0, each partition sets ``STATUS.SWEEP_DONE`` at edge 257 and
+takes events and starts its slots from edge 258. Events taken at the west pins
+before then wait in the partition's input FIFO, and the partition decides the
+first of them within 15 cycles of edge 257. The ring keeps forwarding bytes. A
+ring access to a partition in
 reset or in its sweep ends with ``DONE_ERR``, and so does one that was in
 flight when the reset was asserted. After the sweep, ``STATUS.SWEEP_DONE`` of
 each slice and of the multicast partition reads 1. The top has no SRAM and

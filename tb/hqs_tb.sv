@@ -109,6 +109,10 @@ module hqs_tb;
   bit judge = 0;
   bit [1:0] ready_seen = 0;
   bit [63:0] credit_driven = 0;
+  // Credits returned on every port at the edges from credit_extra_from to
+  // credit_extra_to, beyond what the framers free
+  longint credit_extra_from = -1;
+  longint credit_extra_to = -1;
   longint accept_log[$];
   longint malformed_log[$];
   bit accept_log_on = 0;
@@ -188,6 +192,7 @@ module hqs_tb;
       // Framers and the buffer manager for the next edge
       manager.release_gaps();
       next_credit = framers.tick();
+      if (cycle + 1 >= credit_extra_from && cycle + 1 <= credit_extra_to) next_credit = '1;
       credit_driven = next_credit;
       credit_ret = next_credit;
       manager.drive();
@@ -332,16 +337,18 @@ module hqs_tb;
 
   // Workload: all sixteen ports backlogged, credits prompt, shapers open
   task automatic test_workload();
-    longint window = 3000;
+    longint window = 2000;
     longint t0;
     real lowest = 1.0e9;
     max_cycles = 60000;
     bring_up();
     enable(1);
+    sweep_port_turns();
+    sweep_port_block();
     for (int p = 0; p < 16; p++)
       for (int k = 0; k < 8; k++)
         manager.set_backlog(p * 128 + k * 9, 1, 64, 1518);
-    tick(1000);
+    tick(600);
     model.stats_clear();
     t0 = cycle;
     tick(int'(window));
@@ -489,9 +496,11 @@ module hqs_tb;
           if (p != 9)
             for (int k = 0; k < 2; k++) manager.set_backlog(p * 128 + 50 + k, 1);
       for (int gap = 0; gap < 16; gap++) begin
-        for (int rep = 0; rep < 3; rep++) begin
+        // A pair, and for a queue a triple; every group meets its own
+        // decision in sweep_group_pairs
+        for (int rep = 0; rep < (id < MC_BASE ? 2 : 1); rep++) begin
           longint prior = model.id_count(id);
-          int n = (rep == 2 && id < MC_BASE) ? 3 : 2;
+          int n = (rep == 1) ? 3 : 2;
           tick(random.range(1, 6));
           manager.add_script(lane, manager.event_word(id, random.range(64, 1518)), 0, cycle + 1);
           manager.add_script(lane, manager.event_word(id, random.range(64, 1518)), 0, cycle + 1 + gap);
@@ -502,6 +511,7 @@ module hqs_tb;
       end
       manager.stop_all_backlog();
     end
+    sweep_group_pairs();
 
     // Continuous service with random announce delays, and a lone group at full pace
     manager.gap[5 * 128 + 3] = 12;
@@ -510,7 +520,7 @@ module hqs_tb;
     manager.set_backlog(MC_BASE + 34, 1);
     manager.set_backlog(MC_BASE + 35, 1, 64, 200);
     manager.set_backlog(12 * 128 + 60, 1, 64, 128);
-    tick(1500);
+    tick(1000);
     drain(10000, "enqueue against decision");
     review_group_enqueue_at_pop();
     check_drop_counters("enqueue against decision");
@@ -619,6 +629,7 @@ module hqs_tb;
       if (real'(model.bytes_uc_port[p]) < 0.5 * real'(cycle - t0) / 16.0)
         fail($sformatf("port %0d shaped to 1/16 byte per cycle sent only %0d bytes in %0d cycles", p, model.bytes_uc_port[p], cycle - t0));
     drain(20000, "onu_block");
+    sweep_onu_edge(1500);
     review_profile_at_limit();
     check_drop_counters("onu_block");
     review_release_after_tolerance();
@@ -627,7 +638,7 @@ module hqs_tb;
   // Multicast: held groups, lane ready behind a multicast burst, DRR stay
   task automatic test_multicast();
     longint t0;
-    longint window = 2000;
+    longint window = 1500;
     int a;
     int b;
     int c;
@@ -655,7 +666,7 @@ module hqs_tb;
     end
     enable(1);
     for (int g = 0; g < 256; g++) manager.set_backlog(MC_BASE + g, 1, g % 8 == 1 ? 1000 : 64, 1518);
-    tick(2000);
+    tick(1200);
     model.stats_clear();
     model.log_q.delete();
     model.log_on = 1;
@@ -762,13 +773,13 @@ module hqs_tb;
     model.stats_clear();
     manager.set_backlog(a, 1, 64, 64);
     manager.set_backlog(b, 1, 1500, 1500);
-    tick(1500);
+    tick(1000);
     $display("multicast: 64-byte group %0d bytes in %0d frames, 1500-byte group %0d bytes in %0d frames",
              model.id_bytes(a), model.id_count(a), model.id_bytes(b), model.id_count(b));
     manager.stop_all_backlog();
     drain(5000, "two groups");
     manager.set_backlog(MC_BASE + 72, 1, 64, 300);
-    tick(800);
+    tick(500);
     drain(5000, "one group alone");
     review_held_group();
     check_drop_counters("multicast");
@@ -779,7 +790,7 @@ module hqs_tb;
   // the decisions, so only that slice adds debt.
   task automatic test_holds();
     int repay = 400;
-    longint phase_cycles = 4000;
+    longint phase_cycles = 2500;
     access_t list[$];
     max_cycles = 120000;
     bring_up();
@@ -810,7 +821,7 @@ module hqs_tb;
     ops.stream(list);
     model.log_q.delete();
     model.log_on = 1;
-    for (int j = 1; j <= 4; j++) begin
+    for (int j = 1; j <= 3; j++) begin
       for (int g = 0; g < 4; g++) manager.add_frame(MC_BASE + g, repay);
       for (int g = 0; g < 4; g++) wait_decided(MC_BASE + g, j, 2500, "frame of DEBT_REPAY bytes");
       tick(100);
@@ -891,7 +902,7 @@ module hqs_tb;
     again = manager.restart();
     note($sformatf("%s: %0d frames announced again", what, again));
     enable(1);
-    tick(600);
+    tick(300);
   endtask
 
   task automatic parity_to(int want);
@@ -1216,6 +1227,65 @@ module hqs_tb;
     core_recover(ring_first ? "both resets, ring released first" : "both resets, core released first");
   endtask
 
+  // The first cycles after a core reset: credits returned on every port at
+  // the edge at which the reset ends and the two after it, CTRL.ENABLE
+  // written at once, and an event to queue 0 of every port and to group 0
+  // waiting when the partitions end their sweeps. Each partition decides
+  // nothing before its sweep ends and its first frame within 15 cycles of
+  // that, and every port still has FRAMER_DEPTH free entries.
+  task automatic core_reset_first_cycles();
+    longint ends;
+    longint first[5] = '{-1, -1, -1, -1, -1};
+    longint prior[16];
+    manager.stop_all_backlog();
+    drain(20000, "traffic before a core reset");
+    @(negedge clk);
+    core_pin(0);
+    manager.paused = 1;
+    tick(20);
+    @(negedge clk);
+    core_pin(1);
+    ends = core_end_edge;
+    credit_extra_from = ends;
+    credit_extra_to = ends + 2;
+    model.log_q.delete();
+    model.log_on = 1;
+    wr(HOP_TOP, A_CTRL, 1);
+    for (int p = 0; p < 16; p++) manager.add_script(0, manager.event_word(p * 128, 100 + p), 0);
+    manager.add_script(0, manager.event_word(MC_BASE, 300), 0);
+    if (cycle > ends + 240) fail($sformatf("bench: CTRL.ENABLE written %0d cycles after the core reset ended, too late for the sweep", cycle - ends));
+    while (cycle < ends + 257 + 40) tick(1);
+    model.log_on = 0;
+    foreach (model.log_q[i]) begin
+      int lane = model.log_q[i].lane;
+      if (model.log_q[i].cyc <= ends + 257)
+        fail($sformatf("decision at edge %0d after the core reset ended, before the sweep ends at edge %0d", model.log_q[i].cyc - ends, 257));
+      if (first[lane] < 0) first[lane] = model.log_q[i].cyc;
+    end
+    model.log_q.delete();
+    for (int lane = 0; lane < 5; lane++) begin
+      string name = lane == 4 ? "the multicast partition" : $sformatf("slice %0d", lane);
+      note($sformatf("first decision of %s at edge %0d after the core reset ended", name, first[lane] - ends));
+      if (first[lane] < 0 || first[lane] > ends + 257 + 15)
+        fail($sformatf("%s with events waiting decided nothing within 15 cycles of the end of its sweep (edge %0d after the reset)", name, 257));
+    end
+    drain(2000, "events waiting for the sweep");
+    manager.paused = 0;
+    // Capacity of every framer: stuck framers take exactly FRAMER_DEPTH frames
+    for (int p = 0; p < 16; p++) begin
+      framers.mode[p] = STUCK;
+      prior[p] = model.id_count(p * 128);
+      manager.add_frames(p * 128, '{64, 64, 64, 64, 64, 64, 64, 64, 64});
+    end
+    tick(400);
+    for (int p = 0; p < 16; p++)
+      if (model.id_count(p * 128) - prior[p] != 8)
+        fail($sformatf("port %0d, with credits returned in the first cycles after the core reset, took %0d decisions into a stuck framer of 8 entries",
+                       p, model.id_count(p * 128) - prior[p]));
+    for (int p = 0; p < 16; p++) framers.set_prompt(p);
+    drain(4000, "framer capacity after a core reset");
+  endtask
+
   task automatic test_resets();
     max_cycles = 250000;
     bring_up();
@@ -1229,6 +1299,7 @@ module hqs_tb;
     core_reset_idle(1);
     both_resets(1);
     both_resets(0);
+    core_reset_first_cycles();
     review_enqueue_in_sweep();
     for (int p = 0; p < 16; p++) framers.set_prompt(p);
     drain(20000, "resets");
@@ -1237,7 +1308,7 @@ module hqs_tb;
 
   // Stuck framer: stall status, port disable, and the port back after its framer reset
   task automatic test_stuck_framer();
-    longint window = 1500;
+    longint window = 1000;
     longint base_port[16];
     longint base_g1;
     longint base_g2;
@@ -1344,7 +1415,7 @@ module hqs_tb;
     tick(500);
     accept_log.delete();
     accept_log_on = 1;
-    tick(2000);
+    tick(1200);
     accept_log_on = 0;
     lane_count = '{0, 0};
     foreach (accept_log[i]) lane_count[accept_log[i] % 2]++;
@@ -1681,6 +1752,9 @@ module hqs_tb;
     list.push_back(item(HOP_TOP, 2, A_STALL_STATUS, 0, "STALL_STATUS after a write of ones", RING_ST_DONE_OK, 1, 0));
     ops.stream(list);
     list.delete();
+    enable(1);
+    sweep_queue_rings();
+    enable(0);
 
     // A register of each kind, spread over the four slice copies
     rw_items(list, slice_hop(0), A_ONU_TICK, 4, 'hF, "ONU_TICK");

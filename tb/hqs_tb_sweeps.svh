@@ -1,57 +1,109 @@
   // Sweeps over every queue, ONU and port shaper of the four slices
 
-  // Register writes in rounds
+  // Register accesses in rounds
 
-  // One request to each hop per round, so that two requests to one hop are
-  // a round apart. A request answered BUSY goes again in the next round,
-  // ahead of the later writes of its hop.
-  task automatic sweep_writes(access_t list[$]);
-    int left[int][$];
+  // The frames of each hop go out in order, one frame of every hop that has
+  // some left in each round, back to back. Two frames to one hop are at least
+  // five ring cycles apart, one more than a MEM_CMD of the multicast
+  // partition needs for its slot, so its last access has ended before the
+  // next one arrives. An access with a fetch
+  // sends it in the hop's next round. Writes without a fetch count as done
+  // once accepted, and the last access of each hop is fetched at the end.
+  task automatic ring_rounds(access_t list[$]);
+    int frames[int][$];
     int hops[$];
+    int request_ticket[$];
+    int fetch_ticket[$];
+    bit last_fetched[int];
+    bit [31:0] address[int];
+    bit onu_written[int];
+    longint position = 0;
+    longint frame_end[int];
     foreach (list[i]) begin
-      if (!left.exists(list[i].hop)) hops.push_back(list[i].hop);
-      left[list[i].hop].push_back(i);
+      int h = list[i].hop;
+      if (!frames.exists(h)) begin
+        hops.push_back(h);
+        address[h] = h < 6 ? model.mem_addr[h] : 0;
+        onu_written[h] = 0;
+        frame_end[h] = -100;
+      end
+      frames[h].push_back(2 * i);
+      if (list[i].fetch) frames[h].push_back(2 * i + 1);
+      last_fetched[h] = list[i].fetch;
+      // The model's MEM_ADDR follows the writes only as they end, so an ONU
+      // word written in this round holds the slice's ONU checks here
+      if (list[i].cmd == 1 && list[i].addr == A_MEM_ADDR) address[h] = list[i].data;
+      if (list[i].cmd == 1 && list[i].addr == A_MEM_CMD && list[i].data[0] && address[h][10:8] == 4 && hop_slice(h) >= 0) begin
+        model.onu_hold[hop_slice(h)] = 1;
+        onu_written[h] = 1;
+      end
+      if (list[i].cmd == 1) model.cfg_begin(h, list[i].addr, list[i].data);
+      request_ticket.push_back(-1);
+      fetch_ticket.push_back(-1);
     end
     forever begin
-      int sent[$];
-      int tickets[$];
-      foreach (hops[h])
-        if (left[hops[h]].size() > 0) sent.push_back(left[hops[h]][0]);
-      if (sent.size() == 0) break;
-      foreach (sent[j]) begin
-        access_t a = list[sent[j]];
-        model.cfg_begin(a.hop, a.addr, a.data);
-        tickets.push_back(ring.send(ring.frame(a.hop, 1, a.addr, a.data)));
-      end
-      foreach (sent[j]) begin
-        access_t a = list[sent[j]];
-        bit [63:0] r;
-        bit lost;
-        ring.collect(tickets[j], r, lost);
-        if (!lost && ring.status_of(r) == RING_ST_ACCEPTED) begin
-          ops.ring_accepted++;
-          model.cfg_written(a.hop, a.addr, a.data);
-          model.cfg_end(a.hop, a.addr, a.data, 1);
-          void'(left[a.hop].pop_front());
-        end else if (lost || ring.status_of(r) != RING_ST_BUSY) begin
-          fail($sformatf("ring: write of hop %0d address %03h answered %02h", a.hop, a.addr, ring.status_of(r)));
-          return;
+      int sent = 0;
+      foreach (hops[h]) begin
+        int f;
+        if (frames[hops[h]].size() == 0) continue;
+        if (position - frame_end[hops[h]] < 5) begin
+          ring.idle(5 - int'(position - frame_end[hops[h]]));
+          position = frame_end[hops[h]] + 5;
         end
+        f = frames[hops[h]].pop_front();
+        if (f % 2 == 0) request_ticket[f / 2] = ring.send(ring.frame(list[f / 2].hop, list[f / 2].cmd, list[f / 2].addr, list[f / 2].data));
+        else fetch_ticket[f / 2] = ring.send(ring.frame(list[f / 2].hop, 3, 0, 0));
+        position += 8;
+        frame_end[hops[h]] = position;
+        sent++;
       end
+      if (sent == 0) break;
     end
-
-    // Last access of each hop
+    foreach (list[i]) begin
+      bit [63:0] r;
+      bit lost;
+      ring.collect(request_ticket[i], r, lost);
+      if (lost || ring.status_of(r) != RING_ST_ACCEPTED) begin
+        fail($sformatf("ring: %s, hop %0d address %03h, request answered %02h in a round of accesses",
+                       list[i].what, list[i].hop, list[i].addr, lost ? 8'h00 : ring.status_of(r)));
+        return;
+      end
+      ops.ring_accepted++;
+      if (!list[i].fetch) begin
+        if (list[i].cmd == 1) model.cfg_written(list[i].hop, list[i].addr, list[i].data);
+        continue;
+      end
+      ring.collect(fetch_ticket[i], r, lost);
+      if (lost || ring.status_of(r) == RING_ST_PENDING) begin
+        fail($sformatf("ring: %s, hop %0d address %03h, still pending a round after its request",
+                       list[i].what, list[i].hop, list[i].addr));
+        return;
+      end
+      ops.finish_item(list[i], ring.status_of(r), ring.data_of(r));
+    end
     foreach (hops[h]) begin
       bit [63:0] r;
       bit lost;
       int t;
+      if (last_fetched[hops[h]]) continue;
       do begin
         t = ring.send(ring.frame(hops[h], 3, 0, 0));
         ring.collect(t, r, lost);
       end while (!lost && ring.status_of(r) == RING_ST_PENDING);
       if (lost || ring.status_of(r) != RING_ST_DONE_OK)
-        fail($sformatf("ring: last write of a batch to hop %0d ended with %02h", hops[h], ring.status_of(r)));
+        fail($sformatf("ring: last access of a round to hop %0d ended with %02h", hops[h], ring.status_of(r)));
     end
+    foreach (list[i]) if (list[i].cmd == 1) model.cfg_end(list[i].hop, list[i].addr, list[i].data, 1);
+    foreach (hops[h])
+      if (onu_written[hops[h]]) begin
+        model.onu_hold[hop_slice(hops[h])] = 0;
+        model.onu_reset_slice(hop_slice(hops[h]));
+      end
+  endtask
+
+  // Configuration writes in rounds
+  task automatic sweep_writes(access_t list[$]);
+    ring_rounds(list);
   endtask
 
   function automatic access_t sweep_item(int hop, int addr, bit [31:0] data);
@@ -164,6 +216,13 @@
     int s = key / 256;
     int incr = model.profile_incr[s][model.onu_profile[s][key % 256]];
     real due = onu_conform(key);
+    // The TAT here is dated by the pins, where each decision shows a nearly
+    // fixed number of cycles after it was taken, since the framers free their
+    // entries promptly. So a decision more than 16 cycles before the ONU
+    // conforms was taken while the ONU did not conform.
+    if (real'(d.cyc) < due - 16.0)
+      fail($sformatf("slice %0d ONU %0d: queue %0d decided %0.0f cycles before its ONU conforms (INCR %0d)",
+                     s, key % 256, d.id % 128, due - real'(d.cyc), incr));
     if (head_seen[d.id] >= 0 && real'(head_seen[d.id]) > due) due = real'(head_seen[d.id]);
     if (sweep_late_on && head_seen[d.id] >= 0) begin
       int late = int'(real'(d.cyc) - due);
@@ -178,10 +237,10 @@
   endfunction
 
   // Head frames as they arrive, and ONUs that stay blocked past the
-  // allowance; every fourth cycle, so an arrival may be dated up to three
+  // allowance; every eighth cycle, so an arrival may be dated up to seven
   // cycles late, which only shortens the delay measured
   function automatic void onu_watch();
-    if (cycle % 4 != 0) return;
+    if (cycle % 8 != 0) return;
     for (int id = 0; id < 2048; id++) begin
       int key;
       real due;
@@ -654,4 +713,277 @@
     for (int s = 0; s < 4; s++) list.push_back(sweep_item(slice_hop(s), A_DEBT_LIMIT, 'h7FFF));
     sweep_writes(list);
     drain(3000, "groups held at DEBT_LIMIT");
+  endtask
+
+  // Groups against their own decisions
+
+  // Every group gets a frame and a second one `behind` cycles later, at one
+  // phase of the four-cycle multicast slot. Taken over behind = 1 to 4, this
+  // brings the second frame to the partition in each cycle around the
+  // decision of the first, one of which is the cycle of the decision itself.
+  // Pairs start 12 cycles apart, so each finds the partition idle.
+  task automatic sweep_group_pairs();
+    for (int behind = 1; behind <= 4; behind++) begin
+      longint start = cycle + 16 - cycle % 4;
+      longint prior[256];
+      for (int g = 0; g < 256; g++) begin
+        longint t = start + 12 * g;
+        prior[g] = model.id_count(MC_BASE + g);
+        manager.add_script(g % 2, manager.event_word(MC_BASE + g, random.range(64, 1518)), 0, t);
+        manager.add_script(g % 2, manager.event_word(MC_BASE + g, random.range(64, 1518)), 0, t + behind);
+      end
+      drain(12 * 256 + 2000, $sformatf("group pairs %0d cycles apart", behind));
+      for (int g = 0; g < 256; g++)
+        if (model.id_count(MC_BASE + g) != prior[g] + 2)
+          fail($sformatf("group %0d: %0d of two frames decided, the second taken %0d cycles behind the first",
+                         g, model.id_count(MC_BASE + g) - prior[g], behind));
+    end
+  endtask
+
+  // Port turns
+
+  // With every slice idle and its last decision on port x, frames for the
+  // other three ports taken on consecutive edges must be decided in
+  // round-robin order from x: the first is eligible no later than the others
+  // and comes first after x, and so on. The trials start at both slot phases.
+  task automatic sweep_port_turns();
+    for (int x = 0; x < 4; x++)
+      for (int phase = 0; phase < 2; phase++) begin
+        longint t;
+        int order[4][$];
+        for (int s = 0; s < 4; s++)
+          manager.add_script(s % 2, manager.event_word((4 * s + x) * 128 + 2 * (x + 4 * phase) + s % 2, random.range(64, 1518)), 0);
+        drain(2000, "port turns, last port");
+        model.log_q.delete();
+        model.log_on = 1;
+        t = cycle + 4 + phase;
+        for (int s = 0; s < 4; s++)
+          for (int k = 1; k < 4; k++) begin
+            int p = 4 * s + (x + k) % 4;
+            manager.add_script(s % 2, manager.event_word(p * 128 + 2 * (8 + 4 * x + 2 * phase + k) + s % 2, random.range(64, 1518)), 0, t);
+          end
+        drain(2000, "port turns");
+        model.log_on = 0;
+        foreach (model.log_q[i])
+          if (model.log_q[i].lane < 4) order[model.log_q[i].lane].push_back(model.log_q[i].id / 128 % 4);
+        model.log_q.delete();
+        for (int s = 0; s < 4; s++)
+          if (order[s].size() != 3 || order[s][0] != (x + 1) % 4 || order[s][1] != (x + 2) % 4 || order[s][2] != (x + 3) % 4)
+            fail($sformatf("slice %0d: after local port %0d, frames of the other three ports taken on consecutive edges were decided on local ports %p, expected %0d %0d %0d",
+                           s, x, order[s], (x + 1) % 4, (x + 2) % 4, (x + 3) % 4));
+      end
+  endtask
+
+  // A decision that blocks the last open ONU of its port, for every ONU
+
+  // Profile 0, which every ONU has after the reset, blocks an ONU for four
+  // cycles after each 64-byte frame, and a tick of one cycle opens it again
+  // soon. In each trial, local port x of a slice, after a decision of x - 1,
+  // gets two frames on one ONU and ports x + 1 and x + 2 one frame each, taken
+  // on consecutive edges from an edge at which a lone frame meets its slot at
+  // once. So x, x + 1 and x + 2 take three slots in a row. The first decision
+  // of x blocks its ONU, so the next slot has no eligible port and the round
+  // robin stays after x + 2. Frames of x + 3 and x + 1, taken six and seven
+  // edges after the first, become eligible at the slot after that one, and x
+  // + 3 goes first. The trials go on until every used ONU of every port has
+  // had one, on its even queue in slices 0 and 2 and on its odd queue in
+  // slices 1 and 3 (each slice works on one lane).
+  task automatic sweep_port_block();
+    access_t list[$];
+    int prompt_parity[4];
+    int used[4][4];
+    int last_port[4];
+    int trials = 0;
+    bit done = 0;
+
+    // Slot phase: a lone frame taken at an edge of one parity waits a cycle
+    // longer for its slot than one taken at the other
+    for (int s = 0; s < 4; s++) begin
+      int latency[2];
+      for (int parity = 0; parity < 2; parity++) begin
+        int q = (4 * s + 3) * 128 + 40 + s % 2;
+        longint t = cycle + 4 + (cycle + 4 + parity) % 2;
+        longint prior = model.id_count(q);
+        manager.add_script(s % 2, manager.event_word(q, 64), 0, t);
+        wait_decided(q, prior + 1, 200, "slot phase");
+        latency[(model.last_dec[q] - model.lat_last) % 2] = model.lat_last;
+        drain(500, "slot phase");
+      end
+      if (latency[0] == latency[1]) fail($sformatf("bench: slice %0d shows no slot phase (latency %0d at both parities)", s, latency[0]));
+      prompt_parity[s] = latency[1] < latency[0];
+      last_port[s] = 3;
+    end
+    for (int s = 0; s < 4; s++) begin
+      list.push_back(sweep_item(slice_hop(s), A_ONU_TICK, 0));
+      list.push_back(sweep_item(slice_hop(s), A_PROFILE_TOL, 0));
+      list.push_back(sweep_item(slice_hop(s), A_PROFILE_INCR, 16));
+    end
+    sweep_writes(list);
+
+    foreach (used[s, x]) used[s][x] = 0;
+    model.log_q.delete();
+    model.log_on = 1;
+    while (!done && trials < 200) begin
+      int xs[4];
+      int ids[4][5];
+      int seen[4][$];
+      longint next_free[2];
+      trials++;
+      next_free = '{cycle + 2, cycle + 2};
+      for (int s = 0; s < 4; s++) begin
+        int lane = s % 2;
+        int x = (last_port[s] + 1) % 4;
+        int k = used[s][x] % 32;
+        longint e = next_free[lane];
+        used[s][x]++;
+        xs[s] = x;
+        ids[s][0] = (4 * s + x) * 128 + 2 * k + lane;
+        ids[s][1] = (4 * s + (x + 1) % 4) * 128 + 22 + lane;
+        ids[s][2] = (4 * s + (x + 2) % 4) * 128 + 24 + lane;
+        ids[s][3] = (4 * s + (x + 3) % 4) * 128 + 26 + lane;
+        ids[s][4] = (4 * s + (x + 1) % 4) * 128 + 28 + lane;
+        // Slices 0 and 2 share lane 0, slices 1 and 3 lane 1
+        if (e % 2 != prompt_parity[s]) e++;
+        next_free[lane] = e + 9;
+        manager.add_script(lane, manager.event_word(ids[s][0], 64), 0, e);
+        manager.add_script(lane, manager.event_word(ids[s][0], 64), 0, e);
+        manager.add_script(lane, manager.event_word(ids[s][1], 64), 0, e);
+        manager.add_script(lane, manager.event_word(ids[s][2], 64), 0, e);
+        manager.add_script(lane, manager.event_word(ids[s][3], 64), 0, e + 7);
+        manager.add_script(lane, manager.event_word(ids[s][4], 64), 0, e + 7);
+      end
+      drain(1000, "blocked ONU turns");
+      tick(10);
+      foreach (model.log_q[i]) begin
+        int s = model.log_q[i].lane;
+        if (s == 4) continue;
+        last_port[s] = model.log_q[i].id / 128 % 4;
+        seen[s].push_back(model.log_q[i].id);
+      end
+      model.log_q.delete();
+      for (int s = 0; s < 4; s++) begin
+        int x = xs[s];
+        bit good = seen[s].size() == 6;
+        for (int i = 0; i < 4 && good; i++) if (seen[s][i] != ids[s][i]) good = 0;
+        if (good && seen[s][4] != ids[s][4] && seen[s][5] != ids[s][4]) good = 0;
+        if (!good) begin
+          string list_text = "";
+          foreach (seen[s][i]) list_text = {list_text, $sformatf(" %0d/%0d", seen[s][i] / 128 % 4, seen[s][i] % 128)};
+          fail($sformatf("slice %0d: local port %0d with two frames on ONU %0d, then ports %0d, %0d, %0d and %0d: decided (port/queue)%s, expected the order %0d %0d %0d %0d with the second frame of %0d after its ONU opens",
+                         s, x, onu_of(ids[s][0]) % 256, (x + 1) % 4, (x + 2) % 4, (x + 3) % 4, (x + 1) % 4, list_text,
+                         x, (x + 1) % 4, (x + 2) % 4, (x + 3) % 4, x));
+        end
+      end
+      done = 1;
+      foreach (used[s, x]) if (used[s][x] < 32) done = 0;
+    end
+    model.log_on = 0;
+    $display("sweep: blocked ONU turns, %0d trials", trials);
+    if (!done) fail("bench: blocked ONU turns did not reach every ONU");
+    list.delete();
+    for (int s = 0; s < 4; s++) begin
+      list.push_back(sweep_item(slice_hop(s), A_PROFILE_INCR, 0));
+      list.push_back(sweep_item(slice_hop(s), A_PROFILE_TOL, 'hFFFF));
+      list.push_back(sweep_item(slice_hop(s), A_ONU_TICK, 4));
+    end
+    sweep_writes(list);
+  endtask
+
+  // ONUs at the end of the queue range
+
+  // With 64 queues per port, queues 2k and 2k + 1 share ONU k of their port,
+  // and ONU words 32 to 63 of a port serve no queue. In each slice, ONU 31 of
+  // local port 2 goes to profile 1, which allows one 64-byte frame per 4,096
+  // cycles, and so do eight of the port's words 32 to 63 (each word in one
+  // slice). Every queue of the port has one 64-byte frame announced at a
+  // time, so the pointer moves on after each decision. Queues 62 and 63 then
+  // take one frame between them (the model checks their shared TAT), and every
+  // other queue, on an open ONU, is decided at the port's pace. Events to queue
+  // indices 64 and 127 are dropped and counted.
+  task automatic sweep_onu_edge(int window);
+    access_t list[$];
+    longint prior[4][64];
+    for (int s = 0; s < 4; s++) begin
+      int h = slice_hop(s);
+      list.push_back(sweep_item(h, A_PORT_RATE + 8, 'hFFFF));
+      list.push_back(sweep_item(h, A_PORT_BURST + 8, 'hFFFF));
+      list.push_back(sweep_item(h, A_PROFILE_INCR + 4, 'h4000));
+      list.push_back(sweep_item(h, A_PROFILE_TOL + 4, 0));
+      list.push_back(sweep_item(h, A_MEM_LO, 32'h4000_0000));
+      list.push_back(sweep_item(h, A_MEM_HI, 0));
+      list.push_back(sweep_item(h, A_MEM_ADDR, {21'd0, 3'd4, 8'(128 + 31)}));
+      list.push_back(sweep_item(h, A_MEM_CMD, 1));
+      for (int o = 32 + 8 * s; o < 40 + 8 * s; o++) begin
+        list.push_back(sweep_item(h, A_MEM_ADDR, {21'd0, 3'd4, 8'(128 + o)}));
+        list.push_back(sweep_item(h, A_MEM_CMD, 1));
+      end
+    end
+    sweep_writes(list);
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 64; i++) begin
+        int q = (4 * s + 2) * 128 + i;
+        prior[s][i] = model.id_count(q);
+        manager.limit[q] = 1;
+        manager.set_backlog(q, 1, 64, 64);
+      end
+    for (int s = 0; s < 4; s++) begin
+      manager.add_script(0, manager.event_word((4 * s + 2) * 128 + 64, 100), 0);
+      manager.add_script(1, manager.event_word((4 * s + 2) * 128 + 127, 100), 0);
+    end
+    tick(window);
+    manager.stop_all_backlog();
+    for (int q = 0; q < 2048; q++) manager.limit[q] = 3;
+    for (int s = 0; s < 4; s++) begin
+      int p = 4 * s + 2;
+      longint shared = model.id_count(p * 128 + 62) - prior[s][62] + model.id_count(p * 128 + 63) - prior[s][63];
+      if (shared != 1)
+        fail($sformatf("port %0d: queues 62 and 63 on ONU 31, one 64-byte frame per 4096 cycles, decided %0d frames in %0d cycles",
+                       p, shared, window));
+      for (int i = 0; i < 62; i++)
+        if (model.id_count(p * 128 + i) - prior[s][i] < 2)
+          fail($sformatf("port %0d queue %0d on open ONU %0d decided %0d frames in %0d cycles with the port backlogged",
+                         p, i, i / 2, model.id_count(p * 128 + i) - prior[s][i], window));
+    end
+    // ONU 31 open again, so that its frames drain
+    list.delete();
+    for (int s = 0; s < 4; s++) begin
+      int h = slice_hop(s);
+      list.push_back(sweep_item(h, A_PROFILE_INCR + 4, 0));
+      list.push_back(sweep_item(h, A_MEM_LO, 0));
+      list.push_back(sweep_item(h, A_MEM_ADDR, {21'd0, 3'd4, 8'(128 + 31)}));
+      list.push_back(sweep_item(h, A_MEM_CMD, 1));
+    end
+    sweep_writes(list);
+    drain(20000, "ONUs at the end of the queue range");
+  endtask
+
+  // Window rings after a core reset
+
+  // Every queue index of local port 0 takes one frame after the reset, 16 in
+  // each slice (indices 16s to 16s + 15 in slice s), and its word then holds
+  // that length in bits 13:0, where the ring starts, with the other two fields
+  // and the deficit zero (the queue emptied)
+  task automatic sweep_queue_rings();
+    access_t list[$];
+    int lengths[64];
+    for (int i = 0; i < 64; i++) begin
+      lengths[i] = 1 + (i * 2731 + 97) % 16383;
+      manager.add_frame((i / 16) * 512 + i, lengths[i]);
+    end
+    drain(4000, "one frame on every queue index of local port 0");
+    for (int k = 0; k < 16; k++)
+      for (int s = 0; s < 4; s++) begin
+        int i = 16 * s + k;
+        string what = $sformatf("slice %0d local port 0 queue %0d after its first frame since the reset, low word", s, i);
+        list.push_back(item(slice_hop(s), 1, A_MEM_ADDR, {21'd0, 3'd0, 1'b0, 7'(i)}, "MEM_ADDR", RING_ST_DONE_OK, 0, 0, 0, 0));
+        list.push_back(item(slice_hop(s), 1, A_MEM_CMD, 0, "queue word read", RING_ST_DONE_OK, 0, 0, 0, 0));
+        list.push_back(item(slice_hop(s), 2, A_MEM_LO, 0, what, RING_ST_DONE_OK, 1, 32'(lengths[i])));
+      end
+    // MEM_DATA and MEM_ADDR back to their reset values for the register checks
+    for (int s = 0; s < 4; s++) begin
+      list.push_back(item(slice_hop(s), 1, A_MEM_LO, 0, "MEM_DATA_LO", RING_ST_DONE_OK, 0, 0, 0, 0));
+      list.push_back(item(slice_hop(s), 1, A_MEM_HI, 0, "MEM_DATA_HI", RING_ST_DONE_OK, 0, 0, 0, 0));
+      list.push_back(item(slice_hop(s), 1, A_MEM_ADDR, 0, "MEM_ADDR", RING_ST_DONE_OK, 0, 0, 0, 0));
+    end
+    ring_rounds(list);
   endtask

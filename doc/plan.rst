@@ -16,17 +16,20 @@ them, the floorplan and the clocking, and derives the sizes and budgets.
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Estimated cells
+     - Built cells
      - SRAMs
    * - top
      - ``hqs_top``
      - 1
      - 12,000
+     - 24,209
      - none
    * - slice
      - ``hqs_slice``
      - ``u_slice0`` to ``u_slice3``
      - 22,000 each
+     - 27,678 each
      - 4 x ``fakeregfile_128x64`` (queue words, one per local port),
        1 x ``fakeram7_256x34`` (ONU words), 1 x ``fakeram_256x64``
        (multicast debt)
@@ -34,17 +37,27 @@ them, the floorplan and the clocking, and derives the sizes and budgets.
      - ``hqs_mcast``
      - ``u_mcast``
      - 18,000
+     - 16,078
      - 1 x ``fakeram_256x64`` (group words), 1 x ``fakeram7_256x32``
        (length words)
 
-That is 118,000 cells and 26 SRAMs. Port ``p`` belongs to slice ``p / 4``.
+The requirements estimate 118,000 cells and 26 SRAMs. The built column counts
+the cells of the routed layouts of commit a5a9229 without fill, tap and decap
+cells (``make check-cells-hqs_top``): 150,999 in all, 28% over the estimate,
+with the 26 SRAMs. Port ``p`` belongs to slice ``p / 4``. The slice is over its
+estimate because of its flops: occupancy and head of every queue, blocked bit,
+release stamp and age of every ONU, and the lookups on them take about two
+thirds of its cells. The top is twice its estimate, mostly in the sixteen pairs
+of class deficits, the candidate buffers and the lane registers, and in the
+clock tree, hold and repair buffers that come after placement (the top placed 20,160 cells).
+The multicast partition is under its estimate because its group state sits in
+its SRAMs and only the hold mask and occupancy are flops.
+
 ``QUEUES_PER_PORT`` in the package sets the size. It is even and lies between
 64 and 128. We set it from the first synthesis and placement so that the placed
-cells of all levels, without fill, tap and decap cells, come nearest 118,000.
-At 128 the design placed 205,524 cells and at 64 it placed 137,806, so it is 64
-(the run record on sizing has the counts per level). Even at 64 the design is
-about 17% above the planned size, mostly in the slice's per-queue and per-ONU
-flops and in the top's class deficits. The queue index stays 7 bits and the
+cells of all levels, without fill, tap and decap cells, come nearest the
+estimate. At 128 the design placed 205,524 cells and at 64 it placed 137,806,
+so it is 64 (the run record on sizing has the counts per level). The queue index stays 7 bits and the
 SRAMs keep their size whatever its value, and ONUs 32 to 63 of each port then
 own no queue. The flops of a queue (occupancy and head, 4 bits) and of an ONU
 (blocked bit, 6-bit release stamp and 2-bit age, 9 bits) are built only for
@@ -946,39 +959,37 @@ registers to that arrival, or their budgets shrink by the difference. The
 first version of this section counted the budgets from the clock pin, which no
 run ever timed, and which the decision outputs would miss by about 270 ps.
 
-.. list-table:: External port budgets at SS
+.. list-table:: External port budgets, flat slack of the layouts of a5a9229 (setup at SS, hold at FF)
    :header-rows: 1
 
    * - Ports
      - Budget
      - Path
-     - Margin
+     - Setup, hold (ps)
    * - ``enq*_valid``, ``enq*_data``
      - input 500 ps (specification)
-     - lane register at the west pins, arrival 410 to 430 ps, hold delay
-       of about 500 ps in the path
-     - about 470 ps
+     - lane register at the west pins
+     - +96.9, +36.9
    * - ``enq*_ready``
      - output 500 ps
-     - register at the west pins, arrival 410 to 430 ps
-     - about 170 ps
+     - register at the west pins
+     - +392.9, +63.4
    * - ``credit_ret``
      - input 560 ps (specification)
-     - register at the east pins, arrival 410 to 430 ps, hold delay of
-       about 500 ps
-     - about 410 ps
+     - credit counters in the top east region, through their adders
+     - +27.4, +24.5
    * - ``dec_*``
      - output 625 ps (specification)
-     - x4 lane register at the east pins, arrival at most 430 ps
-     - about 40 ps
+     - lane registers at the east pins
+     - +206.2, +19.6
    * - ``ring_in_*``, ``ring_out_*``
      - 4 ns each (specification)
      - top ring node in the spine, about 70 um from the north pins
-     - over 5 ns
+     - +4,873.0, +67.7
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - 4 ns each, shift mode
      - chain heads and tails, ``scan_en`` tree
-     - over 4 ns
+     - +5,280.9, +58.1
 
 ``enq*_ready`` goes to the buffer manager next door, so it gets the same
 500 ps as the enqueue inputs. The scan ports get the ring's 4 ns of the
@@ -986,15 +997,12 @@ run ever timed, and which the decision outputs would miss by about 270 ps.
 held at 0 in the functional mode, and its hold delay sits at the root of its
 buffer tree, since one net serves every chain.
 
-For the decision outputs the launch clock (430 ps plus 5% derate), the x4
-flop's clock-to-output into the pin (about 90 ps with derate) and the 625 ps of
-output delay leave about 40 ps of the 1,215 ps. With the 550 ps arrival of the
-first version of this plan they would fail by about 80 ps. The inputs pay the
-other side of the same arrival. An input may change at the clock pin's edge
-(minimum input delay 0), while its register is clocked about 430 ps later, so
-every ``clk`` input bit needs about 500 ps of delay at SS (seven HB4 delay
-cells, 0.71 um\ :sup:`2`), which its 500 or 560 ps budget easily absorbs for
-setup.
+The credit inputs keep the least setup, because each bit enters the adder of
+its port's outstanding count in the same cycle, about 520 ps of logic after
+its 560 ps budget. The counters sit in the top east region, next to the east
+pins. Input hold needs little delay, since an input that changes at the mean
+arrival (minimum input delay 0) reaches registers clocked within about 30 ps
+of it.
 
 Clock tree
 ----------

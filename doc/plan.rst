@@ -29,7 +29,7 @@ them, the floorplan and the clocking, and derives the sizes and budgets.
      - ``hqs_slice``
      - ``u_slice0`` to ``u_slice3``
      - 22,000 each
-     - 27,678 each
+     - 28,137 each
      - 4 x ``fakeregfile_128x64`` (queue words, one per local port),
        1 x ``fakeram7_256x34`` (ONU words), 1 x ``fakeram_256x64``
        (multicast debt)
@@ -42,8 +42,8 @@ them, the floorplan and the clocking, and derives the sizes and budgets.
        (length words)
 
 The requirements estimate 118,000 cells and 26 SRAMs. The built column counts
-the cells of the routed layouts of commit a5a9229 without fill, tap and decap
-cells (``make check-cells-hqs_top``): 150,999 in all, 28% over the estimate,
+the cells of the routed layouts of commit 634b1cd without fill, tap and decap
+cells (``make check-cells-hqs_top``): 152,835 in all, 30% over the estimate,
 with the 26 SRAMs. Port ``p`` belongs to slice ``p / 4``. The slice is over its
 estimate because of its flops: occupancy and head of every queue, blocked bit,
 release stamp and age of every ONU, and the lookups on them take about two
@@ -959,7 +959,7 @@ registers to that arrival, or their budgets shrink by the difference. The
 first version of this section counted the budgets from the clock pin, which no
 run ever timed, and which the decision outputs would miss by about 270 ps.
 
-.. list-table:: External port budgets, flat slack of the layouts of a5a9229 (setup at SS, hold at FF)
+.. list-table:: External port budgets, flat slack of the layouts of 634b1cd (setup at SS, hold at FF)
    :header-rows: 1
 
    * - Ports
@@ -969,19 +969,19 @@ run ever timed, and which the decision outputs would miss by about 270 ps.
    * - ``enq*_valid``, ``enq*_data``
      - input 500 ps (specification)
      - lane register at the west pins
-     - +96.9, +36.9
+     - +99.2, +36.2
    * - ``enq*_ready``
      - output 500 ps
      - register at the west pins
-     - +392.9, +63.4
+     - +395.2, +62.7
    * - ``credit_ret``
      - input 560 ps (specification)
      - credit counters in the top east region, through their adders
-     - +27.4, +24.5
+     - +29.6, +23.9
    * - ``dec_*``
      - output 625 ps (specification)
      - lane registers at the east pins
-     - +206.2, +19.6
+     - +208.5, +19.0
    * - ``ring_in_*``, ``ring_out_*``
      - 4 ns each (specification)
      - top ring node in the spine, about 70 um from the north pins
@@ -989,7 +989,7 @@ run ever timed, and which the decision outputs would miss by about 270 ps.
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - 4 ns each, shift mode
      - chain heads and tails, ``scan_en`` tree
-     - +5,280.9, +58.1
+     - +5,280.9, +57.5
 
 ``enq*_ready`` goes to the buffer manager next door, so it gets the same
 500 ps as the enqueue inputs. The scan ports get the ring's 4 ns of the
@@ -1025,27 +1025,28 @@ the north edge to each ring node.
      - Measured (ps)
    * - partition clock pins (trunk)
      - 155 to 175
-     - 208 slices, 260 ``u_mcast``
+     - 238 slices, 278 ``u_mcast``
    * - partition registers
      - 440 to 490 (285 to 315 inside the partition)
-     - 367 to 444 slices (160 to 235 inside), 390 to 435 ``u_mcast``
+     - 439 to 459 slices (201 to 220 inside), 442 to 454 ``u_mcast``
    * - partition SRAM clock pins
      - 405 to 435 (250 to 260 inside the partition)
-     - 367 to 383 slices, 390 to 402 ``u_mcast``
+     - 409 to 428 slices, 411 to 413 ``u_mcast``
    * - top registers at the external pins (lanes, ``enq*_ready``,
        ``credit_ret``)
      - 410 to 430
-     - 407 to 424, every top register
+     - 419 to 434, every top register
    * - other top registers
      - 430 to 480
      - (as above)
 
 The measured column comes from the flat clock report on the layouts of commit
-45a7f6b (``runs/hierarchy.rst``). The slice tree came out 50 to 125 ps
-shorter than planned and the trunk 35 to 85 ps longer, so the partitions'
-registers (367 to 444 ps) sit around the top's own (407 to 424 ps). The top's registers at the
-external pins are balanced with the others rather than clocked early, and
-the decision outputs still meet their budget counted from the clock pin. The
+634b1cd (``runs/hierarchy.rst``). The partition trees came out 65 to 115 ps
+shorter than planned and the trunk 65 to 120 ps longer, so the partitions'
+registers (439 to 459 ps) sit just after the top's own (419 to 434 ps). The
+top's registers at the external pins are balanced with the others rather than
+clocked early, which the port budgets allow since they count from the mean
+arrival. The
 spine holds its cells to 30% of its area, so that the trunk buffers and the
 lane registers find room there. The targets below hold with the measured
 figures.
@@ -1058,16 +1059,16 @@ figures.
      - Plan
    * - insertion delay, clock pin to any flop or SRAM clock pin of any copy
      - 600 ps
-     - 490 ps (measured 444 ps)
+     - 490 ps (measured 459 ps)
    * - skew within a partition
      - 80 ps
-     - 65 ps, SRAM pins 250, registers up to 315 (measured 75 ps)
+     - 65 ps, SRAM pins 250, registers up to 315 (measured 49 ps)
    * - skew across the hierarchy
      - 100 ps
-     - 85 ps, 405 to 490 (measured 77 ps)
+     - 85 ps, 405 to 490 (measured 50 ps)
    * - arrival of the decision lane registers
      - set by the 625 ps output delay, at most about 470 ps
-     - 430 ps (measured at most 424 ps)
+     - 430 ps (measured at most 434 ps)
 
 The first version of this plan gave the trunk 200 ps and the slice tree
 350 ps. That left 40 ps for the clock-to-output of the decision lane registers

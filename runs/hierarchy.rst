@@ -3,11 +3,10 @@ Flat timing, clock reports and the own checks
 
 These checks read every level's final netlist and extracted parasitics
 together: the four copies of the slice, the multicast partition and the top.
-The figures below come from ``make checks`` on the layouts built at commit
-45a7f6b (the multicast partition with two enqueues per slot, RTL of e91e5bc,
-and the top rebuilt on its final views). A run on the layouts of e4b8246,
-before the multicast change, passed the same checks; its figures are in the
-table at the end.
+The figures below come from ``make checks`` on the layouts of commit 634b1cd:
+every level at its freeze outline, the slice with the two ONU shaper fixes of
+a5a9229 and 12 ps of routed hold margin, and the top with its bump-fed grid.
+Earlier runs are in the table at the end.
 
 Flat timing
 -----------
@@ -22,29 +21,36 @@ root (``u_slice2``, ``u_slice3``, south of the spine) and far from it
 
    Flat timing of hqs_top, mode func, corner SS (ps)
      paths                           setup WNS  failing   hold WNS  failing
-     ending in u_slice0                   61.0        0       43.3        0
-     ending in u_mcast                   107.3        0       47.9        0
-     ending in hqs_top                    20.7        0       40.7        0
-     into u_slice3                       272.8               142.2
-     out of u_mcast                       92.3               252.7
-     from input ports                     79.7                48.1
-     to output ports                      92.3                82.2
-   FLAT PASS hqs_top: func at SS, setup WNS 20.7 ps (0 endpoints failing), hold WNS 40.7 ps (0 failing)
+     ending in u_slice0                   35.2        0       49.4        0
+     ending in u_slice2                   35.2        0       44.1        0
+     ending in u_mcast                   140.8        0       47.2        0
+     ending in hqs_top                    29.6        0       41.0        0
+     out of u_slice0                      87.0               220.7
+     into u_slice2                       184.5               133.0
+     from input ports                     29.6                73.0
+     to output ports                      87.0                50.3
+   FLAT PASS hqs_top: func at SS, setup WNS 29.6 ps (0 endpoints failing), hold WNS 41.0 ps (0 failing)
    Flat timing of hqs_top, mode func, corner FF (ps)
-     ending in u_slice0                  479.2        0       14.3        0
-     ending in hqs_top                   315.6        0        9.6        0
-     into u_slice3                       484.6                61.6
-     from input ports                    354.3                 9.6
-   FLAT PASS hqs_top: func at FF, setup WNS 315.6 ps (0 endpoints failing), hold WNS 9.6 ps (0 failing)
-   FLAT PASS hqs_top: shift at SS, setup WNS 689.0 ps (0 endpoints failing), hold WNS 40.7 ps (0 failing)
-   FLAT PASS hqs_top: shift at FF, setup WNS 966.4 ps (0 endpoints failing), hold WNS 9.6 ps (0 failing)
+     ending in u_slice0                  470.7        0       11.1        0
+     ending in u_slice1                  495.7        0       17.6        0
+     ending in u_slice2                  450.3        0        8.8        0
+     ending in hqs_top                   300.9        0       12.5        0
+     from input ports                    335.2                23.9
+     to output ports                     300.9                19.0
+   FLAT PASS hqs_top: func at FF, setup WNS 300.9 ps (0 endpoints failing), hold WNS 8.8 ps (0 failing)
+   FLAT PASS hqs_top: shift at SS, setup WNS 715.5 ps (0 endpoints failing), hold WNS 41.0 ps (0 failing)
+   FLAT PASS hqs_top: shift at FF, setup WNS 991.8 ps (0 endpoints failing), hold WNS 12.5 ps (0 failing)
 
-The port budgets are counted from the top's clock pin, as the second review
-asked (case C4): the decision outputs keep 92.3 ps of setup at SS and the
-enqueue inputs 79.7 ps. The closest hold in the flat run is 9.6 ps at FF, on an
-input port path of the top, 2.8 ps below the top's own figure of 12.4 ps. The
-partitions' own paths keep the hold of their standalone runs (14.3 and 14.5 ps
-at FF), so the margin that the partitions keep was enough here.
+The port budgets count from the mean clock arrival at the registers, as the
+constraints and the sign-off command do (the plan's section on external ports
+has the margin of each port group). The tightest setup is the top's credit
+inputs at +29.6 ps, whose bits enter the adders of the outstanding counts.
+The closest hold is +8.8 ps at FF inside ``u_slice2``, 8.8 ps below the slice
+alone (+17.6 ps): a configuration register behind a clock gate feeds the debt
+threshold across 48 ps of skew, and the west copies (``u_slice0``,
+``u_slice2``) see their clock about 6 ps later than the east ones. A first
+build with 6 ps of routed hold margin in the slice read +5.1 ps there, which
+is why the slice now keeps 12 ps.
 
 Clock reports
 -------------
@@ -58,29 +64,29 @@ give the same trees.
 
    Clock clk of hqs_top at SS, arrival from its clock pin (ps), the latest being the insertion delay
      group       sinks SRAMs  earliest    latest      skew       SRAM pins  result
-     u_slice0     4895    10     367.5     442.7      75.2      368 to 381  pass
-     u_slice1     4895    10     368.9     444.1      75.2      369 to 383  pass
-     u_slice2     4895    10     367.2     442.4      75.2      367 to 381  pass
-     u_slice3     4895    10     368.9     444.0      75.2      369 to 383  pass
-     u_mcast      2646     2     390.1     435.2      45.1      390 to 402  pass
-     hqs_top      2657     0     406.6     423.7      17.1               -  pass
-     skew across the hierarchy 76.8 ps (limit 100), within a partition limit 80, insertion limit 600
+     u_slice0     4899    10     409.2     458.0      48.7      409 to 427  pass
+     u_slice1     4899    10     410.0     458.8      48.7      410 to 428  pass
+     u_slice2     4899    10     409.1     457.8      48.7      409 to 427  pass
+     u_slice3     4899    10     410.3     459.0      48.7      410 to 428  pass
+     u_mcast      2646     2     410.8     453.9      43.1      411 to 413  pass
+     hqs_top      2657     0     419.0     434.2      15.2               -  pass
+     skew across the hierarchy 49.9 ps (limit 100), within a partition limit 80, insertion limit 600
    Clock clk of hqs_top at FF ...
-     u_slice1     4895    10     198.0     248.5      50.6      198 to 210  pass
-     u_mcast      2646     2     215.8     244.1      28.4      216 to 221  pass
-     skew across the hierarchy 52.3 ps (limit 100)
+     u_slice3     4899    10     222.3     259.9      37.6      222 to 233  pass
+     u_mcast      2646     2     228.3     257.3      29.1      228 to 230  pass
+     skew across the hierarchy 39.2 ps (limit 100)
    Clock ring_clk of hqs_top at SS ...
-     skew across the hierarchy 11.7 ps (limit 100), every group within 3.4 ps
+     skew across the hierarchy 17.4 ps (limit 100), every group within 12.2 ps
 
-The largest insertion delay is 444.1 ps (limit 600) and the widest skew in a
-partition is the slice's 75.2 ps (limit 80). In the slice, about 600
-configuration registers behind clock gates arrive about 25 ps after the
-others, and they set its skew. The trunk reaches the slices' clock pins at
-about 208 ps and the multicast partition's at about 260 ps (the earliest
-arrival less the partition's own earliest, 160 and 130 ps), later than the
-155 to 175 ps of the plan, while the slices' registers and SRAMs sit 45 to
-75 ps earlier than its 440 to 490 ps, because the slice tree came out shorter
-(160 to 235 ps against 285 to 315).
+The largest insertion delay is 459.0 ps (limit 600) and the widest skew in a
+partition is the slice's 48.7 ps (limit 80), from its SRAM clock pins, which
+are scheduled about 35 ps ahead of the registers, to the configuration
+registers behind clock gates, about 7 ps after the registers' mean
+(``runs/outline_rebuild.rst`` has the analysis). The trunk reaches the slices'
+clock pins at about 238 ps and the multicast partition's at about 278 ps (the
+earliest arrival less the partition's own earliest, 171 and 133 ps), later
+than the 155 to 175 ps of the plan, while the partition trees are shorter
+(201 to 220 ps to the slice's registers against 285 to 315).
 
 Other checks
 ------------
@@ -93,55 +99,68 @@ Other checks
      - Limit
      - Result
    * - ``check-util-hqs_slice`` (placed)
-     - 55.6%, 3,941.4 um2 of cells in 9,288.3 um2 of core less 2,200.9 um2 of SRAMs
-     - 54% within 3 points
+     - 53.9%, 3,950.3 um2 of cells in 9,523.4 um2 of core less 2,200.9 um2 of SRAMs
+     - 54% within 0.7 points
      - pass
    * - ``check-util-hqs_mcast`` (placed)
-     - 53.3%, 2,242.0 um2 in 5,257.2 um2 less 1,053.4 um2
-     - 52% within 3 points
+     - 51.7%, 2,244.2 um2 in 5,391.6 um2 less 1,053.4 um2
+     - 52% within 0.9 points
      - pass
    * - ``check-channels``
      - 11.664 um, every plain channel
      - 12 um
      - pass
    * - ``check-cells-hqs_top``
-     - 150,676 cells and 26 SRAMs; hold repair 1.37% top, 1.25% slice; SLVT
-       12.8% top, 3.3% of the design
+     - 152,835 cells and 26 SRAMs; hold repair 1.65% top, 1.86% slice,
+       0.66% multicast; SLVT 14.7% top, 3.7% of the design
      - hold repair under 10% of cell area, SLVT at most 32% of cells
      - pass
    * - ``check-scan-hqs_top``
-     - 18 chains, 25,466 flops, no wrong or unknown bit
+     - 18 chains, 25,482 flops, no wrong or unknown bit
      - every chain shifts
      - pass
    * - ``check-xreset``
      - 14 control outputs known in 668 samples after reset
      - no unknown
      - pass
+   * - ``check-age-wrap``
+     - 32 ONUs written at the quarter boundary of the time wrap, every one
+       decided
+     - no unshaped ONU blocked
+     - pass
 
 Each of these checks was run on its bad inputs in ``tests/cases`` by
-``make check-cases`` and failed there as it should (commit 5d4a8e6).
+``make check-cases`` and failed there as it should (commit 5d4a8e6; the
+utilization cases of a narrower tolerance and the age bound of the first
+version on commit 48f3da9).
 
 Earlier run
 -----------
 
-.. list-table:: The same checks on the layouts of e4b8246, one enqueue per slot
+.. list-table:: The same checks on earlier layouts
    :header-rows: 1
 
    * - Figure
      - e4b8246
      - 45a7f6b
+     - 634b1cd
    * - flat setup WNS, func at SS
      - +16.0 ps
      - +20.7 ps
+     - +29.6 ps
    * - flat hold WNS, func at FF
      - +12.4 ps
      - +9.6 ps
+     - +8.8 ps
    * - largest insertion delay at SS
      - 455.5 ps
      - 444.1 ps
+     - 459.0 ps
    * - skew across the hierarchy at SS
      - 84.2 ps
      - 76.8 ps
+     - 49.9 ps
    * - cells
      - 149,239
      - 150,676
+     - 152,835

@@ -23,58 +23,75 @@ Two cases as wide as the slice show it: 54.2% passes and 55.6%, which the old
 tolerance let through, fails (``make check-cases``).
 
 Every level was rebuilt from its floorplan on commit 4fa27e9. The top was
-built a second time from its power grid on 665975c, after the change of its
-M8 and M9 pitch for the bump-fed IR check (``runs/ir_bumps.rst``). The
-figures below come from those layouts and from ``make checks`` on them.
+built again from its power grid on 665975c, after the change of its M8 and M9
+pitch for the bump-fed IR check (``runs/ir_bumps.rst``). The slice was built
+again on a5a9229, with the two ONU shaper fixes of the review of the later
+changes, and from its routing on 634b1cd with 12 ps of routed hold margin
+(``runs/hierarchy.rst``), and the top after each. The figures below come from
+the layouts of 634b1cd and ``make checks`` on them; the column of 4fa27e9 has
+the first rebuild, before the RTL fix.
 
 .. list-table:: Before and after
    :header-rows: 1
 
    * - Figure
      - 45a7f6b
-     - 665975c
+     - 4fa27e9 and 665975c
+     - 634b1cd
    * - slice outline, placed utilization
      - 120.528 x 78.84 um, 55.6%
-     - 123.552 x 78.84 um, 53.8% (target 54%, within 0.7 points)
+     - 123.552 x 78.84 um, 53.8%
+     - 123.552 x 78.84 um, 53.9% (target 54%, within 0.7 points)
    * - multicast outline, placed utilization
      - 68.688 x 78.84 um, 53.3%
-     - 70.416 x 78.84 um, 51.7% (target 52%, within 0.9 points)
+     - 70.416 x 78.84 um, 51.7%
+     - the same (target 52%, within 0.9 points)
    * - top die
      - 333.936 x 170.64 um
+     - 341.712 x 170.64 um
      - 341.712 x 170.64 um (58,309.7 um2)
    * - routed setup at SS: slice, multicast, top
      - +61.0, +107.3, +20.7 ps
      - +71.8, +140.8, +16.5 ps
+     - +35.2, +140.8, +46.0 ps
    * - routed hold at FF: slice, multicast, top
      - +14.3, +14.5, +12.4 ps
      - +14.1, +13.2, +12.8 ps
+     - +17.6, +13.2, +12.5 ps
    * - flat setup at SS, flat hold at FF
      - +20.7, +9.6 ps
      - +7.0, +12.8 ps
+     - +29.6, +8.8 ps
    * - flat port paths at SS: from inputs, to outputs
      - +79.7, +92.3 ps
      - +7.0, +26.5 ps
+     - +29.6, +87.0 ps
    * - skew in the slice at SS
      - 75.2 ps
      - 50.4 ps
+     - 48.7 ps
    * - skew across the hierarchy at SS, largest insertion delay
      - 76.8 ps, 444.1 ps
      - 61.7 ps, 457.7 ps
+     - 49.9 ps, 459.0 ps
    * - cells after routing (slice, multicast, top), design
      - 27,590, 16,148, 24,168; 150,676
      - 27,646, 16,078, 24,298; 150,960
+     - 28,137, 16,078, 24,209; 152,835
    * - hold-repair share (slice, multicast, top)
      - 1.25%, 0.64%, 1.37%
      - 1.16%, 0.66%, 1.88%
+     - 1.86%, 0.66%, 1.65%
    * - router markers, global-route overflow at the end
      - 0, 0
      - 0, 0 at every level
+     - 0, 0 at every level
 
-The flat setup margin fell to 7.0 ps on the top's credit inputs: a
-``credit_ret`` bit enters an adder of the per-port credit count in the top
-east region, 522 ps of logic after its 560 ps budget, and the wider die put
-the capturing register 90 ps earlier than the register that the budget is
-counted from. It still passes in both modes at both corners.
+On the layouts of 665975c the flat setup margin fell to 7.0 ps on the top's
+credit inputs: a ``credit_ret`` bit enters an adder of the per-port credit
+count in the top east region, 522 ps of logic after its 560 ps budget, and the
+capturing register was clocked 90 ps before the register that the budget is
+counted from. The top built on the final slice views has +29.6 ps there.
 
 The slice's skew
 ----------------
@@ -113,12 +130,14 @@ the arrivals with estimated wires:
      - one buffer spreads over 20 gates, too slow for the far ones
 
 None was kept. At the freeze outline the slice's tree came out 15 ps longer
-for the ungated registers (mean 218.5 against 203.7 ps), while the gated ones
-stayed at about 229 ps, so the skew is now 50.4 ps at SS and 31.1 ps at FF,
-with the SRAM pins 39 ps early and the gated registers 11 ps late. That
-leaves 29.6 ps of the 80 ps limit in every copy, and 38.3 ps of the 100 ps
-across the hierarchy. The gated subtrees were not rebalanced, so a floorplan
-that shortens the main tree again would bring part of the old skew back.
+for the ungated registers (mean 218.5 against 203.7 ps at 4fa27e9), while the
+gated ones stayed at about 229 ps, so the skew fell to 50.4 ps at SS. On the
+final layout of 634b1cd it is 48.7 ps at SS and 37.6 ps at FF, with the SRAM
+pins about 35 ps ahead of the registers' mean and the gated registers about
+7 ps after it. That leaves 31 ps of the 80 ps limit in every copy, and 50 ps
+of the 100 ps across the hierarchy. The gated subtrees were not rebalanced,
+so a floorplan that shortens the main tree again would bring part of the old
+skew back.
 
 Not checked here
 ----------------

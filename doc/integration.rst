@@ -13,27 +13,27 @@ registers is specified in the interface specification (*Interface of
 PASTORALE-HQS*), and the reasons behind the floorplan, the clock tree and the
 budgets are in the plan (*Plan of PASTORALE-HQS*).
 
-.. list-table:: The block, layouts of commit 45a7f6b
+.. list-table:: The block, layouts of commit 634b1cd
    :header-rows: 1
 
    * - Item
      - Value
      - Source
    * - die
-     - 333.936 x 170.640 um
-     - the final DEF, and 56,983 um\ :sup:`2` in *Whole sign-off run of the top*,
-       second run
+     - 341.712 x 170.640 um (58,309.7 um\ :sup:`2`)
+     - *Layouts at the freeze outlines*
    * - routing layers
      - signals on M1 to M7, supplies up to M9
      - the top's sign-off configuration
-   * - cells
-     - 150,676 placed cells and 26 SRAMs
+   * - cells after routing
+     - 152,835 cells and 26 SRAMs (28,137 in each slice, 16,078 in the
+       multicast partition, 24,209 in the top)
      - ``make check-cells-hqs_top``
    * - clocks
      - ``clk`` 800 MHz, ``ring_clk`` 100 MHz, asynchronous to each other
      - interface specification, Pins
    * - power, workload run at TT
-     - 181.7 mW
+     - 181.7 mW, layouts of 45a7f6b (see Power)
      - *Whole sign-off run of the top*, second run
 
 The hand-off (``make handoff``, into ``build/handoff``) holds for every level
@@ -89,8 +89,8 @@ number of pins and the span of their centres along the edge. The bits of
 neighbouring buses interleave, so a span says where a group's bits lie, not
 that it holds that stretch alone. The enqueue pins are level with the spine
 between the two rows of partitions, where the lane registers sit, and the
-decision and credit pins run along the lower half of the east edge next to
-the candidate buffers and the resolution. The ring pins lie over the channel
+decision and credit pins run up the east edge from the south-east corner to
+the spine, next to the candidate buffers and the resolution. The ring pins lie over the channel
 between ``u_slice0`` and ``u_slice1``, and the clock, reset and scan pins
 under the channel between ``u_slice2`` and ``u_slice3``, where the clock
 trunk starts.
@@ -108,7 +108,7 @@ every register and SRAM clock pin, from the top's clock pin, by instance. The
 latest arrival is the insertion delay. The limits are 600 ps of insertion
 delay, 80 ps of skew in a partition and 100 ps across the block.
 
-.. list-table:: ``clk`` from the top's clock pin (ps), ``make check-clock-hqs_top`` on the layouts of 45a7f6b
+.. list-table:: ``clk`` from the top's clock pin (ps), ``make check-clock-hqs_top`` on the layouts of 634b1cd
    :header-rows: 1
 
    * - Instance
@@ -120,110 +120,200 @@ delay, 80 ps of skew in a partition and 100 ps across the block.
      - FF latest
      - FF skew
    * - ``u_slice0``
-     - 4,895 (10)
-     - 367.5
-     - 442.7
-     - 75.2
-     - not recorded
-     - not recorded
-     - not recorded
+     - 4,899 (10)
+     - 409.2
+     - 458.0
+     - 48.7
+     - 220.9
+     - 258.5
+     - 37.6
    * - ``u_slice1``
-     - 4,895 (10)
-     - 368.9
-     - 444.1
-     - 75.2
-     - 198.0
-     - 248.5
-     - 50.6
+     - 4,899 (10)
+     - 410.0
+     - 458.8
+     - 48.7
+     - 222.1
+     - 259.7
+     - 37.6
    * - ``u_slice2``
-     - 4,895 (10)
-     - 367.2
-     - 442.4
-     - 75.2
-     - not recorded
-     - not recorded
-     - not recorded
+     - 4,899 (10)
+     - 409.1
+     - 457.8
+     - 48.7
+     - 220.7
+     - 258.3
+     - 37.6
    * - ``u_slice3``
-     - 4,895 (10)
-     - 368.9
-     - 444.0
-     - 75.2
-     - not recorded
-     - not recorded
-     - not recorded
+     - 4,899 (10)
+     - 410.3
+     - 459.0
+     - 48.7
+     - 222.3
+     - 259.9
+     - 37.6
    * - ``u_mcast``
      - 2,646 (2)
-     - 390.1
-     - 435.2
-     - 45.1
-     - 215.8
-     - 244.1
-     - 28.4
+     - 410.8
+     - 453.9
+     - 43.1
+     - 228.3
+     - 257.3
+     - 29.1
    * - top's own registers
      - 2,657 (0)
-     - 406.6
-     - 423.7
-     - 17.1
-     - not recorded
-     - not recorded
-     - not recorded
+     - 419.0
+     - 434.2
+     - 15.2
+     - 238.7
+     - 249.9
+     - 11.2
    * - whole block
-     - 24,883 (42)
-     - 367.2
-     - 444.1
-     - 76.8
-     - not recorded
-     - not recorded
-     - 52.3
+     - 24,899 (42)
+     - 409.1
+     - 459.0
+     - 49.9
+     - 220.7
+     - 259.9
+     - 39.2
 
-The figures are those of the functional mode. The shift mode gives the same
-trees, and the check runs both. The run record (*Flat timing, clock reports
-and the own checks*, Clock reports) quotes only some of the FF rows, and the
-hand-off carries the full reports of both modes at both corners.
+The functional and shift modes give the same trees, and the check runs both.
+The SRAM clock pins of each slice come first, about 35 ps ahead of the mean of
+its registers, and the configuration registers behind clock gates come last.
+The trunk reaches the slices' clock pins at about 238 ps and that of
+``u_mcast`` at about 278 ps at SS (*Flat timing, clock reports and the own
+checks*, Clock reports). Timed alone from its own clock pin, each partition
+shows the same skew:
 
-``ring_clk`` has a small tree of its own from the north edge to the six ring
-nodes. At SS its skew across the block is 11.7 ps, and every instance is
-within 3.4 ps (same run). Its insertion delay is not in the run record. The
-ring crosses to ``clk`` in each node through a request toggle and a two-stage
-synchronizer, with address and data held stable, so the two clocks need no
-phase relation.
-
-.. list-table:: ``ring_clk`` (ps), same run
+.. list-table:: ``clk`` from the partition's own clock pin (ps), same run
    :header-rows: 1
 
-   * - Figure
-     - SS
-     - FF
-   * - skew across the block
-     - 11.7
-     - not recorded
-   * - skew within an instance
-     - at most 3.4
-     - not recorded
-   * - insertion delay
-     - not recorded
-     - not recorded
+   * - Partition
+     - SS earliest
+     - SS latest
+     - SS skew
+     - FF earliest
+     - FF latest
+     - FF skew
+   * - ``hqs_slice``
+     - 170.8
+     - 219.5
+     - 48.7
+     - 89.2
+     - 126.8
+     - 37.6
+   * - ``hqs_mcast``
+     - 133.2
+     - 176.3
+     - 43.1
+     - 70.9
+     - 99.9
+     - 29.1
 
-Port budgets count the part of the cycle that the neighbour uses outside the
-pin. The constraints give each budget against the clock at a register near
-the mean clock arrival of the block, so the neighbour's register is taken to
-be clocked together with the block's own registers rather than at the edge
-at the ``clk`` pin. The top's registers at the external pins are the ones
-that the budgets meet, and the plan (External ports) places them 410 to
-430 ps after the edge at the clock pin at SS.
+``ring_clk`` has a small tree of its own from the north edge to the six ring
+nodes. The ring crosses to ``clk`` in each node through a request toggle and
+a two-stage synchronizer, with address and data held stable, so the two
+clocks need no phase relation.
 
-.. list-table:: Clock arrival that the port budgets rest on (ps, SS)
+.. list-table:: ``ring_clk`` from the top's ``ring_clk`` pin (ps), same run
+   :header-rows: 1
+
+   * - Instance
+     - Sinks
+     - SS earliest
+     - SS latest
+     - SS skew
+     - FF earliest
+     - FF latest
+     - FF skew
+   * - ``u_slice0``
+     - 107
+     - 248.8
+     - 253.2
+     - 4.4
+     - 140.0
+     - 143.2
+     - 3.3
+   * - ``u_slice1``
+     - 107
+     - 257.4
+     - 261.9
+     - 4.4
+     - 140.2
+     - 143.5
+     - 3.3
+   * - ``u_slice2``
+     - 107
+     - 248.5
+     - 252.9
+     - 4.4
+     - 139.7
+     - 143.0
+     - 3.3
+   * - ``u_slice3``
+     - 107
+     - 257.7
+     - 262.1
+     - 4.4
+     - 140.4
+     - 143.6
+     - 3.3
+   * - ``u_mcast``
+     - 107
+     - 250.0
+     - 252.3
+     - 2.2
+     - 146.7
+     - 148.5
+     - 1.8
+   * - top's own registers
+     - 116
+     - 253.7
+     - 265.9
+     - 12.2
+     - 142.2
+     - 151.5
+     - 9.3
+   * - whole block
+     - 651
+     - 248.5
+     - 265.9
+     - 17.4
+     - 139.7
+     - 151.5
+     - 11.8
+
+Inside a partition alone, ``ring_clk`` takes 104.3 to 108.8 ps at SS and
+55.7 to 58.9 ps at FF in the slice, and 110.4 to 112.7 ps and 58.9 to
+60.6 ps in the multicast partition.
+
+Every external budget is counted from the mean clock arrival at the block's
+registers, as the constraints and the sign-off command both do. The
+constraints take the register that ``at_mean_arrival`` picks as the reference
+pin of every input and output delay. For ``clk`` that arrival is about
+440 ps after the top's clock pin at SS and about 245 ps at FF. The budgets on
+``ring_clk`` count in the same way from the mean arrival at the ring nodes'
+registers, which lies within the 248.5 to 265.9 ps (SS) of the table above. The chip's
+clock tree must bring the neighbours' registers to that arrival, or their
+budgets shrink by the difference. The top's registers at the external pins
+are balanced with its other registers:
+
+.. list-table:: Clock arrival that the port budgets rest on (ps, from the top's clock pin)
    :header-rows: 1
 
    * - Registers
-     - Plan
-     - Measured
-     - Run
-   * - top registers at the external pins (lanes, ``enq*_ready``,
-       ``credit_ret``, decision lanes)
-     - 410 to 430
-     - 406.6 to 423.7, every top register
-     - ``make check-clock-hqs_top``, layouts of 45a7f6b
+     - SS
+     - FF
+     - Source
+   * - the reference of every ``clk`` budget, the mean arrival at the
+       block's registers
+     - about 440
+     - about 245
+     - the plan (External ports)
+   * - top registers, those at the external pins (lanes, ``enq*_ready``,
+       ``credit_ret``, decision lanes) among them
+     - 419.0 to 434.2
+     - 238.7 to 249.9
+     - ``make check-clock-hqs_top``, layouts of 634b1cd
 
 The Liberty views of the hand-off are written with the routed tree
 propagated, so they carry the block's insertion delay at its clock pins, and
@@ -235,35 +325,38 @@ Power
 Each partition has its grid on M1 to M6 with its supply pins on M6. The top
 adds rails on M1 and M2 in its own regions, M7 straps over the whole block and
 M8 and M9 straps above, and joins the partitions' M6 pins from M7. The top's
-supply pins are its M9 straps, 16 for ``VDD`` and 16 for ``VSS`` (see Supply
-pins above).
+supply pins are its M9 straps, 62 shapes for ``VDD`` and 63 for ``VSS`` (see
+Supply pins above).
 
-.. list-table:: Straps of the top
+.. list-table:: Straps of the top (``flow/pdn.tcl``)
    :header-rows: 1
 
    * - Layer
      - Width (um)
      - Spacing (um)
-     - Pitch (um)
+     - Pitch of each net (um)
    * - M7
      - 0.544
      - 0.448
      - 10.8
    * - M8
      - 1.6
-     - 1.6
-     - 21.6
+     - 1.1
+     - 5.4
    * - M9
      - 1.6
-     - 1.6
-     - 21.6
+     - 1.1
+     - 5.4
 
-The plan (Power) feeds the block from bumps on a 40 um pitch, ``VDD`` and ``VSS``
-staggered, each bump a source on the M9 strap under its 16 um pad. The 3%
-static drop of the specification is shared as 1% inside a partition and 2% in
-the top, because the two drops add.
+The block is fed from bumps on a 40 um pitch for each net, with every ``VSS``
+bump half a pitch from the ``VDD`` bumps in both axes. Each bump feeds the M9
+straps of its own net that lie wholly under its 16 um pad. A strap lies under
+a pad when its centre is within 7.2 um of the pad's centre, so with a strap of
+each net every 5.4 um a pad covers two or three straps of its net wherever
+the chip's bump map falls. The 3% static drop of the specification is shared
+as 1% inside a partition and 2% in the top, because the two drops add.
 
-.. list-table:: Power and static IR drop (estimates, resting on the SRAMs' typical views)
+.. list-table:: Power and static IR drop, layouts of 45a7f6b (estimates, resting on the SRAMs' typical views)
    :header-rows: 1
 
    * - Level
@@ -278,7 +371,7 @@ the top, because the two drops add.
      - 1%
      - the partition's M6 pins
      - *Whole sign-off run of the routed slice*, second run (layout of
-       e4b8246, unchanged since)
+       e4b8246, the slice in the layouts of 45a7f6b)
    * - ``hqs_mcast``
      - 12.2 mW
      - 0.18%
@@ -290,24 +383,28 @@ the top, because the two drops add.
      - 181.7 mW
      - 1.78% ``VDD``, 1.86% ``VSS``
      - 2%
-     - every point of the M9 straps
+     - every M9 pin as an ideal supply, on the earlier grid (M8 and M9
+       straps every 21.6 um)
      - *Whole sign-off run of the top*, second run (45a7f6b)
 
-The top's figure was read with the supplies fed along the whole M9 straps,
-not at the bumps, so it is lower than the drop under the bump map above. With
-only 0.14 to 0.22 points left to the limit, the figure with the bumps is
-needed before the chip's bump map is fixed. Each SRAM is counted at 2 mW, an
-estimate, because the kit has typical views only.
+These figures are those of the layouts of 45a7f6b, and the top's drop was
+read with every M9 pin an ideal supply rather than from the bumps. The
+bump-fed figures of the final layouts follow in *Static IR drop of the top
+from its bumps*. Each SRAM is counted at 2 mW, an estimate, because the kit
+has typical views only.
 
 Port budgets
 ------------
 
 The neighbours must meet the budgets below in the functional mode. In the
-shift mode every port gets 4 ns of the 10 ns period on each side. The
-constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every
-output with 10 fF, in both modes, and the top's sign-off configuration uses
-the same drive and load. The chip must stay within them or time the block
-again with its own.
+shift mode every port gets 4 ns of the 10 ns period on each side. Every
+budget counts from the mean clock arrival at the block's registers (see
+Clocking). The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and
+load every output with 10 fF, in both modes, and the top's sign-off
+configuration uses the same drive and load. The chip must stay within them or
+time the block again with its own. The slack column gives the flat timing of
+the layouts of 634b1cd, setup at SS and hold at FF, as the plan (External
+ports) records it for each port group.
 
 .. list-table:: Budgets outside the pins, functional mode
    :header-rows: 1
@@ -317,58 +414,119 @@ again with its own.
      - Clock
      - Budget (max)
      - Hold (min)
+     - Slack, setup and hold (ps)
    * - ``enq*_valid``, ``enq*_data``
      - in
      - ``clk``
      - 500 ps
      - 0
+     - +99.2, +36.2
    * - ``enq*_ready``
      - out
      - ``clk``
      - 500 ps
      - 0
+     - +395.2, +62.7
    * - ``credit_ret``
      - in
      - ``clk``
      - 560 ps
      - 0
+     - +29.6, +23.9
    * - ``dec_*``
      - out
      - ``clk``
      - 625 ps
      - 0
+     - +208.5, +19.0
    * - ``ring_in_*``, ``ring_out_*``
      - in, out
      - ``ring_clk``
      - 4 ns
      - 0
+     - +4,873.0, +67.7
    * - ``scan_in``, ``scan_out`` of the ``clk`` chains
      - in, out
      - ``clk``
      - 500 ps, 625 ps
      - 0
+     - within the port totals below
    * - ``scan_in``, ``scan_out`` of the ``ring_clk`` chains (bits 2, 5, 8,
        11, 14, 17)
      - in, out
      - ``ring_clk``
      - 4 ns
      - 0
+     - within the port totals below
 
 ``enqN_ready`` goes back to the buffer manager, so it has the same 500 ps as
-the lanes.
+the lanes. The credit inputs have the least setup slack, because each bit
+enters the adder of its port's outstanding count in the same cycle.
 
-.. list-table:: Flat timing at the external ports, ``make check-flat`` on the layouts of 45a7f6b
+``make check-flat`` times the whole block, every copy of the slice where it
+stands, with the top's constraints in both modes at SS and FF. Every group
+passes with no failing endpoint.
+
+.. list-table:: Flat timing, functional mode, ``make check-flat`` on the layouts of 634b1cd (slack in ps)
    :header-rows: 1
 
    * - Paths
-     - Setup slack at SS
-     - Hold slack
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
    * - from input ports
-     - +79.7 ps
-     - +48.1 ps at SS, +9.6 ps at FF
+     - +29.6
+     - +73.0
+     - +335.2
+     - +23.9
    * - to output ports
-     - +92.3 ps
-     - +82.2 ps at SS
+     - +87.0
+     - +50.3
+     - +300.9
+     - +19.0
+   * - ending in ``u_slice0``
+     - +35.2
+     - +49.4
+     - +470.7
+     - +11.1
+   * - ending in ``u_slice1``
+     - +35.2
+     - +49.4
+     - +495.7
+     - +17.6
+   * - ending in ``u_slice2``
+     - +35.2
+     - +44.1
+     - +450.3
+     - +8.8
+   * - ending in ``u_slice3``
+     - +35.2
+     - +49.4
+     - +497.2
+     - +17.6
+   * - ending in ``u_mcast``
+     - +140.8
+     - +47.2
+     - +438.6
+     - +13.9
+   * - ending in the top's own registers
+     - +29.6
+     - +41.0
+     - +300.9
+     - +12.5
+   * - all paths
+     - +29.6
+     - +41.0
+     - +300.9
+     - +8.8
+
+The worst output at SS (+87.0 ps) is on a path out of ``u_slice0``, and the
+only outputs that leave a slice without passing a top register are its
+``scan_out`` bits. The closest hold (+8.8 ps at FF) is inside ``u_slice2``,
+on a path from a configuration register behind a clock gate. In the shift
+mode the worst setup slack is +715.5 ps at SS and +991.8 ps at FF, and the
+worst hold +41.0 ps at SS and +12.5 ps at FF.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Each partition takes them
 through its own two-stage synchronizers, and the pins are timed to reach every
@@ -497,23 +655,28 @@ output, so a chain inverts between stages. The shift mode holds ``scan_en`` at
      - ``u_mcast``
      - ``clk``, ``clk``, ``ring_clk``
 
-.. list-table:: Chain lengths
+.. list-table:: Chain lengths, layouts of 634b1cd
    :header-rows: 1
 
    * - Chains
-     - Flops
+     - Flops (first, second, third chain)
      - Source
-   * - top, chains 0, 1 and 2
+   * - top
      - 1,328, 1,329 and 116
-     - the top's chain report of the layouts of 45a7f6b
-       (``build/hqs_top/scan_chains.txt``)
+     - the top's chain report (``build/hqs_top/scan_chains.txt``)
+   * - each slice
+     - 2,441, 2,442 and 107
+     - the slice's chain report (``build/hqs_slice/scan_chains.txt``)
+   * - ``u_mcast``
+     - 1,321, 1,321 and 107
+     - the multicast partition's chain report
+       (``build/hqs_mcast/scan_chains.txt``)
    * - all 18 chains
-     - 25,466, every chain shifting with no wrong or unknown bit
-     - ``make check-scan-hqs_top``, layouts of 45a7f6b
+     - 25,482, every chain shifting with no wrong or unknown bit
+     - ``make check-scan-hqs_top``
 
-The partitions' own chain lengths are in their chain reports and in the
-output of ``make check-scan-hqs_top``, and the longest chain sets the shift
-time of a pattern.
+The longest chains, 2,442 flops in each slice, set the shift time of a
+pattern, about 24.4 us at 100 MHz.
 
 Limits of this release
 ----------------------
@@ -535,15 +698,16 @@ Limits of this release
      - typical Liberty only, used at every corner with 10% derate
      - power, IR drop and the timing of SRAM paths are estimates
    * - size
-     - about 150,700 placed cells against the 118,000 planned
-     - 28% above the estimate, mostly in the slice's per-queue and per-ONU
-       flops (counts per level in *First synthesis and placement, and the
-       choice of queues per port*)
+     - 152,835 cells after routing against the 118,000 estimated
+     - 30% above the estimate, mostly in the slice's per-queue and per-ONU
+       flops (*First synthesis and placement, and the choice of queues per
+       port*, and the counts per level in *Layouts at the freeze outlines*)
 
-The figures on this page come from the layouts of commit 45a7f6b. The
-partitions' outlines have since been fixed at their freeze widths, so the die,
-the pin map, the clock figures and the IR drop will change when the layouts
-are rebuilt.
+The figures on this page come from the layouts of commit 634b1cd, with every
+level at its freeze outline. The power and IR drop figures are the exception,
+and are those of the layouts of 45a7f6b (see Power).
 
 Open items
 ----------
+
+The items that remain open for the layouts of 634b1cd are listed here.

@@ -25,8 +25,9 @@ BLOCKS_hqs_slice :=
 BLOCKS_hqs_mcast :=
 BLOCKS_hqs_top := $(PARTITIONS)
 
-# Layout inputs of every stage
-FLOW_COMMON = flow/kit.tcl flow/setup.tcl flow/$*.cfg.tcl constraints/$*.func.sdc
+# Layout inputs of every stage. At the top the partitions' views count for every stage, since timing
+# repair reads their Liberty.
+FLOW_COMMON = flow/kit.tcl flow/setup.tcl flow/$*.cfg.tcl constraints/$*.func.sdc $(VIEWS_$*)
 FLOORPLAN_hqs_slice := flow/floorplan.tcl
 FLOORPLAN_hqs_mcast := flow/floorplan.tcl
 FLOORPLAN_hqs_top := flow/top_floorplan.tcl

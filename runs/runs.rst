@@ -177,3 +177,80 @@ in the last column.
      - 3,085 cells only
      - 24,168
      - :doc:`hierarchy`
+   * - 4fa27e9, freeze outline
+     - ``hqs_slice``
+     - GDS
+     - +71.8
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 4,050 cells only
+     - 27,646
+     - :doc:`outline_rebuild`
+   * - 4fa27e9, freeze outline
+     - ``hqs_mcast``
+     - GDS
+     - +140.8
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 2,275 cells only
+     - 16,078
+     - :doc:`outline_rebuild`
+   * - 4fa27e9, freeze outline
+     - ``hqs_top``
+     - GDS, flat timing
+     - +39.7
+     - 0
+     - +12.5 (FF), flat +12.5
+     - 1
+     - 0
+     - 3,076 cells only
+     - 24,091
+     - :doc:`outline_rebuild`
+   * - 665975c, grid for the bumps
+     - ``hqs_top``
+     - GDS, flat timing
+     - +16.5
+     - 0
+     - +12.8 (FF), flat +12.8
+     - 1
+     - 0
+     - 3,087 cells only
+     - 24,298
+     - :doc:`ir_bumps`
+   * - a5a9229, ONU shaper fixes
+     - ``hqs_slice``
+     - GDS
+     - +35.2
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 4,067 cells only
+     - 27,678
+     - :doc:`outline_rebuild`
+   * - a5a9229
+     - ``hqs_top``
+     - GDS, flat timing
+     - +46.0
+     - 0
+     - +12.5 (FF), flat +5.1
+     - 0
+     - 0
+     - 3,096 cells only
+     - 24,209
+     - :doc:`hierarchy`
+   * - 634b1cd, slice hold margin 12 ps
+     - ``hqs_slice``
+     - GDS, flat timing
+     - +35.2
+     - 0
+     - +17.6 (FF), flat +8.8
+     - 0
+     - 0
+     - 4,093 cells only
+     - 28,137
+     - :doc:`hierarchy`

@@ -18,18 +18,22 @@ ONU, port shaper and slice register called from the existing runs (commit
      - RTL freeze, 11 runs
      - c96412c
      - 5445421
+     - 5100ad1
    * - ``hqs_mcast``
      - 26, 12
      - 28, 16
      - 28, 16
+     - in its whole run (``runs/signoff_mcast.rst``)
    * - ``hqs_slice``
      - 17, 11
      - 23, 14
      - 24, 14
+     - 26, 14
    * - ``hqs_top``
      - 17, 15
      - 22, 19
      - 25, 20
+     - 27, 20
 
 The figures of 5445421 come from ``signoff run ... --only mutants`` on a
 tree with the same testbench (counts from its ``mutants.csv``). The draw is the same in every column, since it follows each
@@ -49,3 +53,54 @@ enqueue and a decision of the same group in one cycle, which only
 The twelve runs take about 43 seconds of processor time together on a loaded
 machine, just over the 40 seconds that the sign-off command asks for; it notes
 this and goes on, but gate-level simulation and the mutant check take longer.
+
+Tests for the survivors
+-----------------------
+
+The runs at 5100ad1 hold the RTL with the two ONU shaper fixes of a5a9229 and
+new checks for the survivors: the port round robin of every slice compared
+turn by turn with the reference model in ``workload``; an enqueue meeting the
+decision of its group, for every group (``enq_vs_dec``); the ONU map at the
+end of the queue range, and an ONU decided more than 16 cycles before it
+conforms fails (``onu_block``); where a queue's window ring starts after a
+core reset (``resets``); and an access at every port in the first cycles after
+each reset ends, with the exact edge at which each partition's sweep ends
+(``resets``). The twelve runs were shortened to about 35 s of processor time,
+with every check kept. Figures from ``signoff run ... --only mutants`` at
+5100ad1 (``mutants.csv`` of each run). The slice now meets both bars (26 and
+14) and the top both (27 and 20).
+
+Survivors at 5100ad1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why no run sees it (reasoned from the RTL, not shown by a run)
+   * - ``hqs_slice``
+     - the sweep kept active one cycle after its last address
+     - it writes a zero word to address 0 once more in the cycle after
+       ``SWEEP_DONE`` sets, before the write of any event can reach the SRAM
+   * - ``hqs_slice``
+     - bit 16 of the quarter-pulse counter inverted
+     - moves the quarter pulse by 65,536 cycles; only a run of about a
+       million cycles meets it, and ``check-age-wrap`` runs on the top's
+       copy of the RTL, not on the mutated one
+   * - ``hqs_slice``
+     - the queue SRAM's write clock inverted
+     - the write lands half a cycle early; the model has no race that shows it
+   * - ``hqs_slice``
+     - a queue's dequeue taken with its count at zero
+     - the pipeline never issues a dequeue of an empty queue
+   * - ``hqs_top``
+     - a constant bit of slice 2's release wait
+     - adds half a tick to one slice's release stamp, inside the lateness
+       that the interface allows
+   * - ``hqs_top``
+     - a configuration clock gate on the inverted clock
+     - the gated register still loads within the access, which the ring
+       answers a cycle later
+   * - ``hqs_top``
+     - the reset value of slice 2's quarter pulse
+     - a pulse 2^20 cycles from reset, beyond the runs' length

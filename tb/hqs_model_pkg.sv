@@ -432,6 +432,9 @@ package hqs_model_pkg;
     endfunction
 
     // ONU bound: at most 256 T / INCR + 256 TOL / INCR + 16383 bytes in any T cycles
+    // ONU {local port, index[6:1]}: with 64 queues per port, queues 2k and
+    // 2k + 1 share ONU k, and ONU words 32 to 63 of a port serve no queue
+    // (their profiles are kept in onu_profile but no decision reads them)
     function void onu_track(int s, int lp, int idx, int len, longint ready);
       int o = lp * 64 + idx / 2;
       int prof = onu_profile[s][o];

@@ -647,9 +647,9 @@ driven. Counting the edge at which the reset ends as edge 0, each partition
 sets ``STATUS.SWEEP_DONE`` at edge 257 and takes events and starts its slots
 from edge 258. Events taken at the west pins before then wait in the
 partition's input FIFO, and the partition decides the first of them within 15
-cycles of edge 257. The ring keeps forwarding bytes. A ring access to a partition in
-reset or in its sweep ends with ``DONE_ERR``, and so does one that was in
-flight when the reset was asserted. After the sweep, ``STATUS.SWEEP_DONE`` of
+cycles of edge 257. The ring keeps forwarding bytes. A ring access to a
+partition in reset or in its sweep ends with ``DONE_ERR``, and so does one
+that was in flight when the reset was asserted. After the sweep, ``STATUS.SWEEP_DONE`` of
 each slice and of the multicast partition reads 1. The top has no SRAM and
 answers accesses as soon as its core reset ends. Port shaper token counts
 restart at zero.

@@ -64,9 +64,8 @@ reset to another slot of its window ring (both at the slice). Coverage in
 the same runs was 98.8% of lines and 98.3% of branches for the slice and 99.6%
 and 99.5% for the multicast partition (bar 90%).
 
-Six of the seven survivors left change nothing that the interface
-specification lets a testbench see in a run of the allowed length. The
-seventh, at the top, could be caught by a further test:
+The survivors left change nothing that the interface specification lets a
+testbench see in a run of the allowed length:
 
 .. list-table::
    :header-rows: 1
@@ -94,12 +93,11 @@ seventh, at the top, could be caught by a further test:
      - the slot pipeline decides only queues with a frame
    * - ``hqs_top``
      - half a cycle more before an ONU release stamp (slice 2)
-     - it moves a release by one tick only when the ONU's excess and the
-       tick phase fall within half a cycle below a tick boundary, and then
-       the release can come later than the specification's ``2^ONU_TICK +
-       16`` cycles. A test would set a large ``ONU_TICK`` and build that
-       excess from the slice's cycle count at the decision, which the bench
-       has not done yet; no run meets the case by chance
+     - it moves a release by one tick only when the ONU conforms within the
+       last half cycle before a tick boundary, and the release then comes at
+       most ``2^ONU_TICK`` cycles and the calendar scan after the ONU
+       conforms, inside the specification's ``2^ONU_TICK + 16`` cycles (to
+       half a cycle)
    * - ``hqs_top``
      - a configuration clock gate on the inverted clock (``DEBT_LIMIT`` of
        slice 3)

@@ -677,10 +677,9 @@ before then wait in the partition's input FIFO, and the partition decides the
 first of them within 15 cycles of edge 257. The ring keeps forwarding bytes. A
 ring access to a partition in reset or in its sweep ends with ``DONE_ERR``,
 and so does one that was in flight when the reset was asserted. After the
-sweep, ``STATUS.SWEEP_DONE`` of
-each slice and of the multicast partition reads 1. The top has no SRAM and
-answers accesses as soon as its core reset ends. Port shaper token counts
-restart at zero.
+sweep, ``STATUS.SWEEP_DONE`` of each slice and of the multicast partition
+reads 1. The top has no SRAM and answers accesses as soon as its core reset
+ends. Port shaper token counts restart at zero.
 
 ``CTRL.ENABLE`` may be set before the sweeps end. Events that the lanes take
 meanwhile wait in the input FIFO of their partition and are decided with their

@@ -65,8 +65,10 @@ end of the queue range, and an ONU decided more than 16 cycles before it
 conforms fails (``onu_block``); where a queue's window ring starts after a
 core reset (``resets``); and an access at every port in the first cycles after
 each reset ends, with the exact edge at which each partition's sweep ends
-(``resets``). The twelve runs were shortened to about 35 s of processor time,
-with every check kept. Figures from ``signoff run ... --only mutants`` at
+(``resets``). The twelve runs were shortened, with every check kept; the sign-off
+command measured them at 35 to 48 s of processor time as the load of the
+shared machine changed (run back to back, the old and new benches took about
+the same time, so the new tests cost about what the shortening saved). Figures from ``signoff run ... --only mutants`` at
 5100ad1 (``mutants.csv`` of each run). The slice now meets both bars (26 and
 14) and the top both (27 and 20).
 

@@ -23,7 +23,7 @@ them, the floorplan and the clocking, and derives the sizes and budgets.
      - ``hqs_top``
      - 1
      - 12,000
-     - 24,209
+     - 24,135
      - none
    * - slice
      - ``hqs_slice``
@@ -42,8 +42,8 @@ them, the floorplan and the clocking, and derives the sizes and budgets.
        (length words)
 
 The requirements estimate 118,000 cells and 26 SRAMs. The built column counts
-the cells of the routed layouts of commit 634b1cd without fill, tap and decap
-cells (``make check-cells-hqs_top``): 152,835 in all, 30% over the estimate,
+the cells of the routed layouts of commit 9eb1334 without fill, tap and decap
+cells (``make check-cells-hqs_top``): 152,761 in all, 29% over the estimate,
 with the 26 SRAMs. Port ``p`` belongs to slice ``p / 4``. The slice is over its
 estimate because of its flops: occupancy and head of every queue, blocked bit,
 release stamp and age of every ONU, and the lookups on them take about two
@@ -959,7 +959,7 @@ registers to that arrival, or their budgets shrink by the difference. The
 first version of this section counted the budgets from the clock pin, which no
 run ever timed, and which the decision outputs would miss by about 270 ps.
 
-.. list-table:: External port budgets, flat slack of the layouts of 634b1cd (setup at SS, hold at FF)
+.. list-table:: External port budgets, flat slack of the layouts of 9eb1334 (setup at SS, hold at FF)
    :header-rows: 1
 
    * - Ports
@@ -969,27 +969,27 @@ run ever timed, and which the decision outputs would miss by about 270 ps.
    * - ``enq*_valid``, ``enq*_data``
      - input 500 ps (specification)
      - lane register at the west pins
-     - +99.2, +36.2
+     - +72.9, +31.1
    * - ``enq*_ready``
      - output 500 ps
      - register at the west pins
-     - +395.2, +62.7
+     - +385.6, +55.5
    * - ``credit_ret``
      - input 560 ps (specification)
      - credit counters in the top east region, through their adders
-     - +29.6, +23.9
+     - +15.8, +15.5
    * - ``dec_*``
      - output 625 ps (specification)
      - lane registers at the east pins
-     - +208.5, +19.0
+     - +189.4, +20.1
    * - ``ring_in_*``, ``ring_out_*``
      - 4 ns each (specification)
      - top ring node in the spine, about 70 um from the north pins
-     - +4,873.0, +67.7
+     - +4,981.5, +66.1
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - 4 ns each, shift mode
      - chain heads and tails, ``scan_en`` tree
-     - +5,280.9, +57.5
+     - +5,271.4, +52.1
 
 ``enq*_ready`` goes to the buffer manager next door, so it gets the same
 500 ps as the enqueue inputs. The scan ports get the ring's 4 ns of the
@@ -1025,25 +1025,25 @@ the north edge to each ring node.
      - Measured (ps)
    * - partition clock pins (trunk)
      - 155 to 175
-     - 238 slices, 278 ``u_mcast``
+     - 239 to 241 slices, 267 ``u_mcast``
    * - partition registers
      - 440 to 490 (285 to 315 inside the partition)
-     - 439 to 459 slices (201 to 220 inside), 442 to 454 ``u_mcast``
+     - 440 to 461 slices (201 to 220 inside), 431 to 443 ``u_mcast``
    * - partition SRAM clock pins
      - 405 to 435 (250 to 260 inside the partition)
-     - 409 to 428 slices, 411 to 413 ``u_mcast``
+     - 410 to 430 slices, 400 to 402 ``u_mcast``
    * - top registers at the external pins (lanes, ``enq*_ready``,
        ``credit_ret``)
      - 410 to 430
-     - 419 to 434, every top register
+     - 423 to 436, every top register
    * - other top registers
      - 430 to 480
      - (as above)
 
 The measured column comes from the flat clock report on the layouts of commit
-634b1cd (``runs/hierarchy.rst``). The partition trees came out 65 to 115 ps
-shorter than planned and the trunk 65 to 120 ps longer, so the partitions'
-registers (439 to 459 ps) sit just after the top's own (419 to 434 ps). The
+9eb1334 (``runs/hierarchy.rst``). The partition trees came out 65 to 115 ps
+shorter than planned and the trunk 65 to 110 ps longer, so the partitions'
+registers (431 to 461 ps) sit around the top's own (423 to 436 ps). The
 top's registers at the external pins are balanced with the others rather than
 clocked early, which the port budgets allow since they count from the mean
 arrival. The
@@ -1059,16 +1059,16 @@ figures.
      - Plan
    * - insertion delay, clock pin to any flop or SRAM clock pin of any copy
      - 600 ps
-     - 490 ps (measured 459 ps)
+     - 490 ps (measured 461 ps)
    * - skew within a partition
      - 80 ps
      - 65 ps, SRAM pins 250, registers up to 315 (measured 49 ps)
    * - skew across the hierarchy
      - 100 ps
-     - 85 ps, 405 to 490 (measured 50 ps)
+     - 85 ps, 405 to 490 (measured 61 ps)
    * - arrival of the decision lane registers
      - set by the 625 ps output delay, at most about 470 ps
-     - 430 ps (measured at most 434 ps)
+     - 430 ps (measured at most 436 ps)
 
 The first version of this plan gave the trunk 200 ps and the slice tree
 350 ps. That left 40 ps for the clock-to-output of the decision lane registers

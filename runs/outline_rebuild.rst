@@ -27,9 +27,12 @@ built again from its power grid on 665975c, after the change of its M8 and M9
 pitch for the bump-fed IR check (``runs/ir_bumps.rst``). The slice was built
 again on a5a9229, with the two ONU shaper fixes of the review of the later
 changes, and from its routing on 634b1cd with 12 ps of routed hold margin
-(``runs/hierarchy.rst``), and the top after each. The figures below come from
-the layouts of 634b1cd and ``make checks`` on them; the column of 4fa27e9 has
-the first rebuild, before the RTL fix.
+(``runs/hierarchy.rst``). The top was built after each, and last on 9eb1334,
+whose flow makes every stage of the top depend on the partitions' views (the
+top of 634b1cd had kept the placement made on the slice views of a5a9229). The
+figures below come from the slice of 634b1cd, the top of 9eb1334 and
+``make checks`` on them; the column of 4fa27e9 has the first rebuild, before
+the RTL fix.
 
 .. list-table:: Before and after
    :header-rows: 1
@@ -37,7 +40,7 @@ the first rebuild, before the RTL fix.
    * - Figure
      - 45a7f6b
      - 4fa27e9 and 665975c
-     - 634b1cd
+     - 634b1cd and 9eb1334
    * - slice outline, placed utilization
      - 120.528 x 78.84 um, 55.6%
      - 123.552 x 78.84 um, 53.8%
@@ -53,7 +56,7 @@ the first rebuild, before the RTL fix.
    * - routed setup at SS: slice, multicast, top
      - +61.0, +107.3, +20.7 ps
      - +71.8, +140.8, +16.5 ps
-     - +35.2, +140.8, +46.0 ps
+     - +35.2, +140.8, +20.3 ps
    * - routed hold at FF: slice, multicast, top
      - +14.3, +14.5, +12.4 ps
      - +14.1, +13.2, +12.8 ps
@@ -61,11 +64,11 @@ the first rebuild, before the RTL fix.
    * - flat setup at SS, flat hold at FF
      - +20.7, +9.6 ps
      - +7.0, +12.8 ps
-     - +29.6, +8.8 ps
+     - +15.8, +8.8 ps
    * - flat port paths at SS: from inputs, to outputs
      - +79.7, +92.3 ps
      - +7.0, +26.5 ps
-     - +29.6, +87.0 ps
+     - +15.8, +49.2 ps
    * - skew in the slice at SS
      - 75.2 ps
      - 50.4 ps
@@ -73,15 +76,15 @@ the first rebuild, before the RTL fix.
    * - skew across the hierarchy at SS, largest insertion delay
      - 76.8 ps, 444.1 ps
      - 61.7 ps, 457.7 ps
-     - 49.9 ps, 459.0 ps
+     - 60.8 ps, 460.7 ps
    * - cells after routing (slice, multicast, top), design
      - 27,590, 16,148, 24,168; 150,676
      - 27,646, 16,078, 24,298; 150,960
-     - 28,137, 16,078, 24,209; 152,835
+     - 28,137, 16,078, 24,135; 152,761
    * - hold-repair share (slice, multicast, top)
      - 1.25%, 0.64%, 1.37%
      - 1.16%, 0.66%, 1.88%
-     - 1.86%, 0.66%, 1.65%
+     - 1.86%, 0.66%, 1.63%
    * - router markers, global-route overflow at the end
      - 0, 0
      - 0, 0 at every level
@@ -91,7 +94,7 @@ On the layouts of 665975c the flat setup margin fell to 7.0 ps on the top's
 credit inputs: a ``credit_ret`` bit enters an adder of the per-port credit
 count in the top east region, 522 ps of logic after its 560 ps budget, and the
 capturing register was clocked 90 ps before the register that the budget is
-counted from. The top built on the final slice views has +29.6 ps there.
+counted from. The top built on the final slice views has +15.8 ps there.
 
 The slice's skew
 ----------------
@@ -134,7 +137,7 @@ for the ungated registers (mean 218.5 against 203.7 ps at 4fa27e9), while the
 gated ones stayed at about 229 ps, so the skew fell to 50.4 ps at SS. On the
 final layout of 634b1cd it is 48.7 ps at SS and 37.6 ps at FF, with the SRAM
 pins about 35 ps ahead of the registers' mean and the gated registers about
-7 ps after it. That leaves 31 ps of the 80 ps limit in every copy, and 50 ps
+7 ps after it. That leaves 31 ps of the 80 ps limit in every copy, and 39 ps
 of the 100 ps across the hierarchy. The gated subtrees were not rebalanced,
 so a floorplan that shortens the main tree again would bring part of the old
 skew back.

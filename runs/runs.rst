@@ -254,3 +254,14 @@ in the last column.
      - 4,093 cells only
      - 28,137
      - :doc:`hierarchy`
+   * - 9eb1334, top on the final slice views
+     - ``hqs_top``
+     - GDS, flat timing
+     - +20.3
+     - 0
+     - +12.5 (FF), flat +8.8
+     - 1
+     - 0
+     - 3,085 cells only
+     - 24,135
+     - :doc:`hierarchy`

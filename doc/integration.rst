@@ -13,7 +13,7 @@ registers is specified in the interface specification (*Interface of
 PASTORALE-HQS*), and the reasons behind the floorplan, the clock tree and the
 budgets are in the plan (*Plan of PASTORALE-HQS*).
 
-.. list-table:: The block, layouts of commit 634b1cd
+.. list-table:: The block, layouts of commit 9eb1334
    :header-rows: 1
 
    * - Item
@@ -26,8 +26,8 @@ budgets are in the plan (*Plan of PASTORALE-HQS*).
      - signals on M1 to M7, supplies up to M9
      - the top's sign-off configuration
    * - cells after routing
-     - 152,835 cells and 26 SRAMs (28,137 in each slice, 16,078 in the
-       multicast partition, 24,209 in the top)
+     - 152,761 cells and 26 SRAMs (28,137 in each slice, 16,078 in the
+       multicast partition, 24,135 in the top)
      - ``make check-cells-hqs_top``
    * - clocks
      - ``clk`` 800 MHz, ``ring_clk`` 100 MHz, asynchronous to each other
@@ -108,7 +108,7 @@ every register and SRAM clock pin, from the top's clock pin, by instance. The
 latest arrival is the insertion delay. The limits are 600 ps of insertion
 delay, 80 ps of skew in a partition and 100 ps across the block.
 
-.. list-table:: ``clk`` from the top's clock pin (ps), ``make check-clock-hqs_top`` on the layouts of 634b1cd
+.. list-table:: ``clk`` from the top's clock pin (ps), ``make check-clock-hqs_top`` on the layouts of 9eb1334
    :header-rows: 1
 
    * - Instance
@@ -121,70 +121,70 @@ delay, 80 ps of skew in a partition and 100 ps across the block.
      - FF skew
    * - ``u_slice0``
      - 4,899 (10)
-     - 409.2
-     - 458.0
+     - 410.0
+     - 458.8
      - 48.7
-     - 220.9
-     - 258.5
+     - 221.1
+     - 258.7
      - 37.6
    * - ``u_slice1``
+     - 4,899 (10)
+     - 412.0
+     - 460.7
+     - 48.7
+     - 223.1
+     - 260.8
+     - 37.6
+   * - ``u_slice2``
      - 4,899 (10)
      - 410.0
      - 458.8
      - 48.7
-     - 222.1
-     - 259.7
-     - 37.6
-   * - ``u_slice2``
-     - 4,899 (10)
-     - 409.1
-     - 457.8
-     - 48.7
-     - 220.7
-     - 258.3
+     - 221.0
+     - 258.7
      - 37.6
    * - ``u_slice3``
      - 4,899 (10)
-     - 410.3
-     - 459.0
+     - 411.9
+     - 460.6
      - 48.7
-     - 222.3
-     - 259.9
+     - 223.2
+     - 260.8
      - 37.6
    * - ``u_mcast``
      - 2,646 (2)
-     - 410.8
-     - 453.9
+     - 399.9
+     - 443.0
      - 43.1
-     - 228.3
-     - 257.3
+     - 221.8
+     - 250.9
      - 29.1
    * - top's own registers
      - 2,657 (0)
-     - 419.0
-     - 434.2
-     - 15.2
-     - 238.7
-     - 249.9
-     - 11.2
+     - 423.1
+     - 436.2
+     - 13.1
+     - 242.2
+     - 251.6
+     - 9.3
    * - whole block
      - 24,899 (42)
-     - 409.1
-     - 459.0
-     - 49.9
-     - 220.7
-     - 259.9
-     - 39.2
+     - 399.9
+     - 460.7
+     - 60.8
+     - 221.0
+     - 260.8
+     - 39.8
 
 The functional and shift modes give the same trees, and the check runs both.
 The SRAM clock pins of each slice come first, about 35 ps ahead of the mean of
 its registers, and the configuration registers behind clock gates come last.
-The trunk reaches the slices' clock pins at about 238 ps and that of
-``u_mcast`` at about 278 ps at SS (*Flat timing, clock reports and the own
+The trunk reaches the slices' clock pins at 239 to 241 ps and that of
+``u_mcast`` at about 267 ps at SS (*Flat timing, clock reports and the own
 checks*, Clock reports). Timed alone from its own clock pin, each partition
 shows the same skew:
 
-.. list-table:: ``clk`` from the partition's own clock pin (ps), same run
+.. list-table:: ``clk`` from the partition's own clock pin (ps), ``make check-clock-hqs_slice`` on the slice of 634b1cd and ``make check-clock-hqs_mcast`` on the multicast partition of 4fa27e9
    :header-rows: 1
 
    * - Partition
@@ -214,7 +214,7 @@ nodes. The ring crosses to ``clk`` in each node through a request toggle and
 a two-stage synchronizer, with address and data held stable, so the two
 clocks need no phase relation.
 
-.. list-table:: ``ring_clk`` from the top's ``ring_clk`` pin (ps), same run
+.. list-table:: ``ring_clk`` from the top's ``ring_clk`` pin (ps), ``make check-clock-hqs_top`` on the layouts of 9eb1334
    :header-rows: 1
 
    * - Instance
@@ -227,64 +227,64 @@ clocks need no phase relation.
      - FF skew
    * - ``u_slice0``
      - 107
-     - 248.8
-     - 253.2
+     - 250.9
+     - 255.3
      - 4.4
-     - 140.0
-     - 143.2
+     - 145.3
+     - 148.6
      - 3.3
    * - ``u_slice1``
      - 107
-     - 257.4
-     - 261.9
+     - 249.7
+     - 254.1
      - 4.4
-     - 140.2
-     - 143.5
+     - 144.4
+     - 147.6
      - 3.3
    * - ``u_slice2``
      - 107
-     - 248.5
-     - 252.9
+     - 251.2
+     - 255.6
      - 4.4
-     - 139.7
-     - 143.0
+     - 145.6
+     - 148.9
      - 3.3
    * - ``u_slice3``
      - 107
-     - 257.7
-     - 262.1
+     - 249.9
+     - 254.3
      - 4.4
-     - 140.4
-     - 143.6
+     - 144.5
+     - 147.8
      - 3.3
    * - ``u_mcast``
      - 107
-     - 250.0
-     - 252.3
+     - 253.1
+     - 255.3
      - 2.2
-     - 146.7
-     - 148.5
+     - 154.3
+     - 156.1
      - 1.8
    * - top's own registers
      - 116
-     - 253.7
-     - 265.9
-     - 12.2
-     - 142.2
-     - 151.5
-     - 9.3
+     - 251.8
+     - 258.3
+     - 6.5
+     - 144.5
+     - 150.7
+     - 6.1
    * - whole block
      - 651
-     - 248.5
-     - 265.9
-     - 17.4
-     - 139.7
-     - 151.5
-     - 11.8
+     - 249.7
+     - 258.3
+     - 8.6
+     - 144.4
+     - 156.1
+     - 11.7
 
 Inside a partition alone, ``ring_clk`` takes 104.3 to 108.8 ps at SS and
-55.7 to 58.9 ps at FF in the slice, and 110.4 to 112.7 ps and 58.9 to
-60.6 ps in the multicast partition.
+55.7 to 58.9 ps at FF in the slice (634b1cd), and 110.4 to 112.7 ps and 58.9
+to 60.6 ps in the multicast partition (4fa27e9).
 
 Every external budget is counted from the mean clock arrival at the block's
 registers, as the constraints and the sign-off command both do. The
@@ -292,10 +292,10 @@ constraints take the register that ``at_mean_arrival`` picks as the reference
 pin of every input and output delay. For ``clk`` that arrival is about
 440 ps after the top's clock pin at SS and about 245 ps at FF. The budgets on
 ``ring_clk`` count in the same way from the mean arrival at the ring nodes'
-registers, which lies within the 248.5 to 265.9 ps (SS) of the table above. The chip's
-clock tree must bring the neighbours' registers to that arrival, or their
-budgets shrink by the difference. The top's registers at the external pins
-are balanced with its other registers:
+registers, which lies within the 249.7 to 258.3 ps (SS) of the table above.
+The chip's clock tree must bring the neighbours' registers to that arrival,
+or their budgets shrink by the difference. The top's registers at the external
+pins are balanced with its other registers:
 
 .. list-table:: Clock arrival that the port budgets rest on (ps, from the top's clock pin)
    :header-rows: 1
@@ -311,9 +311,9 @@ are balanced with its other registers:
      - the plan (External ports)
    * - top registers, those at the external pins (lanes, ``enq*_ready``,
        ``credit_ret``, decision lanes) among them
-     - 419.0 to 434.2
-     - 238.7 to 249.9
-     - ``make check-clock-hqs_top``, layouts of 634b1cd
+     - 423.1 to 436.2
+     - 242.2 to 251.6
+     - ``make check-clock-hqs_top``, layouts of 9eb1334
 
 The Liberty views of the hand-off are written with the routed tree
 propagated, so they carry the block's insertion delay at its clock pins, and
@@ -403,7 +403,7 @@ Clocking). The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and
 load every output with 10 fF, in both modes, and the top's sign-off
 configuration uses the same drive and load. The chip must stay within them or
 time the block again with its own. The slack column gives the flat timing of
-the layouts of 634b1cd, setup at SS and hold at FF, as the plan (External
+the layouts of 9eb1334, setup at SS and hold at FF, as the plan (External
 ports) records it for each port group.
 
 .. list-table:: Budgets outside the pins, functional mode
@@ -420,31 +420,31 @@ ports) records it for each port group.
      - ``clk``
      - 500 ps
      - 0
-     - +99.2, +36.2
+     - +72.9, +31.1
    * - ``enq*_ready``
      - out
      - ``clk``
      - 500 ps
      - 0
-     - +395.2, +62.7
+     - +385.6, +55.5
    * - ``credit_ret``
      - in
      - ``clk``
      - 560 ps
      - 0
-     - +29.6, +23.9
+     - +15.8, +15.5
    * - ``dec_*``
      - out
      - ``clk``
      - 625 ps
      - 0
-     - +208.5, +19.0
+     - +189.4, +20.1
    * - ``ring_in_*``, ``ring_out_*``
      - in, out
      - ``ring_clk``
      - 4 ns
      - 0
-     - +4,873.0, +67.7
+     - +4,981.5, +66.1
    * - ``scan_in``, ``scan_out`` of the ``clk`` chains
      - in, out
      - ``clk``
@@ -467,7 +467,7 @@ enters the adder of its port's outstanding count in the same cycle.
 stands, with the top's constraints in both modes at SS and FF. Every group
 passes with no failing endpoint.
 
-.. list-table:: Flat timing, functional mode, ``make check-flat`` on the layouts of 634b1cd (slack in ps)
+.. list-table:: Flat timing, functional mode, ``make check-flat`` on the layouts of 9eb1334 (slack in ps)
    :header-rows: 1
 
    * - Paths
@@ -476,57 +476,58 @@ passes with no failing endpoint.
      - Setup at FF
      - Hold at FF
    * - from input ports
-     - +29.6
-     - +73.0
-     - +335.2
-     - +23.9
+     - +15.8
+     - +60.8
+     - +330.6
+     - +15.5
    * - to output ports
-     - +87.0
-     - +50.3
-     - +300.9
-     - +19.0
+     - +49.2
+     - +47.8
+     - +292.4
+     - +20.1
    * - ending in ``u_slice0``
      - +35.2
      - +49.4
-     - +470.7
+     - +476.0
      - +11.1
    * - ending in ``u_slice1``
      - +35.2
      - +49.4
-     - +495.7
+     - +497.2
      - +17.6
    * - ending in ``u_slice2``
      - +35.2
      - +44.1
-     - +450.3
+     - +460.5
      - +8.8
    * - ending in ``u_slice3``
      - +35.2
      - +49.4
-     - +497.2
+     - +479.3
      - +17.6
    * - ending in ``u_mcast``
-     - +140.8
+     - +138.9
      - +47.2
-     - +438.6
+     - +424.6
      - +13.9
    * - ending in the top's own registers
-     - +29.6
-     - +41.0
-     - +300.9
+     - +15.8
+     - +42.4
+     - +292.4
      - +12.5
    * - all paths
-     - +29.6
-     - +41.0
-     - +300.9
+     - +15.8
+     - +42.4
+     - +292.4
      - +8.8
 
-The worst output at SS (+87.0 ps) is on a path out of ``u_slice0``, and the
-only outputs that leave a slice without passing a top register are its
-``scan_out`` bits. The closest hold (+8.8 ps at FF) is inside ``u_slice2``,
-on a path from a configuration register behind a clock gate. In the shift
-mode the worst setup slack is +715.5 ps at SS and +991.8 ps at FF, and the
-worst hold +41.0 ps at SS and +12.5 ps at FF.
+The worst output at SS (+49.2 ps) is also the worst path out of ``u_mcast``.
+The decision, ready and ring outputs keep +189.4 ps or more, so that path ends
+on one of the partition's ``scan_out`` bits. The closest hold
+(+8.8 ps at FF) is inside ``u_slice2``, on a path from a configuration
+register behind a clock gate. In the shift mode the worst setup slack is
++726.3 ps at SS and +983.8 ps at FF, and the worst hold +42.4 ps at SS and
++12.5 ps at FF.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Each partition takes them
 through its own two-stage synchronizers, and the pins are timed to reach every
@@ -655,7 +656,7 @@ output, so a chain inverts between stages. The shift mode holds ``scan_en`` at
      - ``u_mcast``
      - ``clk``, ``clk``, ``ring_clk``
 
-.. list-table:: Chain lengths, layouts of 634b1cd
+.. list-table:: Chain lengths, layouts of 9eb1334
    :header-rows: 1
 
    * - Chains
@@ -698,16 +699,20 @@ Limits of this release
      - typical Liberty only, used at every corner with 10% derate
      - power, IR drop and the timing of SRAM paths are estimates
    * - size
-     - 152,835 cells after routing against the 118,000 estimated
-     - 30% above the estimate, mostly in the slice's per-queue and per-ONU
+     - 152,761 cells after routing against the 118,000 estimated
+     - 29% above the estimate, mostly in the slice's per-queue and per-ONU
        flops (*First synthesis and placement, and the choice of queues per
        port*, and the counts per level in *Layouts at the freeze outlines*)
 
-The figures on this page come from the layouts of commit 634b1cd, with every
-level at its freeze outline. The power and IR drop figures are the exception,
-and are those of the layouts of 45a7f6b (see Power).
+The figures of the top and of the whole block on this page come from the
+layouts of commit 9eb1334, in which the top was built again on the final views
+of the partitions, with every level at its freeze outline. The block holds the
+slice of 634b1cd and the multicast partition of 4fa27e9, and the partitions'
+own figures, timed alone, come from those layouts. The power and IR drop
+figures are the exception, and are those of the layouts of 45a7f6b (see
+Power).
 
 Open items
 ----------
 
-The items that remain open for the layouts of 634b1cd are listed here.
+The items that remain open for the layouts of 9eb1334 are listed here.

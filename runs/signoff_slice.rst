@@ -117,3 +117,54 @@ was then removed; the figures are in ``runs/signoff.csv``.
    FAIL  record       0 of 1 items passed
            fail pending/*: nothing fails under the pending row hqs_slice:record: remove the row
    SIGNOFF FAIL hqs_slice (not signed off): 26 passed; failed: record; open: mutants
+
+
+Fourth run, at the freeze outline: SIGNOFF PASS
+-----------------------------------------------
+
+The slice was rebuilt at its freeze outline (123.552 x 78.84 um), with the two
+ONU shaper fixes of a5a9229 and 12 ps of routed hold margin (layout of
+634b1cd), and the testbench gained the checks for the mutant survivors
+(``runs/mutants.rst``). ``signoff run signoff/hqs_slice.toml -j 12 --record``
+on commit 1e8f938 passed every check that applies:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS hqs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run (e91e5bc)
+     - Fourth run (1e8f938)
+   * - die area
+     - 9,502.4 um2
+     - 9,740.8 um2 (goal 9,643.4 to 9,838.2)
+   * - setup and hold slack
+     - +64.7 ps, +13.6 ps
+     - +41.0 ps, +17.3 ps
+   * - mutants caught, all modules and control logic
+     - 17 of 30, 11 of 20
+     - 26 of 30, 14 of 20
+   * - coverage, lines and branches
+     - 98.8%, 98.3%
+     - 98.8%, 98.3%
+   * - power, IR drop
+     - 41.2 mW, 0.63%
+     - 41.3 mW, 0.58% (an estimate: the SRAMs are 2 mW each)
+
+The record check is not applicable because the run wrote its figures to
+``runs/signoff.csv``. The worst setup path runs from a port shaper's token
+count into the port select, which the RTL change did not touch; the flow's own
+figure moved from +71.8 ps (layout of 4fa27e9) to +35.2 ps with the new
+synthesis and placement after the change.

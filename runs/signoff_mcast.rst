@@ -125,3 +125,47 @@ against ``runs/signoff.csv``:
    SIGNOFF PASS hqs_mcast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 The mutant check caught 28 of 30 and 16 of 20, as before.
+
+Fifth and sixth runs, at the freeze outline
+-------------------------------------------
+
+The multicast partition was rebuilt at its freeze outline (70.416 x 78.84 um,
+layout of 4fa27e9; its RTL did not change). The fifth run, on commit 665975c,
+passed 27 checks and failed only the goals check, on a pending row for the die
+area that the new outline had made stale (``nothing fails under the pending
+row hqs_mcast:goals:die_area_um2: remove the row``). With the row removed and
+the testbench of the survivor tests, the sixth run on commit 3fa6e12
+(``signoff run signoff/hqs_mcast.toml -j 12 --record``) passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS hqs_mcast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run (5445421)
+     - Sixth run (3fa6e12)
+   * - die area
+     - 5,415.4 um2
+     - 5,551.6 um2 (goal 5,496.1 to 5,607.1)
+   * - setup and hold slack
+     - +107.3 ps, +14.5 ps
+     - +143.5 ps, +12.4 ps
+   * - mutants caught, all modules and control logic
+     - 28 of 30, 16 of 20
+     - 28 of 30, 16 of 20
+   * - coverage, lines and branches
+     - 99.1%, 99.1%
+     - 99.6%, 99.5%
+   * - power, IR drop
+     - 12.2 mW, 0.18%
+     - 12.3 mW, 0.19% (an estimate: the SRAMs are 2 mW each)

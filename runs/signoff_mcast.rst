@@ -130,7 +130,7 @@ Fifth and sixth runs, at the freeze outline
 -------------------------------------------
 
 The multicast partition was rebuilt at its freeze outline (70.416 x 78.84 um,
-layout of 4fa27e9; its RTL did not change). The fifth run, on commit 665975c,
+layout of 4fa27e9; its RTL did not change). The fifth run, on commit ebfa656,
 passed 27 checks and failed only the goals check, on a pending row for the die
 area that the new outline had made stale (``nothing fails under the pending
 row hqs_mcast:goals:die_area_um2: remove the row``). With the row removed and

@@ -715,4 +715,19 @@ Power).
 Open items
 ----------
 
-The items that remain open for the layouts of 9eb1334 are listed here.
+These items remain open for the layouts of 9eb1334.
+
+* Release 1.0 is not made: the sign-off command's release run has not run at
+  any level, and ``make signoff`` has not yet run from a clean checkout on
+  these layouts. Each level's whole sign-off run and every own check were run
+  one by one on the layouts that it builds.
+* The power and IR figures rest on the SRAMs' typical views at 2 mW each and
+  on the plan's bump grid (40 um, VDD and VSS staggered), not on a package's
+  bump map. They are estimates.
+* The tightest margins are the credit inputs' setup (+15.8 ps at SS) and the
+  hold inside ``u_slice2`` (+8.8 ps at FF, flat).
+* The slice's clock gates keep their late subtrees (about 7 ps after the
+  registers' mean); the slice's skew is 48.7 ps of its 80 ps.
+* The testbench's twelve runs take 35 to 48 s of processor time as measured
+  on a shared machine, against the 40 s that the sign-off command asks for.
+* The ECO stage holds no edits, since no violation was left after routing.

@@ -122,11 +122,50 @@ the centre of ``u_slice2``, where the solver reports the partition, and the
 nearest VDD bump 6 um from that of ``u_slice0``. The committed grid leaves
 0.37 points of the top's 2% on VSS.
 
+After
+-----
+
+The top was rebuilt with the new straps at its freeze outline (341.712 x
+170.64 um) and last on the final slice views (9eb1334). The script wrote the
+sources again without ``--skip-missing``: its 17-column lattice gives 36 VDD
+and 32 VSS bumps, and every pad covers straps of its own net. The ir check of
+the top's whole run on commit 90c2ec3, with each partition at the power of its
+own whole run (41.26 mW a slice, 12.27 mW the multicast partition):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD at the 500 points of power.sources; VSS at the 440 points of power.sources
+
+.. list-table:: Drop of the top
+   :header-rows: 1
+
+   * - Grid and sources
+     - VDD
+     - VSS
+     - Run
+   * - 21.6 um pitch, every M9 pin ideal (45a7f6b)
+     - 1.78%
+     - 1.86%
+     - second whole run of the top
+   * - 21.6 um pitch, 36 of 64 bumps on a strap (45a7f6b)
+     - 6.41%
+     - 8.95%
+     - ``build/so-ir-before``
+   * - 5.4 um pitch, every bump (9eb1334)
+     - 1.00% (6.98 mV)
+     - 1.16% (8.14 mV)
+     - whole run of the top on 90c2ec3
+
+That leaves 0.84 points of the top's 2% share on VSS. A partition's own drop
+comes on top within its 1% share (slice 0.58%, multicast partition 0.19%,
+both read from their M6 pins in their own runs), so the worst rail sees at
+most about 1.7% of the 3% that the specification allows.
+
 Open
 ----
 
-The rebuilt top (341.712 x 170.64 um) has to be measured with sources written
-again by the command above. Its lattice has 17 columns, so VDD gets 36 bumps
-and VSS 32, and VSS may lose a little of its margin. The drc check has not run
-on the new straps; they use the width, spacing and via arrays of the old ones
-at four times the count. Current density was not judged.
+The bump map is the plan's regular 40 um lattice, not a package's. Current
+density was not judged. The drc check of the top's whole run covers the new
+straps (``runs/signoff_top.rst``).

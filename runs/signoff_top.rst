@@ -121,3 +121,64 @@ that no run reaches, in the multicast hold bits and in the ring nodes; better
 runs of the testbench are the open work for them. The IR figure is read with
 ideal supplies at the top's pins, and it is within 0.2 points of the limit, so
 a real bump map needs checking before tape-out.
+
+
+Third run, at the freeze outline: SIGNOFF PASS
+----------------------------------------------
+
+The top was rebuilt at its freeze die (341.712 x 170.64 um) with the M8 and M9
+straps for the bump-fed IR check (``runs/ir_bumps.rst``) and, last, on the
+final slice views (layout of 9eb1334). Both partitions had passed whole runs
+of their own first (``runs/signoff_slice.rst``, ``runs/signoff_mcast.rst``).
+``signoff run signoff/hqs_top.toml -j 12 --record`` on commit 90c2ec3 passed
+every check that applies, the levels check and the die area goal among them:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 126 of the die's 630 windows; --seed draws others
+   PASS  levels       2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS hqs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run (45a7f6b)
+     - Third run (90c2ec3)
+   * - die area
+     - 56,983.2 um2
+     - 58,309.7 um2 (goal 57,726.6 to 58,892.8)
+   * - setup and hold slack (top's paths, partitions by their views)
+     - +27.0 ps, +12.3 ps
+     - +26.0 ps, +12.0 ps
+   * - coverage of the whole RTL, lines and branches
+     - 98.9%, 98.1%
+     - 99.1%, 98.3%
+   * - mutants, all modules and control logic
+     - 17 of 30, 15 of 20
+     - 27 of 30, 20 of 20
+   * - power (workload run, TT), each partition at its own run's figure
+     - 181.7 mW
+     - 181.6 mW
+   * - static IR drop
+     - 1.78% VDD, 1.86% VSS, every M9 pin ideal
+     - 1.00% VDD, 1.16% VSS, from the bumps
+   * - DRC, routing
+     - 0 markers in 123 of 612 windows, 0 router markers
+     - 0 markers in 126 of 630 windows, 0 router markers
+
+The DRC check samples a fifth of the die's windows, drawn by its seed; the
+windows it did not draw were not checked in this run. The run took 58
+minutes, 56 of them in DRC, while a CI dry run shared the machine.

@@ -16,52 +16,61 @@ What is seen at the pins and in the registers is specified in
 
 ## State
 
-**The multicast partition is signed off** (SIGNOFF PASS, whole run of
-commit 5445421, `runs/signoff_mcast.rst`); the slice and the top are not yet.
-The RTL is frozen at commit e91e5bc (`runs/rtl_freeze.rst`). Every level
-reaches a routed layout and a GDS, all twelve runs of the testbench pass at
-every level, and flat timing across the four slice copies, the multicast
-partition and the top meets setup and hold in both modes at SS and FF
-(`runs/hierarchy.rst`). The slice's whole run on the frozen RTL passes 26
-checks with only the mutant check open (`runs/signoff_slice.rst`), and the
-top's passes 27, LVS, DRC, timing, gate-level simulation, coverage, power and
-IR among them (`runs/signoff_top.rst`). The figures of the three runs are in
-`runs/signoff.csv`.
+Figures come from the layouts of commit 9eb1334 (RTL of a5a9229): the slice
+built on 634b1cd, the multicast partition on 4fa27e9 and the top on 9eb1334,
+every level at the outline fixed at RTL freeze (`runs/outline_rebuild.rst`).
 
-Open, with their figures in `signoff/pending`: the mutant check over all
-modules at the slice (24 of 30 caught) and at the top (25 of 30), where 26
-are needed; most survivors change nothing that a testbench can see
-(`runs/mutants.rst`). The top's levels check waits for the slice to pass its
-whole run.
+**Sign-off.** Every level passes a whole run of the sign-off command with
+`--record`, one level at a time on these layouts: `hqs_slice` (SIGNOFF PASS,
+28 checks, commit 1e8f938), `hqs_mcast` (SIGNOFF PASS, 28 checks, 3fa6e12) and
+`hqs_top` with the partitions hardened (SIGNOFF PASS, 29 checks with the
+levels check and the die area goal, 90c2ec3); see `runs/signoff_slice.rst`,
+`runs/signoff_mcast.rst` and `runs/signoff_top.rst`. Flat timing across the
+hierarchy, the clock reports and every own check pass on the same layouts
+(`runs/hierarchy.rst`). `make handoff` writes the views, the reports and a
+manifest (`doc/integration.rst` has the chip team's notes).
+
+The review of the two architecture changes made after the plan's reviews found
+two faults in the slice's ONU shaper, which were fixed in the RTL, and nine
+faults of the documents, which now state each rule (`doc/design_review.rst`,
+rows D1 to D11). Release 1.0 is not made yet: `signoff run --release` has not
+run at any level.
+
+Open: `signoff/pending` is empty. The runs above were made one by one on the
+layouts that `make` builds; `make signoff` has not yet run end to end from a
+clean checkout on them, and the release run is still to come. The testbench's
+twelve runs take 35 to 48 s of processor time as measured here, against the
+40 s that the sign-off command asks for (it notes this and goes on). The DRC
+check of the top samples 126 of its 630 windows.
 
 ## Targets
 
-Figures from the layouts built at commit 45a7f6b (RTL of e91e5bc) unless a
-row says otherwise; `runs/runs.rst` lists every run with its commit.
-
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | flat setup slack +20.7 ps (slice +61.0, multicast +107.3, top +20.7 ps) | `make check-flat`, `runs/hierarchy.rst` | met |
-| Hold at SS and FF, flat | met | flat +9.6 ps at FF, seen on all four slice copies (+14.3 ps inside each) | `make check-flat` | met |
-| Port budgets from the top clock pin | 500 ps enqueue, 560 ps credits, 625 ps decisions, 4 ns ring | met flat: +79.7 ps from the inputs, +92.3 ps to the outputs at SS | `make check-flat` | met |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | flat setup slack +15.8 ps (slice +35.2, multicast +140.8, top +20.3 ps alone) | `make check-flat` on 9eb1334, `runs/hierarchy.rst` | met |
+| Hold at SS and FF, flat | met | flat +8.8 ps at FF, inside `u_slice2` (the slice alone +17.6 ps) | `make check-flat` on 9eb1334 | met |
+| Port budgets, from the mean clock arrival at the registers | 500 ps enqueue, 560 ps credits, 625 ps decisions, 4 ns ring | setup at SS +72.9 enqueue, +15.8 credits, +189.4 decisions, +4,981.5 ring; hold at FF +15.5 ps or more | flat timing on 9eb1334, `doc/plan.rst` (External ports) | met |
 | Decisions per slice | at least 400 M/s | 400 M/s | bench `+test=workload` | met |
 | Enqueue at the west pins to decision at the east pins | at most 15 cycles | 12 cycles, unicast and multicast | bench `+test=latency` | met |
 | Multicast decisions while groups are backlogged | one per four cycles | 500 in 500 slots | bench `+test=multicast` | met |
-| Size | about 118,000 cells and 26 SRAMs | 150,676 cells after routing, 26 SRAMs | `make check-cells-hqs_top` | 28% over the estimate, see `runs/sizing.rst` |
-| Utilization at RTL freeze | 54% slice, 52% multicast | 55.6%, 53.3% placed; outlines for the targets in `runs/rtl_freeze.rst` | `make check-util-LEVEL` | within 3 points |
+| Size | about 118,000 cells and 26 SRAMs | 152,761 cells after routing, 26 SRAMs | `make check-cells-hqs_top` on 9eb1334 | 29% over the estimate, `doc/plan.rst` |
+| Outline at RTL freeze | goal of the limits, within 1% | slice 123.552 x 78.84 um, multicast 70.416 x 78.84 um, top 341.712 x 170.64 um | whole sign-off runs | met |
+| Utilization at RTL freeze | 54% slice, 52% multicast | 53.9%, 51.7% placed | `make check-util-LEVEL` on 9eb1334 | met, within 0.7 and 0.9 points |
 | Channels between partitions | at most 12 um | 11.664 um | `make check-channels` | met |
-| Insertion delay, top clock pin to every flop and SRAM of each slice | at most 600 ps | 444.1 ps at SS | `make check-clock-hqs_top` | met |
-| Skew | 80 ps in a partition, 100 ps across the hierarchy | 75.2 ps in a slice, 45.1 ps in the multicast partition, 76.8 ps across the hierarchy at SS; `ring_clk` 11.7 ps | `make check-clock-hqs_top` | met |
-| Hold-repair cells | under 10% of cell area | 1.25% slice, 0.64% multicast, 1.37% top | `make check-cells-hqs_top` | met |
-| SLVT cells | at most 32% | 3.3% of the design (12.8% top, 1.7% slice, 0.2% multicast) | `make check-cells-hqs_top` | met |
-| Static IR drop | 1% partition, 2% top | slice 0.63% (e4b8246), multicast 0.18% | `runs/signoff_slice.rst`, `runs/signoff_mcast.rst` | met |
-| Scan | every chain shifts | 18 chains, 25,466 flops | `make check-scan-hqs_top` | met |
+| Insertion delay, top clock pin to every flop and SRAM of each slice | at most 600 ps | 460.7 ps at SS | `make check-clock-hqs_top` on 9eb1334 | met |
+| Skew | 80 ps in a partition, 100 ps across the hierarchy | 48.7 ps in a slice, 43.1 ps in the multicast partition, 60.8 ps across the hierarchy at SS; `ring_clk` 8.6 ps | `make check-clock-hqs_top` on 9eb1334 | met |
+| Hold-repair cells | under 10% of cell area | 1.86% slice, 0.66% multicast, 1.63% top | `make check-cells-hqs_top` | met |
+| SLVT cells | at most 32% | 3.5% of the design (13.5% top, 1.8% slice, 0.0% multicast) | `make check-cells-hqs_top` | met |
+| Static IR drop | 1% partition, 2% top | top 1.00% VDD and 1.16% VSS from its 68 bumps; slice 0.58%, multicast 0.19% (estimates: SRAMs at 2 mW) | whole sign-off runs, `runs/ir_bumps.rst` | met |
+| Scan | every chain shifts | 18 chains, 25,482 flops | `make check-scan-hqs_top` | met |
 | Reset | no unknown control output | 14 outputs known after reset | `make check-xreset` | met |
-| Coverage | 90% of lines and branches | lines and branches: top 98.9% and 98.1%, slice 98.8% and 98.3%, multicast 99.1% and 99.1% | whole runs of the top and the multicast partition, `--only coverage` on the slice | met |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | multicast 28 and 16, slice 24 and 14, top 25 and 20 | `runs/mutants.rst` | met at the multicast level; slice and top open |
+| ONU time wrap | no unshaped ONU blocked at a quarter boundary | 32 ONUs written at the boundary, all decided | `make check-age-wrap` | met |
+| Coverage | 90% of lines and branches | lines and branches: top (the whole RTL) 99.1% and 98.3%, slice 98.8% and 98.3%, multicast 99.6% and 99.5% | whole sign-off runs | met |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 27 and 20, slice 26 and 14, multicast 28 and 16 | `runs/mutants.rst`, whole sign-off runs | met |
 
 The architects accept 64 to 128 queues per port. At 128 the design placed
-205,524 cells, at 64 it placed 137,806, so 64 is built (`runs/sizing.rst`).
+205,524 cells, at 64 it placed 137,806, so 64 is built (`runs/sizing.rst`),
+and each port serves 32 ONUs (`doc/interface.rst`).
 
 ## Building
 
@@ -74,7 +83,9 @@ make place-hqs_slice      # floorplan, power grid, scan chains and placement
 make equiv-hqs_slice      # the placed netlist against the RTL
 make final-hqs_slice      # clock tree, routing, extraction, GDS
 make checks               # the project's own checks of the targets
-make signoff              # every level to GDS, a whole sign-off run a level, then the checks
+make signoff              # every level to GDS, a whole sign-off run a level, the checks, the hand-off
+make handoff              # build/handoff: GDS, LEF, Liberty, netlist, SPEF and SDC of every level,
+                          # clock and flat timing reports, pin maps and a manifest
 ```
 
 Results go to `build/LEVEL/`. The tools that the flow needs, and everything
@@ -88,7 +99,7 @@ interface specification; `tb/plan.rst` lists its runs. The partitions are
 tested where they stand in the top. The test command is
 
 ```
-signoff run signoff/hqs_top.toml --only lock,design,bench,coverage
+signoff run signoff/hqs_top.toml --only lock,design,bench,coverage,mutants
 ```
 
 `signoff` is the installed sign-off command. It is not part of this
@@ -96,11 +107,17 @@ repository, but the project needs it for every check, and its configuration
 for each level is in `signoff/`. The limits that come from the specification
 are in `signoff/LEVEL.limits.toml`.
 
-CI runs `bash .ci/run`: the command above on every level (coverage is
-judged since RTL freeze; the mutant check takes 10 to 15 minutes a level and
-runs in the whole sign-off runs only), the flow through
-global placement of `hqs_slice` with the equivalence check of its placed
-netlist, an early sign-off run of the constraints on every level, and
+CI runs `bash .ci/run`: the command above on every level, the three levels
+side by side (coverage has been judged since RTL freeze, and the mutant check
+since the testbench passed at every level), the flow through global placement
+of `hqs_slice` with the equivalence check of its placed netlist, an early
+sign-off run of the constraints on every level, and
 `scripts/check_floorplan.tcl`, which holds the placed slice to its floorplan
 and scan settings and is also run on the bad inputs in
-`tests/cases/floorplan/`.
+`tests/cases/floorplan/`. The last dry run of `.ci/run` on a fresh clone with
+an empty HOME (commit b66b5dc, `CI_JOBS=9` on a shared machine) passed all 28
+steps in 1,865 s, about 31 minutes; the three levels' mutant checks took 21
+minutes of it, side by side.
+
+The chip team's notes (block, pins, clocking, power, budgets, resets, scan and
+the limits of this release) are in `doc/integration.rst`.

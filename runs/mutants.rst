@@ -50,7 +50,7 @@ far longer than the bench's budget (the ONU quarter pulse and its reset,
 enqueue and a decision of the same group in one cycle, which only
 ``enq_vs_dec`` reaches, for a few groups.
 
-The twelve runs take about 43 seconds of processor time together on a loaded
+At 5445421 the twelve runs took about 43 seconds of processor time together on a loaded
 machine, just over the 40 seconds that the sign-off command asks for; it notes
 this and goes on, but gate-level simulation and the mutant check take longer.
 

@@ -33,8 +33,8 @@ budgets are in the plan (*Plan of PASTORALE-HQS*).
      - ``clk`` 800 MHz, ``ring_clk`` 100 MHz, asynchronous to each other
      - interface specification, Pins
    * - power, workload run at TT
-     - 181.7 mW, layouts of 45a7f6b (see Power)
-     - *Whole sign-off run of the top*, second run
+     - 181.6 mW (see Power)
+     - whole sign-off run of the top on 90c2ec3
 
 The hand-off (``make handoff``, into ``build/handoff``) holds for every level
 the GDS, the abstract LEF, Liberty and SPEF at SS, TT and FF, the netlist, the
@@ -356,7 +356,7 @@ each net every 5.4 um a pad covers two or three straps of its net wherever
 the chip's bump map falls. The 3% static drop of the specification is shared
 as 1% inside a partition and 2% in the top, because the two drops add.
 
-.. list-table:: Power and static IR drop, layouts of 45a7f6b (estimates, resting on the SRAMs' typical views)
+.. list-table:: Power and static IR drop of the final layouts (estimates, resting on the SRAMs' typical views)
    :header-rows: 1
 
    * - Level
@@ -366,32 +366,30 @@ as 1% inside a partition and 2% in the top, because the two drops add.
      - Supplies fed at
      - Run
    * - ``hqs_slice``, each
-     - 41.2 mW
-     - 0.63%
+     - 41.3 mW
+     - 0.58%
      - 1%
      - the partition's M6 pins
-     - *Whole sign-off run of the routed slice*, second run (layout of
-       e4b8246, the slice in the layouts of 45a7f6b)
+     - whole sign-off run of the slice on 1e8f938
    * - ``hqs_mcast``
-     - 12.2 mW
-     - 0.18%
+     - 12.3 mW
+     - 0.19%
      - 1%
      - the partition's M6 pins
-     - the README's targets, from *Whole sign-off run of the multicast
-       partition* (45a7f6b), whose ir check passed
+     - whole sign-off run of the multicast partition on 3fa6e12
    * - ``hqs_top``, whole block
-     - 181.7 mW
-     - 1.78% ``VDD``, 1.86% ``VSS``
+     - 181.6 mW
+     - 1.00% ``VDD``, 1.16% ``VSS``
      - 2%
-     - every M9 pin as an ideal supply, on the earlier grid (M8 and M9
-       straps every 21.6 um)
-     - *Whole sign-off run of the top*, second run (45a7f6b)
+     - 36 ``VDD`` and 32 ``VSS`` bumps, on the M9 straps under each pad
+     - whole sign-off run of the top on 90c2ec3
 
-These figures are those of the layouts of 45a7f6b, and the top's drop was
-read with every M9 pin an ideal supply rather than from the bumps. The
-bump-fed figures of the final layouts follow in *Static IR drop of the top
-from its bumps*. Each SRAM is counted at 2 mW, an estimate, because the kit
-has typical views only.
+The top counts each partition at the power of its own whole run. Each SRAM is
+counted at 2 mW, an estimate, because the kit has typical views only. On the
+earlier grid (M8 and M9 straps every 21.6 um) the top read 1.78% and 1.86%
+with every M9 pin an ideal supply, and 6.41% and 8.95% from the bumps, since a
+third of the pads covered no strap of their net (*Static IR drop of the top
+from its bumps*).
 
 Port budgets
 ------------
@@ -708,9 +706,8 @@ The figures of the top and of the whole block on this page come from the
 layouts of commit 9eb1334, in which the top was built again on the final views
 of the partitions, with every level at its freeze outline. The block holds the
 slice of 634b1cd and the multicast partition of 4fa27e9, and the partitions'
-own figures, timed alone, come from those layouts. The power and IR drop
-figures are the exception, and are those of the layouts of 45a7f6b (see
-Power).
+own figures, timed alone, come from those layouts. Power and IR drop come
+from the whole sign-off runs of the same layouts.
 
 Open items
 ----------

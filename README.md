@@ -33,12 +33,13 @@ manifest (`doc/integration.rst` has the chip team's notes).
 The review of the two architecture changes made after the plan's reviews found
 two faults in the slice's ONU shaper, which were fixed in the RTL, and nine
 faults of the documents, which now state each rule (`doc/design_review.rst`,
-rows D1 to D11). Release 1.0 is not made yet: `signoff run --release` has not
-run at any level.
+rows D1 to D11). Release 1.0 is not made yet: the release runs of the
+sign-off command pass for `hqs_mcast` and `hqs_slice` (`runs/release.rst`),
+and the top's had not ended when this was written.
 
 Open: `signoff/pending` is empty. The runs above were made one by one on the
 layouts that `make` builds; `make signoff` has not yet run end to end from a
-clean checkout on them, and the release run is still to come. The testbench's
+clean checkout on them, and the top's release run is still to come. The testbench's
 twelve runs take 35 to 48 s of processor time as measured here, against the
 40 s that the sign-off command asks for (it notes this and goes on). The DRC
 check of the top samples 126 of its 630 windows.
@@ -115,9 +116,10 @@ sign-off run of the constraints on every level, and
 `scripts/check_floorplan.tcl`, which holds the placed slice to its floorplan
 and scan settings and is also run on the bad inputs in
 `tests/cases/floorplan/`. The last dry run of `.ci/run` on a fresh clone with
-an empty HOME (commit b66b5dc, `CI_JOBS=9` on a shared machine) passed all 28
-steps in 1,865 s, about 31 minutes; the three levels' mutant checks took 21
-minutes of it, side by side.
+an empty HOME (commit c096896, `CI_JOBS=6` while release runs shared the
+machine) passed all 28 steps in 2,254 s, about 38 minutes; the three levels'
+sources steps with their mutant checks took 27 minutes of it, side by side.
+An earlier dry run (b66b5dc, `CI_JOBS=9`) took 1,865 s.
 
 The chip team's notes (block, pins, clocking, power, budgets, resets, scan and
 the limits of this release) are in `doc/integration.rst`.

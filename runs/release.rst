@@ -24,6 +24,11 @@ whole runs that the top's levels check reads stay as they were.
      - ba5fa1c
      - SIGNOFF PASS (release)
      - 29 passed, the record check among them (17 of 17)
+   * - ``hqs_top``
+     - ba5fa1c
+     - SIGNOFF PASS (release)
+     - 30 passed, the levels check, the die area goal and the record check
+       (17 of 17) among them; DRC on 126 of the die's 630 windows
 
 .. code-block:: text
 
@@ -34,5 +39,13 @@ whole runs that the top's levels check reads stay as they were.
    ...
    PASS  record       17 of 17 items passed
    SIGNOFF PASS hqs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ...
+   PASS  drc          3 of 3 items passed
+   PASS  levels       2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS hqs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's release run had not ended when this record was written.
+Every level passes its release bars on the signed-off layouts. What release
+1.0 still needs is the run of ``make signoff`` and ``make handoff`` from a
+fresh clone with an empty build folder, to the same verdicts and figures.

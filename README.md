@@ -33,13 +33,14 @@ manifest (`doc/integration.rst` has the chip team's notes).
 The review of the two architecture changes made after the plan's reviews found
 two faults in the slice's ONU shaper, which were fixed in the RTL, and nine
 faults of the documents, which now state each rule (`doc/design_review.rst`,
-rows D1 to D11). Release 1.0 is not made yet: the release runs of the
-sign-off command pass for `hqs_mcast` and `hqs_slice` (`runs/release.rst`),
-and the top's had not ended when this was written.
+rows D1 to D11). The release runs of the sign-off command pass at every
+level on these layouts (`runs/release.rst`). Release 1.0 is not declared yet,
+because `make signoff` and `make handoff` have not yet run from a fresh clone
+to the same verdicts.
 
 Open: `signoff/pending` is empty. The runs above were made one by one on the
 layouts that `make` builds; `make signoff` has not yet run end to end from a
-clean checkout on them, and the top's release run is still to come. The testbench's
+clean checkout on them. The testbench's
 twelve runs take 35 to 48 s of processor time as measured here, against the
 40 s that the sign-off command asks for (it notes this and goes on). The DRC
 check of the top samples 126 of its 630 windows.

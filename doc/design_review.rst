@@ -192,9 +192,9 @@ Review of the later changes
 
 Three changes to the architecture came after both reviews. Two of them, the
 per-ONU age bits that replaced the wrap scrub and the second multicast enqueue
-per slot, got a review of the same kind: a reviewer who had no part in them,
-given only the specification and the plan, worked concrete cases through
-them. Rows D1 to D11 are its findings. Each was then checked against the RTL.
+per slot, got a review of the same kind. It was made apart from the work on
+them, from the specification and the plan alone, and worked concrete cases
+through them. Rows D1 to D11 are its findings. Each was then checked against the RTL.
 Two were faults of the RTL, which was changed (commit a5a9229), and nine were
 faults of the documents, which now state the rule. The third change, charging
 only the class that wins a conflict, was not reviewed again and stays covered

@@ -6,7 +6,7 @@ the flow as it stood between commits 048fb0e and e4b8246, whose last changes
 landed in e4b8246 (the top routed with 0 router markers, +17.0 ps of
 setup at SS and +12.6 ps of hold at FF in the flow's report), with the routed
 partitions as hardened blocks. The run had not finished its DRC check (119
-windows of the die) when the session ended, so it has no verdict. The checks
+windows of the die) when the run was stopped, so it has no verdict. The checks
 that had ended:
 
 .. code-block:: text

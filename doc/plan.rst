@@ -5,10 +5,10 @@ PASTORALE-HQS is built from four copies of one slice partition, one multicast
 partition and a top level. Each slice serves four ports with up to 512 unicast
 queues and 256 ONUs. The multicast partition schedules the 256 groups, each
 once, as a virtual node. The top owns the clock tree, dispatches the enqueue
-events, resolves unicast against multicast for every port in one cycle and
-drives the decision lanes. The interface specification gives the pins, the
-registers and what is seen at them. This document gives the structure behind
-them, the floorplan and the clocking, and derives the sizes and budgets.
+events, resolves unicast against multicast for all ports in one cycle and
+drives the decision lanes. What is seen at the pins and in the registers is
+specified in *Interface of PASTORALE-HQS*. Here we describe the structure
+behind it with its floorplan and clocking, and derive the sizes and budgets.
 
 .. list-table::
    :header-rows: 1
@@ -41,35 +41,37 @@ them, the floorplan and the clocking, and derives the sizes and budgets.
      - 1 x ``fakeram_256x64`` (group words), 1 x ``fakeram7_256x32``
        (length words)
 
-The requirements estimate 118,000 cells and 26 SRAMs. The built column counts
-the cells of the routed layouts of commit 9eb1334 without fill, tap and decap
-cells (``make check-cells-hqs_top``): 152,761 in all, 29% over the estimate,
-with the 26 SRAMs. Port ``p`` belongs to slice ``p / 4``. The slice is over its
-estimate because of its flops: occupancy and head of every queue, blocked bit,
+The specification estimates 118,000 cells and 26 SRAMs. The built column
+counts the cells of the routed layouts of commit 9eb1334 without fill, tap and
+decap cells (``make check-cells-hqs_top``). They come to 152,761 in all, with
+the 26 SRAMs, which is 29% over the estimate. The slice is over its estimate
+because of its flops. The occupancy and head of every queue, the blocked bit,
 release stamp and age of every ONU, and the lookups on them take about two
-thirds of its cells. The top is twice its estimate, mostly in the sixteen pairs
-of class deficits, the candidate buffers and the lane registers, and in the
-clock tree, hold and repair buffers that come after placement (the top placed 20,160 cells).
-The multicast partition is under its estimate because its group state sits in
-its SRAMs and only the hold mask and occupancy are flops.
+thirds of its cells. The top is twice its estimate. Most of the excess is in
+the sixteen pairs of class deficits, the candidate buffers and the lane
+registers, and in the clock tree, hold and repair buffers that come after
+placement (the top placed 20,160 cells). The multicast partition is under its
+estimate because its group state sits in its SRAMs and only the hold mask and
+occupancy are flops.
 
 ``QUEUES_PER_PORT`` in the package sets the size. It is even and lies between
 64 and 128. We set it from the first synthesis and placement so that the placed
 cells of all levels, without fill, tap and decap cells, come nearest the
 estimate. At 128 the design placed 205,524 cells and at 64 it placed 137,806,
-so it is 64 (the run record on sizing has the counts per level). The queue index stays 7 bits and the
-SRAMs keep their size whatever its value, and ONUs 32 to 63 of each port then
-own no queue. The flops of a queue (occupancy and head, 4 bits) and of an ONU
-(blocked bit, 6-bit release stamp and 2-bit age, 9 bits) are built only for
-the queues below ``QUEUES_PER_PORT`` and the ONUs that own them, because no
-decision ever reads the others. At 64 a slice therefore has 256 queues and
-128 ONUs in flops, with 1,024 and 1,152 flops, and the ONUs without queues
-have constant outputs instead (not blocked, age 3). The calendar scan keeps its
-16 ONUs per cycle over all 256 words.
+and we chose 64. The run record *First synthesis and placement, and the choice
+of queues per port* has the counts per level. Whatever the value, the queue
+index stays 7 bits and the SRAMs keep their size. At 64, ONUs 32 to 63 of each
+port have no queue. The flops of a queue (occupancy and head, 4 bits) and of an
+ONU (blocked bit, 6-bit release stamp and 2-bit age, 9 bits) are built only for
+the queues below ``QUEUES_PER_PORT`` and the ONUs that serve them, because no
+decision reads the others. At 64 a slice therefore has 256 queues and 128 ONUs
+in flops, with 1,024 and 1,152 flops, and the ONUs without queues have constant
+outputs instead (not blocked, age 3). The calendar scan keeps its 16 ONUs per
+cycle over all 256 words.
 
-Every SRAM, clock gate and synchronizer sits behind a
-wrapper. The kit's SRAMs have typical Liberty only, so every figure below that
-rests on them is marked as an estimate.
+Every SRAM, clock gate and synchronizer sits behind a wrapper. The SRAMs of the
+kit have typical Liberty only, and the figures below that rest on them are
+marked as estimates.
 
 Clocks and modes
 ----------------
@@ -78,15 +80,15 @@ The core clock ``clk`` runs at 800 MHz and the register ring's ``ring_clk`` at
 100 MHz, asynchronous to it. Setup is timed at SS (0.63 V, 100 C) and hold at
 SS and FF, with 35 ps of setup and 10 ps of hold uncertainty, 5% on-chip
 variation, and 10% on the SRAMs because their views are typical only. The
-modes are ``func`` and ``shift``. A scan chain never mixes ``clk`` and
-``ring_clk`` registers, so no lockup latch is needed. A slice has about 6,000
-flops (an estimate), so each of its two ``clk`` chains is about 3,000 long.
+modes are ``func`` and ``shift``. No scan chain mixes ``clk`` and ``ring_clk``
+registers, which avoids lockup latches. A slice has about 6,000 flops (an
+estimate), and each of its two ``clk`` chains is about 3,000 long.
 
 Enqueue path
 ------------
 
 **Lanes and dispatch.** The top takes each lane into a two-entry buffer at the
-west pins, with ``ready`` driven from a register. It checks every event as the
+west pins, with ``ready`` driven from a register. It checks each event as the
 interface specification states and sends a unicast event to its slice and a
 multicast event into an eight-entry FIFO ahead of ``u_mcast``. A slice takes at
 most one event per cycle from its dispatch register, and when both lanes hold
@@ -95,20 +97,20 @@ slice and four for ``u_mcast``, one for each entry of the partition's input
 FIFO, and ``enq_credit`` returns them. The multicast FIFO is there because
 ``u_mcast`` takes at most two events per four cycles. Without it a burst of
 multicast events would stop the unicast events behind it in the lane. With it
-a lane stops only when the FIFO is full. An empty FIFO is passed by, so an idle
-group sees no extra cycle.
+a lane stops only when the FIFO is full. An empty FIFO is bypassed, and an idle
+group therefore sees no extra cycle.
 
-Every event of one queue or group uses the lane given by bit 0 of its id, and
-events of one lane keep their order through the dispatch, the FIFO and the
-partitions. The lengths of a queue are therefore decided in the order in which
-they were announced, although the lanes are independent.
+The interface specification ties each queue and group to one lane (Enqueue
+lanes), and the events of one lane keep their order through the dispatch, the
+FIFO and the partitions. The lengths of a queue are therefore decided in the
+order in which they were announced, although the lanes are independent.
 
 **Slice enqueue.** The slice registers the event and queues it in a four-entry
 FIFO. In the enqueue stage it writes the length into field ``(head +
 occupancy) mod 3`` of the queue word, under the write mask, and increments the
 occupancy in the same cycle. Occupancy (0 to 3) and head index (0 to 2) of the
-512 queues are flops, 4 bits each, so the three length fields form a ring that
-a decision never rewrites. The write-back of a slot has the write port first.
+512 queues are flops, 4 bits each, and the three length fields form a ring that
+no decision rewrites. The write-back of a slot has priority on the write port.
 An enqueue that meets it waits one cycle and then uses the updated head and
 occupancy, which point to the same field. An event whose queue index is at or
 above ``QUEUES_PER_PORT``, or whose queue already holds three frames, is
@@ -117,10 +119,10 @@ dropped and counted.
 Slice decisions
 ---------------
 
-A slice issues at most one decision every two cycles, a slot, which gives
-400 M decisions per second against the 298 Mpps that four 50G ports need at
-minimum frame size. The slot runs through six pipeline stages, so three slots
-are in flight at any time.
+A slice issues at most one decision every two cycles, and we call these two
+cycles a slot. This gives 400 M decisions per second against the 298 Mpps that
+four 50G ports need at minimum frame size. The slot runs through six pipeline
+stages, and three slots are in flight at any time.
 
 **Port select (S0).** A port is eligible when it has a backlogged queue whose
 ONU is not blocked, its port shaper is not negative, it holds a candidate
@@ -146,60 +148,65 @@ the length fields masked out, writes the new TAT to the ONU word, loads the
 candidate register and updates the occupancy, head, DRR pointer and blocked
 bit.
 
-**DRR.** The quantum of class ``c`` is ``max(QUANTUM[c], 256) x 64`` bytes, so
-it is never below 16,384 bytes and a visit to an eligible queue always sends.
-A visit adds the quantum when the deficit ``D`` is below the head length ``L``,
-sends the head, and leaves ``D - L``. The pointer stays on the queue when the
-occupancy seen at the read was at least two and the deficit still covers the
-next length from the word, and otherwise moves past it. A queue that empties
-has its deficit cleared. The stored deficit stays below one quantum plus one
-frame, at most 65,472 + 16,383 = 81,855 bytes, which fits the 17-bit field.
+**DRR.** The quantum of class ``c`` is ``max(QUANTUM[c], 256) x 64`` bytes,
+which is at least 16,384 bytes, so that a visit to an eligible queue always
+sends. A visit adds the quantum when the deficit ``D`` is below the head length
+``L``, sends the head, and leaves ``D - L``. The pointer stays on the queue
+when the occupancy seen at the read was at least two and the deficit still
+covers the next length from the word, and otherwise moves past it. A queue that
+empties has its deficit cleared. The stored deficit stays below one quantum
+plus one frame, at most 65,472 + 16,383 = 81,855 bytes, which fits the 17-bit
+field.
 
-**ONU shaper.** Each ONU has a theoretical arrival time ``TAT`` of 30 bits and a
-profile of 4 bits in its ONU word. Time counts in 1/256 of a cycle, so the
+**ONU shaper.** Each ONU has a theoretical arrival time ``TAT`` of 30 bits and
+a profile of 4 bits in its ONU word. Time counts in 1/256 of a cycle. The
 present time ``now`` is the cycle counter shifted left by 8, and it wraps every
 2^22 cycles (5.2 ms). At the visit the slot takes ``T0 = now`` when the TAT is
-behind ``now`` or the ONU's age is 2 or more, and ``T0 = TAT`` otherwise. The ONU
-conforms when ``T0 - now`` is at most ``PROFILE_TOL << 8``. A frame of length
-``L`` then sets ``TAT = T0 + L x PROFILE_INCR``, with the 14 x 16 multiply
-spread over S3 and S4. This form needs no division in the slot. The profile
-limit of the interface specification keeps any TAT less than a quarter of the
-wrap (2^28) ahead of ``now``. For example, the slowest profile that meets it
-with ``PROFILE_TOL = 0`` has ``PROFILE_INCR = 16,384``, or about 100 Mb/s.
+behind ``now`` or the age of the ONU is 2 or more, and ``T0 = TAT`` otherwise.
+The ONU conforms when ``T0 - now`` is at most ``PROFILE_TOL << 8``. A frame of
+length ``L`` then sets ``TAT = T0 + L x PROFILE_INCR``, with the 14 x 16
+multiply spread over S3 and S4. This form needs no division in the slot. The
+profile limit of the interface specification keeps any TAT less than a quarter
+of the wrap (2^28) ahead of ``now``. For example, the slowest profile that
+meets it with ``PROFILE_TOL = 0`` has ``PROFILE_INCR = 16,384``, or about
+100 Mb/s.
 
-**Age bits.** Each ONU has a 2-bit age in flops. It is cleared when the ONU's
-TAT is written and counts, saturating at 3, the times that ``now`` crosses a
-quarter of the wrap (bits 29:28 change). A TAT written at time ``w`` lies
-less than a quarter ahead of ``w``. After two crossings ``now`` is more than a
-quarter past ``w``, so the TAT is certainly behind it and ``T0 = now`` is
-right. The slot samples ``now`` in S3 and clears the age in S5, so a crossing
-in between is not counted and the age can read one less than the true count.
-An age below 2 therefore means at most two crossings, so ``now`` is less than
-three quarters of the wrap past ``w`` and ``TAT - now`` lies within minus three
-quarters and plus one quarter of the wrap. With the bound at three, as in the
-first version of this section, an ONU whose crossing was lost and that was
-visited just after its fourth crossing read as a quarter ahead and was
-blocked. The slot therefore takes the TAT as ahead of ``now`` only when bits 29:28
-of the 30-bit difference ``TAT - now`` are zero, and as behind otherwise. Note
-that a plain two's-complement reading of the difference would be wrong, since
-after two quarters of idle an unshaped ONU would read as 1.5 quarters ahead. The first version of this plan had a scrub that visited every ONU within
-half the wrap, in idle slots or in forced slots at a deadline. The age bits
-(256 flops per slice at 64 queues per port) replace it, so no decision slot is ever taken for wrap
-protection and the slice keeps its 400 M/s under full load.
+**Age bits.** Each ONU has a 2-bit age in flops. It is cleared when the TAT of
+the ONU is written, and it counts, saturating at 3, the times that ``now``
+crosses a quarter of the wrap (bits 29:28 change). A TAT written at time ``w``
+lies less than a quarter ahead of ``w``. After two crossings ``now`` is more
+than a quarter past ``w``, the TAT is certainly behind it, and ``T0 = now`` is
+right. The slot samples ``now`` in S3 and clears the age in S5. A crossing in
+between is not counted, and the age can read one less than the true count. An
+age below 2 therefore means at most two crossings. Then ``now`` is less than
+three quarters of the wrap past ``w``, and ``TAT - now`` lies between minus
+three quarters and plus one quarter of the wrap. The slot therefore takes the
+TAT as ahead of ``now`` only when bits 29:28 of the 30-bit difference
+``TAT - now`` are zero, and as behind otherwise. Note that a plain
+two's-complement reading of the difference would be wrong, because after two
+quarters of idle an unshaped ONU would read as 1.5 quarters ahead.
+
+The first version of this section took ``T0 = now`` only from an age of three.
+An ONU whose crossing was lost and that was visited just after its fourth
+crossing then read as a quarter ahead and was blocked. The first version of
+this plan also had a scrub that visited every ONU within half the wrap, in idle
+slots or in forced slots at a deadline. The age bits (256 flops per slice at 64
+queues per port) replace it. No decision slot is taken for wrap protection, and
+the slice keeps its 400 M/s under full load.
 
 **Calendar.** A slot that leaves an ONU out of conformance sets the ONU's
 blocked bit, which the queue select masks, and gives it a 6-bit release stamp
 in ticks of ``2^ONU_TICK`` cycles. The stamp is the present tick plus the wait
 ``(TAT - (PROFILE_TOL << 8) - now)`` rounded up to ticks, clamped at 31. A scan
 checks 16 ONUs per cycle, all 256 in 16 cycles, and clears the blocked bit
-when ``(tick - stamp) mod 64 < 32``. A stamp is never more than 31 ticks ahead
-and an ONU that becomes due is seen within 16 cycles, which is 16 ticks at
-most, so the modular test is never misread.
+when ``(tick - stamp) mod 64 < 32``. A stamp is at most 31 ticks ahead, and an
+ONU that becomes due is seen within 16 cycles, which is at most 16 ticks. The
+modular test is therefore not misread.
 
 The release is only a hint, and the visit checks conformance again. A wait
-longer than 31 ticks is released early, and the wait is rounded up from the
-present cycle rather than from the start of the present tick, so a release can
-also come up to one tick early. In both cases the visit finds the ONU not
+longer than 31 ticks is released early. The wait is also rounded up from the
+present cycle rather than from the start of the present tick, and a release can
+therefore come up to one tick early. In both cases the visit finds the ONU not
 conforming, the slot is lost and the ONU is blocked again with a new stamp. A
 release comes at most one tick plus 16 cycles late. Software should therefore
 choose ``ONU_TICK`` so that 31 ticks cover the longest usual wait, and give
@@ -219,8 +226,8 @@ instead of wrapping.
 
 **Candidate credits.** Each local port starts with two credits, one for each
 entry of its candidate buffer in the top. A candidate takes one, and each
-``dec_credit`` pulse returns one, so a port whose framer is slow stops only
-itself.
+``dec_credit`` pulse returns one. A port whose framer is slow therefore stops
+only itself.
 
 Slot and memory schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,11 +269,11 @@ cycle 0.
        (TAT)
 
 With a new slot every two cycles, the stages of three slots share each cycle.
-The ONU SRAM has one port, and it delivers read data in even cycles and takes
-writes in odd ones, so one read and one write per slot book it fully. A
+The ONU SRAM has one port. It delivers read data in even cycles and takes
+writes in odd ones, and one read and one write per slot use it fully. A
 ``MEM_CMD`` access takes the place of one decision. The queue SRAMs are
-two-port and one per local port, so a slot uses the read and write ports of
-its own port's SRAM only, and enqueues use any write port that is free.
+two-port, one per local port. A slot uses only the read and write ports of the
+SRAM of its port, and enqueues use any write port that is free.
 
 .. list-table:: SRAM use per cycle, with slot ``m`` starting in cycle ``2m``
    :header-rows: 1
@@ -285,8 +292,8 @@ its own port's SRAM only, and enqueues use any write port that is free.
        ports free for enqueues
      - write for ``m-2``
 
-The debt SRAM has one port and its own four-cycle frame, aligned to the cycle
-counter modulo 4.
+The debt SRAM has one port, and its accesses follow a four-cycle frame aligned
+to the cycle counter modulo 4.
 
 .. list-table:: Debt SRAM frame
    :header-rows: 1
@@ -315,19 +322,19 @@ Accounting and debt
 
 Every multicast decision that the top issues is sent back to all four slices
 as an accounting event ``{group, the slice's four bits of the effective mask,
-length}``. The top issues multicast decisions at least four cycles apart, so
-accounting events also arrive at least four cycles apart, which is the rule of
-the ``acct_*`` ports. A slice therefore needs only a two-entry FIFO ahead of
-the debt SRAM, whose frame takes one event per four cycles.
+length}``. The top issues multicast decisions at least four cycles apart, and
+the accounting events therefore also arrive at least four cycles apart, as the
+``acct_*`` ports require. A slice needs only a two-entry FIFO ahead of the debt
+SRAM, whose frame takes one event per four cycles.
 
-The accounting write subtracts the length from the port shaper of every member
+The accounting write subtracts the length from the port shaper of each member
 port and adds it to the debt of that group and port. Debts are 15 bits per
 port, saturating at 32,767, with a held bit in the same word. When a debt
 passes ``DEBT_LIMIT`` and the group is not yet held, the slice sets the held
 bit and sends a hold for the group to ``u_mcast`` through the top.
 
-Debt is repaid by a walk. In the walk's half of each frame the slice visits the
-group at its walk pointer, so every group is visited once per 1,024 cycles. The
+Debt is repaid by a walk. In the walk half of each frame the slice visits the
+group at its walk pointer, and each group is visited once per 1,024 cycles. The
 visit subtracts ``DEBT_REPAY[p]`` from the debt of each port ``p``, stopping at
 zero, and when the group is held and every debt is at or below ``DEBT_LIMIT``
 it clears the held bit and sends a release. A group's debt at a port therefore
@@ -338,17 +345,17 @@ effect in ``u_mcast`` about 12 cycles after the decision that passed the limit
 (an estimate). Until then at most the group's two windowed frames can still be
 decided, so no debt is lost to saturation while ``DEBT_LIMIT`` stays below
 32,767 less two of the largest frames in use. Hold messages wait in a small
-FIFO and leave one per cycle. Each slice owns one hold bit of the group in
-``u_mcast``, so a group waits until every slice that held it has released it.
+FIFO and leave one per cycle. Each slice has one hold bit of the group in
+``u_mcast``, and a group waits until every slice that held it has released it.
 
 Multicast partition
 -------------------
 
 ``u_mcast`` serves the groups by deficit round robin over a 256-bit vector of
-groups that are backlogged and not held, with its own quantum classes. The
+groups that are backlogged and not held, with quantum classes of its own. The
 round-robin find may take two cycles, since the slot has four. Occupancy (0 to
-2), a head pointer and the four hold bits of every group are flops (256 x 7),
-so a hold or a release never touches the SRAMs and a held group is never
+2), a head pointer and the four hold bits of each group are flops (256 x 7).
+A hold or a release therefore does not touch the SRAMs, and a held group is not
 picked.
 
 Both SRAMs have one port and no write mask. The group SRAM holds the deficit,
@@ -356,45 +363,46 @@ the quantum class and the 16-bit member mask, and only decisions and
 ``MEM_CMD`` use it. The length SRAM holds the two window fields of a group, 14
 bits each, and the head pointer names the field with the older frame. A
 decision reads both words in the first cycle of its four-cycle slot and writes
-the group word back in the last. It pops the head by flipping the pointer, so
-it never writes the length SRAM, which leaves three of its four cycles in every
-slot to the enqueues.
+the group word back in the last. It pops the head by flipping the pointer and
+does not write the length SRAM, which leaves that SRAM to the enqueues in three
+of the four cycles of each slot.
 
 An enqueue into an empty group writes its length into both fields without a
 read, in one cycle. An enqueue into a group that holds one frame must keep the
-head field, so it reads the word and writes it back with the new length in the
+head field. It reads the word and writes it back with the new length in the
 other field, which takes two cycles. The enqueue stage fixes that field when it
 counts the event, as ``(head + occupancy) mod 2`` from the pointer and
 occupancy flops of that cycle, and the write uses it even when a decision pops
 the group before the write. A pop flips the pointer and lowers the occupancy at
-the same edge, so it never moves the field after the last frame. The enqueue
-stage gathers the events of a
-slot into a batch of two entries. The first entry takes only enqueues into an
-empty group, the second takes any enqueue, and a filled second entry closes the
-batch. A batch therefore needs at most three cycles, and the partition takes
-200 M decisions and up to 400 M events per second. When every event finds a
-frame in its group, it takes one per slot, which still matches the decision
-rate. An event into a group that holds a frame does not change whether the
-group is eligible, so it is the enqueues into empty groups, two per slot, that
-keep the partition supplied with eligible groups.
+the same edge, and therefore does not move the field after the last frame.
+
+The enqueue stage gathers the events of a slot into a batch of two entries. The
+first entry takes only enqueues into an empty group, the second takes any
+enqueue, and a filled second entry closes the batch. A batch therefore needs at
+most three cycles, and the partition takes 200 M decisions and up to 400 M
+events per second. When every event finds a frame in its group, it takes one
+per slot, which still matches the decision rate. An event into a group that
+holds a frame does not change whether the group is eligible. The enqueues into
+empty groups, two per slot, are what keep the partition supplied with eligible
+groups.
 
 A decision pops its frame at the edge that ends the first cycle of its slot,
 where the occupancy falls by one and the pointer flips. The find for the next
-slot samples the eligible groups in the third cycle, so a group that the pop
+slot samples the eligible groups in the third cycle, and a group that the pop
 has emptied is not picked again. The deficit arithmetic runs in the third cycle
 on the words read, and whether the group stays or the round robin moves on is
 registered for the pick in the fourth. A batch leaves the enqueue stage at the
-end of the first cycle, with the decision, and is written during the rest of the slot, so its
-entries and an event taken at that same edge are older than the decision but
-not yet in the SRAM. Their lengths are merged into the decision read field by
-field, which covers an enqueue and a decision on the same group in one slot.
-The head length of an enqueue into an empty group reaches the decision the
-same way, so an idle group meets the latency bound. When the second entry of a
-batch follows the first into the same group, it starts from the first entry's
-word instead of from its own read, because the first is written after that
-read.
+end of the first cycle, with the decision, and is written during the rest of
+the slot. Its entries and an event taken at that same edge are therefore older
+than the decision but not yet in the SRAM. Their lengths are merged into the
+decision read field by field, which covers an enqueue and a decision on the
+same group in one slot. The head length of an enqueue into an empty group
+reaches the decision the same way, which lets an idle group meet the latency
+bound. When the second entry of a batch follows the first into the same group,
+it starts from the word of the first entry instead of from its own read,
+because the first is written after that read.
 
-The requirements place the member mask and the head length together in the
+The specification places the member mask and the head length together in the
 256x32 SRAM. We depart from that. The mask stays with the deficit and the class
 in the 256x64, and the 256x32 holds both window lengths, so that a decision
 pops without writing lengths and leaves three cycles of each slot to the
@@ -404,10 +412,10 @@ are therefore views, not SRAM words.
 A ``MEM_CMD`` access takes the place of a decision in its slot. A read puts
 together the group word or the member word from both SRAM reads and the head
 pointer (the head length from the head field, the next length from the other
-one), with the batch merged as for a decision. A write changes the quantum class or the
-member mask in the group SRAM alone. ``u_mcast`` starts with two candidate
-credits, one per multicast entry in the top, and sends a decision only with a
-credit.
+one), with the batch merged as for a decision. A write changes the quantum
+class or the member mask in the group SRAM alone. ``u_mcast`` starts with two
+candidate credits, one per multicast entry in the top, and sends a decision
+only with a credit.
 
 The multicast slot module fixes which cycle of the slot each access takes.
 
@@ -441,17 +449,17 @@ from its slice's candidates, and a two-entry buffer for multicast decisions.
 When an entry leaves, the top returns a ``dec_credit`` pulse to the partition
 that filled it.
 
-**One-cycle resolution.** Every cycle the top looks at every port's head
-candidate, the multicast head, the outstanding count of every port, both class
-deficits of every port and the disable mask, and decides what issues, as the
-interface specification states. The multicast head issues as a whole or not at
-all. It is held back at least four cycles after the previous multicast
-decision. Each slice lane then takes one of its ports that can still issue,
-round-robin. All terms come from registers, and the per-port terms are
-computed side by side for both outcomes of the multicast test, so the 16-port
-AND of that test only selects at the end. The credit loop (return at the pins,
-count, resolution, lane register) is two cycles and must not grow, because the
-framers' credit loop fixes it.
+**One-cycle resolution.** Every cycle the top looks at the head candidate, the
+outstanding count and both class deficits of each port, the multicast head and
+the disable mask, and decides what issues, as the interface specification
+states (Resolution). The multicast head issues as a whole or not at all. It is
+held back at least four cycles after the previous multicast decision. Each
+slice lane then takes one of its ports that can still issue, round-robin. All
+terms come from registers, and the per-port terms are computed side by side for
+both outcomes of the multicast test, so the 16-port AND of that test only
+selects at the end. The credit loop (return at the pins, count, resolution,
+lane register) is two cycles and must not grow, because the framers' credit
+loop fixes it.
 
 **Class deficits.** Each port keeps a unicast and a multicast deficit, 18 bits
 signed. Only a conflict (a contested port with one free entry) changes them.
@@ -461,9 +469,9 @@ port, and when both deficits of the port are then negative each gains its
 quantum from ``CLASS_QUANTUM``. Both saturate, as a guard only.
 
 Neither class starves. A deficit falls only when its class wins a conflict,
-and a class wins only while its deficit is at least the other's. So once a
-class's deficit drops below the other's it stops winning until the other
-class has spent down to it or a refill has come. A refill comes only when
+and a class wins only while its deficit is at least that of the other. Once
+the deficit of one class drops below the other, that class stops winning until
+the other has spent down to it or a refill has come. A refill comes only when
 both are negative, and a deficit becomes negative only through one frame of
 at most 16,383 bytes, so both deficits stay between minus one maximum frame
 and one quantum. Between two refills each class wins conflicts worth at most
@@ -484,13 +492,12 @@ rest.
 
 **Stall status and port disable.** A port whose count stays above zero with no
 credit returned for ``STALL_LIMIT`` cycles sets its bit in ``STALL_STATUS``.
-Software then sets its bit in ``PORT_DISABLE``. A disabled port is removed
-from every multicast mask at the resolution, the buffered decision included,
-so a stuck framer stops no other port. Its outstanding count is held at zero
-while it is disabled, because the entries in its framer will never be
-returned if the framer is reset. Software clears the bit only after that
-framer has been reset or drained, so that the count and the framer agree
-again.
+Software then sets its bit in ``PORT_DISABLE``. A disabled port is removed from
+every multicast mask at the resolution, the buffered decision included, and a
+stuck framer therefore stops no other port. Its outstanding count is held at
+zero while it is disabled, because the entries in its framer will never be
+returned if the framer is reset. Software clears the bit only after that framer
+has been reset or drained, so that the count and the framer agree again.
 
 **Decision lanes.** Each slice lane and the multicast lane end in a register
 at the east pins, with its sequence number. A lane carries at most one
@@ -514,21 +521,21 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous pins. Each partition takes them
 through two-stage synchronizers of its own, and every register has a
 synchronous reset from the synchronizer of its domain, since the kit has no
-scan flop with an asynchronous reset. Each synchronizer resolves on its own,
-so partitions may leave reset one cycle apart. That is harmless, because
+scan flop with an asynchronous reset. The synchronizers resolve independently,
+and partitions may leave reset one cycle apart. That is harmless, because
 nothing moves between them until software sets ``CTRL.ENABLE``.
 
 After the core reset ends, each partition clears its SRAMs with an address
 sweep that writes zero words (128 cycles for the queue SRAMs, 256 for the
 others) and then sets ``STATUS.SWEEP_DONE``. A zero word is the empty state of
-every word. For instance, a zero TAT equals ``now`` after the reset, so every
+every word. For instance, a zero TAT equals ``now`` after the reset, and every
 ONU conforms.
 
-The interface specification states what a reset of each domain does. The
-reasons are these.
+The interface specification (Resets) states what a reset of each domain does.
+The reasons are as follows.
 
 * **Core reset alone.** The windows, the credits and the configuration are all
-  lost, so the scheduler waits for software. The lanes stay not ready and no
+  lost, and the scheduler waits for software. The lanes stay not ready and no
   decision issues until software sets ``CTRL.ENABLE``. Before that, the framers
   are reset or drained, because the outstanding counts restart at zero and
   would otherwise stand for places that are already taken. Software writes the
@@ -555,14 +562,14 @@ reasons are these.
 Latency and rates
 -----------------
 
-The requirement is at most 15 cycles without contention from an enqueue at the
-west pins to the decision that includes it at the east pins. Cycle 0 is the
-edge at which the lane registers the event. The table gives the plan's
-allocation of 12 cycles. The RTL writes the length one cycle after the
-enqueue stage counts the frame, and the port select sees the new backlog in
-the cycle after that, so the slice stage takes one cycle more than planned
-when the slot phase is least favourable, and the bench run ``+test=latency``
-measures 13 cycles.
+The specification allows at most 15 cycles without contention from an enqueue
+at the west pins to the decision that includes it at the east pins. Cycle 0 is
+the edge at which the lane registers the event. The table gives the planned
+allocation of 12 cycles. The RTL writes the length one cycle after the enqueue
+stage counts the frame, and the port select sees the new backlog in the cycle
+after that. The slice stage therefore takes one cycle more than planned when
+the slot phase is least favourable, and bench run ``+test=latency`` measures 13
+cycles.
 
 .. list-table:: Unicast, enqueue to decision
    :header-rows: 1
@@ -606,7 +613,7 @@ measures 13 cycles.
 
 A multicast event takes the same way through ``u_mcast``, with up to three
 cycles of wait for the decision phase of the four-cycle slot and a group find
-of two cycles. The exact phases are those of the slot module, and its least
+of two cycles. The phases are those of the slot module, and its least
 favourable alignment must keep the decision at the pins by cycle 15. The
 allocation below leaves two cycles in hand.
 
@@ -655,18 +662,18 @@ Accounting events and hold messages are deferred, so they are not on this
 path.
 
 **Window and the rate of one queue.** The window contract is stated in the
-interface specification. A frame leaves the window when its decision is taken
-in S5, before it reaches the pins, so a buffer manager that keeps the contract
-never finds a window full. One queue alone sends three frames per loop, where
-the loop is the enqueue-to-decision latency (13 cycles) plus the buffer
-manager's turnaround from a decision at the pins to the next announcement of
-that queue. A 50G port at minimum frame size needs one frame per 10.75 cycles,
-so the loop may take at most 3 x 10.75 = 32.3 cycles, and the turnaround at
-most 19 cycles. At 19 cycles one queue reaches 3/32 of the clock, 75 M frames
-per second. A window of two frames would need a turnaround of 9 cycles, which
-leaves the buffer manager almost no time. A group alone sends two frames per
-loop with the same turnaround of 19 cycles, 2/32 of the clock or 50 M frames
-per second, which fills a 50G port for frames of 105 bytes and longer.
+interface specification (Window contract). A frame leaves the window when its
+decision is taken in S5, before it reaches the pins. One queue alone sends
+three frames per loop, where the loop is the enqueue-to-decision latency (13
+cycles) plus the buffer manager's turnaround from a decision at the pins to the
+next announcement of that queue. A 50G port at minimum frame size needs one
+frame per 10.75 cycles, so the loop may take at most 3 x 10.75 = 32.3 cycles,
+and the turnaround at most 19 cycles. At 19 cycles one queue reaches 3/32 of
+the clock, 75 M frames per second. A window of two frames would need a
+turnaround of 9 cycles, which leaves the buffer manager almost no time. A group
+alone sends two frames per loop with the same turnaround of 19 cycles, 2/32 of
+the clock or 50 M frames per second, which fills a 50G port for frames of 105
+bytes and longer.
 
 Floorplan
 ---------
@@ -675,15 +682,15 @@ Areas and outlines
 ~~~~~~~~~~~~~~~~~~
 
 Partition outlines follow from the planned cells, a mean cell area, the SRAM
-sizes of the kit's LEFs and the target utilization, which is standard-cell
-area over core area less SRAM area. We assume a mean of 0.12 um\ :sup:`2` per
-placed cell, about what small placed designs in this kit show. That is an
-estimate, and the first synthesis replaces it with the measured area of each
-level, counting every flop at the area of its scan twin (0.36 um\ :sup:`2`).
-The slice has about 27% flops, more than those designs, so its area is more
-likely to come out above the estimate than below. At 0.15 um\ :sup:`2` in the
-slice alone, each slice would be about 123.6 um wide and the outline about
-348 um long.
+sizes of the kit's LEFs and the target utilization, which is standard-cell area
+over core area less SRAM area. We assume a mean of 0.12 um\ :sup:`2` per placed
+cell, about what small placed designs in this kit show. That is an estimate,
+and the first synthesis replaces it with the measured area of each level,
+counting each flop at the area of its scan equivalent (0.36 um\ :sup:`2`). The
+slice has about 27% flops, more than those designs, so its area is more likely
+to come out above the estimate than below. At 0.15 um\ :sup:`2` in the slice
+alone, each slice would be about 123.6 um wide and the outline about 348 um
+long.
 
 .. list-table:: SRAM macros (kit LEFs)
    :header-rows: 1
@@ -732,11 +739,11 @@ slice alone, each slice would be about 123.6 um wide and the outline about
      - 77.76 x 69.12
 
 The core is 252 rows high (68.04 um, rows of 0.27 um) with a margin of
-0.54 um on every side, so each outline is 256 rows, an even number. The north
+0.54 um on each side, so each outline is 256 rows, an even number. The north
 copies are mirrored about the x axis, and an even number of rows keeps their
 rails on the same grid as the south copies. Widths go in steps of 0.432 um, a
 common multiple of the site (0.054 um) and the M5 pitch (0.048 um), so that
-the pins of every copy land on the top's tracks. The core width is
+the pins of each copy land on the top's tracks. The core width is
 ``(cell area / utilization + SRAM area) / 68.04``, and the outline width is
 rounded up to that step.
 
@@ -806,7 +813,7 @@ rather than relying on the kit's tap insertion, which leaves such rows bare.
 Partitions route on M1 to M6, so over them the top has only M7, which is
 vertical in ASAP7. Every east-west net of the top therefore runs in the spine,
 and north-south nets such as the ring and scan pins may cross a partition on
-M7. Every partition has its signal pins and its clock pin on the edge that
+M7. Each partition has its signal pins and its clock pin on the edge that
 faces the spine, on M5, in three groups: ``enq_*`` at the west end, clocks,
 resets, ring and scan in the middle, and ``dec_*``, ``acct_*`` and
 ``hold_*`` at the east end. The clock pin sits at the middle of the edge. The
@@ -815,14 +822,14 @@ counters and the lane registers next to the east pins. The top west end of the
 spine holds the lane buffers and the dispatch next to the west pins. The 68
 west pins fit in the spine's height on M4 and M6.
 
-Inside a partition the SRAMs sit along the edge away from the spine, with
-their pins facing the logic. The kit's SRAMs have every signal pin on one side
-edge, so they are placed in facing pairs, and each channel between a pair
-holds the pins of two SRAMs and the logic that drives them. In the slice the
-order from west to east is the debt SRAM, the four queue SRAMs and the ONU
-SRAM, with a halo of 2.16 um around each. The registers that capture SRAM read
-data are placed next to the SRAM pins, since paths that start at a memory are
-usually the critical ones (*Designing a 45nm high-performance processor with IC
+Inside a partition the SRAMs sit along the edge away from the spine, with their
+pins facing the logic. The kit's SRAMs have all signal pins on one side edge,
+so they are placed in facing pairs, and each channel between a pair holds the
+pins of two SRAMs and the logic that drives them. In the slice the order from
+west to east is the debt SRAM, the four queue SRAMs and the ONU SRAM, with a
+halo of 2.16 um around each. The registers that capture SRAM read data are
+placed next to the SRAM pins, since paths that start at a memory are usually
+the critical ones (*Designing a 45nm high-performance processor with IC
 Compiler*, SNUG India 2008, section 3.0, placement techniques).
 
 **Spine routing.** The busiest cut of the spine, at the west channel, carries
@@ -838,7 +845,7 @@ Partition ports and budgets
 Every partition port on ``clk`` is registered inside the partition, so each
 crossing runs register, partition pin, top wire, partition pin, register, and
 no path passes through a second partition. For a path through nested
-partitions the budget needs a stage margin for every partition that it
+partitions the budget needs a stage margin for each partition that it
 crosses (*Major timing and implementation challenges in multi-level
 hierarchical partitioning and modelling*, section a, i, unpredictable data
 path distribution across the interface). Ours cross none, so each budget has
@@ -924,40 +931,39 @@ covers its envelope: setup from the far copy, hold from the near one.
 
 **Hold at crossings.** The worst hold case is a top register that launches
 early (430 ps) into the latest slice register (490 ps) of the nearest copy.
-With the on-chip variation on the unshared parts of the two clock paths
-(about 35 ps), the hold uncertainty and the flop's hold time, that needs about
-115 ps, of which the launching flop's minimum clock-to-output gives about
-72 ps at SS. The unshared part starts at the trunk's branch point above the
-partition, so a crossing sees more of it than a path inside a partition (same
-paper, section a, ii, uncommon paths inside and outside partition boundaries).
-The remaining 40 ps or so must come from the input path inside the partition.
-A minimum input delay of 0 at the partition's mean arrival asks for roughly
-that much on every ``clk`` input, in all four copies alike, because the
-partition's latest registers lie above its mean and its own clock paths are
-derated. The flat hold run checks it, and
-where the nearest copy falls short the fix goes into the partition's
-constraints, never into one copy. Outputs of a partition are captured by top
-registers that arrive at most about 40 ps after the launching register, which
-its clock-to-output nearly covers. Where the wire is short the top adds a
-small delay cell, on the decisions of ``u_mcast`` and on the candidates and
-holds of the nearest slice copy, about 75 bits in all.
+With the on-chip variation on the unshared parts of the two clock paths (about
+35 ps), the hold uncertainty and the flop's hold time, that needs about 115 ps,
+of which the launching flop's minimum clock-to-output gives about 72 ps at SS.
+The unshared part starts at the trunk's branch point above the partition, so a
+crossing sees more of it than a path inside a partition (same paper, section a,
+ii, uncommon paths inside and outside partition boundaries). The remaining
+40 ps or so must come from the input path inside the partition. A minimum input
+delay of 0 at the partition's mean arrival asks for roughly that much on every
+``clk`` input, in all four copies alike, because the partition's latest
+registers lie above its mean and its own clock paths are derated. The flat hold
+run checks it. Where the nearest copy falls short, the fix goes into the
+constraints of the partition and not into one copy. Outputs of a partition are
+captured by top registers that arrive at most about 40 ps after the launching
+register, which its clock-to-output nearly covers. Where the wire is short the
+top adds a small delay cell, on the decisions of ``u_mcast`` and on the
+candidates and holds of the nearest slice copy, about 75 bits in all.
 
 ``rst_n`` and ``ring_rst_n`` reach only the first stage of each synchronizer.
-They are bounded to one core period, so that every copy sees a release in the
+They are bounded to one core period, so that all copies see a release in the
 same cycle, and carry no hold check.
 
 External ports
 ~~~~~~~~~~~~~~
 
 The specification's limits give the external budgets. Like the sign-off
-command, we count them from the mean clock arrival at the block's registers:
-the constraints take the register nearest that mean as the reference pin of
-every port delay (``at_mean_arrival``), and the flat timing run reads the same
-constraints. At SS the mean arrival is about 440 ps after the top's clock pin,
-and about 245 ps at FF. The chip's clock tree must bring the neighbours'
-registers to that arrival, or their budgets shrink by the difference. The
-first version of this section counted the budgets from the clock pin, which no
-run ever timed, and which the decision outputs would miss by about 270 ps.
+command, we count them from the mean clock arrival at the registers of the
+block. The constraints take the register nearest that mean as the reference pin
+of every port delay (``at_mean_arrival``), and the flat timing run reads the
+same constraints. At SS the mean arrival is about 440 ps after the top's clock
+pin, and about 245 ps at FF. The chip's clock tree must bring the neighbours'
+registers to that arrival, or their budgets shrink by the difference. The first
+version of this section counted the budgets from the clock pin, which no run
+ever timed, and which the decision outputs would miss by about 270 ps.
 
 .. list-table:: External port budgets, flat slack of the layouts of 9eb1334 (setup at SS, hold at FF)
    :header-rows: 1
@@ -1041,15 +1047,14 @@ the north edge to each ring node.
      - (as above)
 
 The measured column comes from the flat clock report on the layouts of commit
-9eb1334 (``runs/hierarchy.rst``). The partition trees came out 65 to 115 ps
-shorter than planned and the trunk 65 to 110 ps longer, so the partitions'
-registers (431 to 461 ps) sit around the top's own (423 to 436 ps). The
-top's registers at the external pins are balanced with the others rather than
-clocked early, which the port budgets allow since they count from the mean
-arrival. The
-spine holds its cells to 30% of its area, so that the trunk buffers and the
-lane registers find room there. The targets below hold with the measured
-figures.
+9eb1334 (*Flat timing, clock reports and the own checks*). The partition trees
+came out 65 to 115 ps shorter than planned and the trunk 65 to 110 ps longer,
+and the registers of the partitions (431 to 461 ps) sit around those of the top
+(423 to 436 ps). The top's registers at the external pins are balanced with the
+others rather than clocked early, which the port budgets allow since they count
+from the mean arrival. The spine holds its cells to 30% of its area, so that
+the trunk buffers and the lane registers find room there. The targets below
+hold with the measured figures.
 
 .. list-table:: Clock targets
    :header-rows: 1
@@ -1070,20 +1075,19 @@ figures.
      - set by the 625 ps output delay, at most about 470 ps
      - 430 ps (measured at most 436 ps)
 
-The first version of this plan gave the trunk 200 ps and the slice tree
-350 ps. That left 40 ps for the clock-to-output of the decision lane registers
-and their wires to the pins, so both are shortened, and the registers
-at the external pins are clocked about 40 ps ahead of the top's other
-registers. They stay within 62.5 ps of the top's mean arrival, the bound that
-sign-off sets for registers on port paths. The SRAM clock pins hang on the
-register tree of their partition, not on a tree of their own, and sit 30 to
-40 ps ahead of the registers around them. That helps the setup of the read
-path and the hold of the SRAM inputs, which need about 50 ps of hold at every
-corner (an estimate from the typical model), and stays inside the 80 ps limit.
-These early groups are made by moving their sinks to earlier taps after the
-tree is built. At FF all arrivals shrink to roughly 55% and the skews with
-them. The flat per-instance skew report gives the measured figures for every
-copy at SS and FF.
+The first version of this plan gave the trunk 200 ps and the slice tree 350 ps.
+That left 40 ps for the clock-to-output of the decision lane registers and
+their wires to the pins. Both are therefore shortened, and the registers at the
+external pins are clocked about 40 ps ahead of the top's other registers. They
+stay within 62.5 ps of the top's mean arrival, the bound that sign-off sets for
+registers on port paths. The SRAM clock pins hang on the register tree of their
+partition, not on a separate tree, and sit 30 to 40 ps ahead of the registers
+around them. That helps the setup of the read path and the hold of the SRAM
+inputs, which need about 50 ps of hold at every corner (an estimate from the
+typical model), and stays inside the 80 ps limit. These early groups are made
+by moving their sinks to earlier taps after the tree is built. At FF all
+arrivals shrink to roughly 55% and the skews with them. The flat per-instance
+skew report gives the measured figures for each copy at SS and FF.
 
 Power
 -----
@@ -1092,8 +1096,8 @@ Partitions build their grid on M1 to M6 with their supply pins on M6. The top
 adds M7 straps over everything and M8 and M9 above, and reaches the
 partitions' M6 pins through M7. The block is fed from bumps on a 40 um pitch,
 VDD and VSS staggered, each taken as a source on the M9 strap under a 16 um
-pad. The drops of the two levels add, so the 3% static limit is shared as 1%
-inside a partition and 2% in the top.
+pad. The drops of the two levels add, and the specification's 3% static limit
+is therefore shared as 1% inside a partition and 2% in the top.
 
 .. list-table:: Power used for the IR drop (estimates)
    :header-rows: 1
@@ -1136,7 +1140,7 @@ the top's resolution. A script counts SLVT cells per level after synthesis and
 after routing. If a level passes 30%, SLVT is confined to those modules.
 
 **Hold cells.** Hold repair may use the kit's HB delay cells, which the
-platform otherwise bars. Hold-repair cells stay under 10% of cell area at every
+platform otherwise bars. Hold-repair cells stay under 10% of cell area at each
 level, and a script sums them per level after each routed run.
 
 .. list-table:: Hold-cell area (estimates)

@@ -6,16 +6,14 @@ PASTORALE-HQS picks the next downstream frame for each of the 16 ports of a
 and the scheduler answers with one decision per frame on four unicast lanes
 (one per slice of four ports) and one multicast lane. The PON MAC framers
 return credits for the decision entries that they free. Software configures
-the block over a byte-wide register ring.
-
-This page gives everything that is seen at the pins and in the registers.
-The structure behind it is in the plan (``plan.rst``).
+the block over a byte-wide register ring. The structure behind what is seen at
+the pins and in the registers is described in *Plan of PASTORALE-HQS*.
 
 Pins
 ----
 
-All signals on ``clk`` are sampled and driven on its rising edge. Active-high
-unless the name ends in ``_n``.
+All signals on ``clk`` are sampled and driven on its rising edge. Signals are
+active-high unless the name ends in ``_n``.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +106,8 @@ unless the name ends in ``_n``.
      - scan chains (see Scan chains)
 
 Every output is driven from a register. ``enq0_ready`` and ``enq1_ready`` are
-registers too, so a lane's ready never depends on its valid in the same cycle.
+registers too, and the ready of a lane does not depend on its valid in the same
+cycle.
 
 Enqueue lanes
 -------------
@@ -137,9 +136,9 @@ An event moves when ``valid`` and ``ready`` are both 1 at a rising edge of
      - frame length in bytes, 1 to 16,383
 
 Every event of one queue or group must use the lane given by the lowest bit of
-its id (``enq_data[20]``): even queues and groups on lane 0, odd ones on lane 1.
-Events of one lane keep their order through the dispatch, the multicast FIFO
-and the partitions, so the lengths of a queue or group are decided in the
+its id (``enq_data[20]``). Even queues and groups use lane 0, and odd ones use
+lane 1. Events of one lane keep their order through the dispatch, the multicast
+FIFO and the partitions, so the lengths of a queue or group are decided in the
 order in which they were announced.
 
 An event is malformed, and is dropped and counted in the top's ``DROP_COUNT``,
@@ -156,25 +155,24 @@ Window contract
 
 The buffer manager keeps at most three frames of one queue, and at most two of
 one group, announced and not yet fetched by the framers. It announces the next
-frame of a queue or group only after a fetch. A frame leaves the scheduler's
-window when its decision is taken inside the partition, which is always before
-it appears at the pins, so a manager that keeps the contract never finds a
-window full. An event beyond the window breaks the contract. It is dropped
-and counted in the partition's ``DROP_COUNT``.
+frame of a queue or group only after a fetch. A frame leaves the window of the
+scheduler when its decision is taken inside the partition, which is always
+before it appears at the pins. A manager that keeps the contract therefore
+never finds a window full. An event beyond the window breaks the contract, and
+it is dropped and counted in the ``DROP_COUNT`` of the partition.
 
 A decision reaches the east pins at most 15 cycles after the edge at which
 its enqueue was taken at the west pins, without contention (13 in this
-release, unicast and multicast). One queue alone reaches three frames per
-loop, where the loop is that latency plus the time from a decision at the
-pins to the next announcement of that queue. With a turnaround of 19 cycles
-one queue reaches 3 / 32 of the clock, or 75 M frames per second, which fills
-a 50G port at minimum frame size (74.4 Mpps).
+release, unicast and multicast). The rate that one queue or group reaches with
+this window, for a given turnaround of the buffer manager, is derived in the
+plan (Latency and rates). With a turnaround of 19 cycles one queue fills a 50G
+port at minimum frame size.
 
 Decision lanes
 --------------
 
-A decision is one cycle of ``valid`` with its data. There is no back-pressure
-on the lanes; the framers' credits limit what is issued.
+A decision is one cycle of ``valid`` with its data. The lanes have no
+back-pressure, and the credits of the framers limit what is issued.
 
 .. list-table:: Unicast decision (``dec_ucS_data``)
    :header-rows: 1
@@ -214,9 +212,9 @@ on the lanes; the framers' credits limit what is issued.
      - ``seq``
      - lane sequence number, 0 after reset, +1 per decision, wraps at 4
 
-Each decision takes one entry in the framer of each port that it names: one
-for a unicast decision, one per mask bit for a multicast one. Replication of a
-multicast frame happens downstream.
+A unicast decision takes one entry in the framer of its port, and a multicast
+decision takes one entry in the framer of each port in its mask. Replication of
+a multicast frame happens downstream.
 
 Credits
 ~~~~~~~
@@ -244,23 +242,23 @@ Queue ``q`` belongs to port ``q[10:7]``, and port ``p`` to slice ``p / 4``. ONU
 ``o`` of a slice is ``{local port, queue index[6:1]}``, so each ONU owns two
 queues of one port.
 
-This release builds 64 queues per port, so each port serves 32 ONUs (0 to 31
-of the port, ONU words ``64 x local port`` to ``64 x local port + 31``), and
+This release builds 64 queues per port. Each port serves 32 ONUs (0 to 31 of
+the port, ONU words ``64 x local port`` to ``64 x local port + 31``), and
 queues ``2k`` and ``2k + 1`` share ONU ``k``. The map and the ONU SRAM keep the
-size of a 128-queue build, so the ONU words 32 to 63 of each port can be
-written and read over the ring but serve no queue, and a profile written
-there changes no decision. Two queues per ONU is the architecture's ratio; a
-build with every ONU word in service needs ``QUEUES_PER_PORT = 128``, which
-nearly doubles the slice (see the plan's sizing). An event for a queue index at
-or above 64 is dropped, as given under enqueue events.
+size of a 128-queue build. The ONU words 32 to 63 of each port can be written
+and read over the ring but serve no queue, and a profile written there changes
+no decision. Two queues per ONU is the ratio of the architecture. A build with
+all ONU words in service needs ``QUEUES_PER_PORT = 128``, which nearly doubles
+the slice (see the sizing at the start of the plan). An event for a queue index
+at or above 64 is dropped, as given under Enqueue lanes.
 
 * Frames of one queue are decided in announcement order, each exactly once,
   with the announced length.
-* Each slice takes at most one decision every two cycles (400 M/s); at the
+* Each slice takes at most one decision every two cycles (400 M/s). At the
   pins a lane can carry decisions in consecutive cycles, because the top
-  buffers two candidates per port. Its
-  ports take turns round-robin among those that are eligible, and one port
-  takes at most one of any three consecutive turns (133 M/s).
+  buffers two candidates per port. The ports of a slice take turns round-robin
+  among those that are eligible, and one port takes at most one of any three
+  consecutive turns (133 M/s).
 * A port is eligible when it has a backlogged queue whose ONU is not blocked,
   its port shaper is not negative, and its slice holds a candidate credit for
   it (two per port).
@@ -283,14 +281,14 @@ or above 64 is dropped, as given under enqueue events.
   ``2^ONU_TICK + 16`` cycles late. A write of ``ONU_TICK``, ``PROFILE_INCR``
   or ``PROFILE_TOL`` unblocks every ONU of the slice within four cycles, and
   an ONU that still does not conform is blocked again at its next visit, which
-  loses that visit's slot. So over any window of ``T`` cycles an ONU
-  sends at most ``256 T / INCR + 256 TOL / INCR + 16,383`` bytes. ``INCR = 0``
-  leaves an ONU unshaped. Profiles must keep ``256 x TOL + 16,383 x INCR``
-  below ``2^28``, which with frames of up to 16,383 bytes allows down to about
-  100 Mb/s (``INCR = 16,384`` at ``TOL = 0``). A profile beyond the limit is
-  not enforced: a frame that takes the TAT ``2^28`` or more ahead of ``now``
-  makes the ONU look conforming at some later visits, so its next frame may be
-  sent at once.
+  loses the slot of that visit. Over any window of ``T`` cycles an ONU
+  therefore sends at most ``256 T / INCR + 256 TOL / INCR + 16,383`` bytes.
+  ``INCR = 0`` leaves an ONU unshaped. Profiles must keep
+  ``256 x TOL + 16,383 x INCR`` below ``2^28``, which with frames of up to
+  16,383 bytes allows down to about 100 Mb/s (``INCR = 16,384`` at
+  ``TOL = 0``). A profile beyond the limit is not enforced. A frame that takes
+  the TAT ``2^28`` or more ahead of ``now`` makes the ONU look conforming at
+  some later visits, and its next frame may then be sent at once.
 * Port shaper. Each port has a token count in 1/256 byte. Every cycle it
   gains ``PORT_RATE``, up to ``256 x PORT_BURST``. Every unicast decision of
   the port and every multicast accounting event that names it subtracts
@@ -339,7 +337,7 @@ resolves them in one cycle.
 * A port with two free entries can take a unicast and a multicast decision in
   the same cycle.
 * Class deficits. Each port has a unicast and a multicast deficit, 18-bit
-  signed, 0 after reset. Only a conflict changes them: the class that wins
+  signed, 0 after reset. Only a conflict changes them. The class that wins
   it and issues has the frame length subtracted from its deficit at that
   port. When both deficits of a port are then negative, ``CLASS_QUANTUM``
   adds its unicast and multicast quanta to them. Deficits saturate. With
@@ -446,9 +444,9 @@ Registers
 ~~~~~~~~~
 
 Registers are 32 bits at byte addresses. Unlisted bits read 0 and ignore
-writes. ``RW`` registers read back what was written; a write to an ``RO``
-register changes nothing and ends with ``DONE_ERR``; ``W1C`` bits clear where a 1 is written. Reset values
-apply at every core reset.
+writes. ``RW`` registers read back what was written. A write to an ``RO``
+register changes nothing and ends with ``DONE_ERR``. ``W1C`` bits clear where
+a 1 is written. Reset values apply at every core reset.
 
 .. list-table:: Top (hop 0)
    :header-rows: 1
@@ -492,7 +490,7 @@ apply at every core reset.
      - ``DROP_COUNT``
      - W1C
      - 0
-     - 15:0, malformed events, saturating; any write clears it
+     - 15:0, malformed events, saturating, cleared by any write
 
 .. list-table:: Slice (hops 1, 2, 4, 5)
    :header-rows: 1
@@ -511,7 +509,8 @@ apply at every core reset.
      - ``DROP_COUNT``
      - W1C
      - 0
-     - 15:0, events beyond the window or the queue range; any write clears it
+     - 15:0, events beyond the window or the queue range, cleared by any
+       write
    * - 0x008
      - ``ONU_TICK``
      - RW
@@ -591,7 +590,7 @@ apply at every core reset.
      - ``DROP_COUNT``
      - W1C
      - 0
-     - 15:0, events beyond the window; any write clears it
+     - 15:0, events beyond the window, cleared by any write
    * - 0x010 + 4c
      - ``QUANTUM[c]``, c = 0 to 3
      - RW
@@ -618,15 +617,18 @@ apply at every core reset.
      - 0
      - 0: 1 writes, 0 reads
 
-A ``MEM_CMD`` write ends when the SRAM access is done, and takes one slot
-from the partition's schedule, which shows as one missing decision. A read
-fills ``MEM_DATA_LO`` and ``MEM_DATA_HI`` with the word. A write changes
-only the configured field of the word: the quantum class (bits 60:59 of a
-queue word, 18:17 of a group word), the profile (bits 33:30 of an ONU word,
-whose ``TAT`` is then set to the present time and which is then no longer
-blocked) or the member mask (bits 15:0
-of a member word). ``MEM_CMD`` with an index at or above 128 for a queue word
-ends with ``DONE_ERR``. ``MEM_CMD`` reads as 0.
+A ``MEM_CMD`` write ends when the SRAM access is done. It takes one slot from
+the schedule of the partition, which shows as one missing decision. A read
+fills ``MEM_DATA_LO`` and ``MEM_DATA_HI`` with the word. A write changes only
+the configured field of the word, which is one of these:
+
+* the quantum class (bits 60:59 of a queue word, 18:17 of a group word),
+* the profile (bits 33:30 of an ONU word), after which the ``TAT`` of the ONU
+  is set to the present time and the ONU is no longer blocked,
+* the member mask (bits 15:0 of a member word).
+
+``MEM_CMD`` with an index at or above 128 for a queue word ends with
+``DONE_ERR``. ``MEM_CMD`` reads as 0.
 
 .. list-table:: State words
    :header-rows: 1
@@ -646,9 +648,10 @@ ends with ``DONE_ERR``. ``MEM_CMD`` reads as 0.
      - 15:0 member mask; 29:16 head length
 
 The queue, ONU and debt words are SRAM words of the slice, and ``MEM_CMD``
-reaches the first two. The group and member words are put together from the multicast partition's two SRAMs and its head pointer:
-the head length is that of the oldest frame in the group's window and the next
-length that of the frame after it. With one frame in the window the next
+reaches the first two. The group and member words are put together from the
+two SRAMs of the multicast partition and its head pointer. The head length is
+that of the oldest frame in the window of the group, and the next length that
+of the frame after it. With one frame in the window the next
 length is undefined, and with none both lengths are. A frame whose event
 reaches ``u_mcast`` while the access is in flight may or may not show.
 
@@ -659,9 +662,9 @@ first frame announced goes there, and the next ones to bits 27:14, 41:28 and
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each partition takes
-them through its own two-stage synchronizers, so a reset acts on the second
-rising edge of its clock after the pin falls and ends on the second edge
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each partition takes them
+through two-stage synchronizers of its own, and a reset therefore acts on the
+second rising edge of its clock after the pin falls and ends on the second edge
 after the pin rises.
 
 Core reset alone
@@ -687,13 +690,13 @@ lengths after its sweep. Once that FIFO is full, the top holds further events
 for the partition, and a lane whose buffer fills drops ``enqN_ready``.
 
 The framers and the buffer manager are not reset with the core. Before
-software sets ``CTRL.ENABLE`` again:
+software sets ``CTRL.ENABLE`` again, the following must be done.
 
-#. the framers are reset or drained, because the outstanding counts restart
-   at zero;
-#. software writes the configuration (it was reset too, including every
-   member mask, profile and quantum class);
-#. the buffer manager clears its windows and announces every frame that it
+#. The framers are reset or drained, because the outstanding counts restart
+   at zero.
+#. Software writes the configuration, which was reset too, including every
+   member mask, profile and quantum class.
+#. The buffer manager clears its windows and announces every frame that it
    had announced and not seen fetched again, in its original order.
 
 Ring reset alone
@@ -715,6 +718,8 @@ release, whichever reset ends first.
 Requests that meet
 ------------------
 
+The table gives the outcome wherever requests meet on one address or resource.
+
 .. list-table::
    :header-rows: 1
 
@@ -723,10 +728,10 @@ Requests that meet
    * - two events of one queue or group in one cycle
      - cannot occur, since both must use the same lane
    * - events for one slice on both lanes in one cycle
-     - the slice takes one per cycle, the lanes alternating; the other waits
-       in its lane
+     - the slice takes one per cycle, the lanes alternating, and the other
+       waits in its lane
    * - an enqueue to a queue that is being decided
-     - the frame joins the window; the decision takes the head, and the new
+     - the frame joins the window, the decision takes the head, and the new
        frame is decided later in order
    * - an enqueue to a group that is being decided in the same slot
      - as for a queue
@@ -735,26 +740,30 @@ Requests that meet
    * - two queues of one ONU in consecutive turns of their port
      - the second sees the ONU state after the first decision
    * - a unicast and a multicast decision wanting the last entry of a port
-     - the class with the larger deficit wins; unicast on a tie
+     - the class with the larger deficit wins, and unicast wins a tie
    * - a credit return and a decision on one port in one cycle
-     - both count: the decision adds one, the return subtracts its value
+     - both count, the decision adding one and the return subtracting its
+       value
    * - ring write to a configuration register while traffic runs
-     - takes effect at the next decision that reads it; no decision is lost
+     - takes effect at the next decision that reads it, and no decision is
+       lost
    * - ring ``MEM_CMD`` while traffic runs
      - takes one slot, which shows as one missing decision of that partition
    * - a second ring request while one is in flight
      - answered ``BUSY`` and ignored
    * - an accounting event and a walk visit on one group
-     - handled in turn in the debt SRAM's four-cycle schedule; both are kept
+     - handled in turn in the four-cycle schedule of the debt SRAM, and both
+       are kept
    * - a hold and a release of one group from different slices
-     - each slice owns its own hold bit, so the group waits for all releases
+     - each slice has a separate hold bit, and the group waits for all
+       releases
 
 Scan chains
 -----------
 
-Each partition has three chains: chains 0 and 1 on ``clk`` and chain 2 on
-``ring_clk``. The top connects them, and its own three, to ``scan_in`` and
-``scan_out``:
+Each partition has three chains, chains 0 and 1 on ``clk`` and chain 2 on
+``ring_clk``, and the top has three of the same kind. The top connects all of
+them to ``scan_in`` and ``scan_out`` as follows.
 
 .. list-table::
    :header-rows: 1
@@ -816,11 +825,11 @@ directions.
    * - ``hold_valid``, ``hold_data``
      - out
      - 1, 9
-     - ``{set[8], group[7:0]}``; set 1 holds, 0 releases
+     - ``{set[8], group[7:0]}``, where set 1 holds and 0 releases
    * - ``ring_in_*``, ``ring_out_*``, ``scan_*``, clocks and resets
      -
      -
-     - as at the top; ``scan_in`` and ``scan_out`` are 3 bits
+     - as at the top, with ``scan_in`` and ``scan_out`` of 3 bits
 
 .. list-table:: ``hqs_mcast``
    :header-rows: 1

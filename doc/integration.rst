@@ -3,15 +3,15 @@ Integration notes of PASTORALE-HQS
 
 PASTORALE-HQS is the downstream scheduler of a 16-port 50G-PON OLT. It comes
 as one hard block, ``hqs_top``, which holds four copies of the slice partition
-(``u_slice0`` to ``u_slice3``), the multicast partition ``u_mcast``, the top's
-own dispatch and resolution logic and 26 SRAMs. The chip places it as a macro
-and connects it to four neighbours: the packet buffer manager on the west
-edge, the PON MAC framers on the east edge, the register ring on the north
-edge, and the clock, reset and test sources on the south edge. This page
-gives what the chip team needs for that. What is seen at the pins and in the
-registers is specified in the interface specification (*Interface of
-PASTORALE-HQS*), and the reasons behind the floorplan, the clock tree and the
-budgets are in the plan (*Plan of PASTORALE-HQS*).
+(``u_slice0`` to ``u_slice3``), the multicast partition ``u_mcast``, the
+dispatch and resolution logic of the top, and 26 SRAMs. The chip places it as
+a macro and connects it to four neighbours, which are the packet buffer manager
+on the west edge, the PON MAC framers on the east edge, the register ring on
+the north edge, and the clock, reset and test sources on the south edge. What
+is seen at the pins and in the registers is specified in the interface
+specification (*Interface of PASTORALE-HQS*), and the reasons behind the
+floorplan, the clock tree and the budgets are given in the plan (*Plan of
+PASTORALE-HQS*).
 
 .. list-table:: The block, layouts of commit 9eb1334
    :header-rows: 1
@@ -68,31 +68,31 @@ Neighbours
 Note that the ring's clock and reset sit on the north edge with the ring, not
 with ``clk`` and ``rst_n`` on the south edge.
 
-The buffer manager announces each frame once on the lane given by bit 0 of its
-queue or group id, keeps at most three frames of a queue and two of a group
-announced and not yet fetched, and waits while ``enqN_ready`` is 0. The lanes
-have no other back-pressure. The framers get one decision per cycle at most on
-each lane and no back-pressure, so they must be able to take every decision
-that their free entries allow. They return a credit for every entry that they
-free, four bits a port on ``credit_ret``, and the block counts at most
-``FRAMER_DEPTH`` entries (8 after reset) outstanding per port. The event and
-decision formats and the credit rules are in the interface specification
-(Enqueue lanes, Decision lanes).
+The buffer manager announces each frame once, keeps the lane rule and the
+window contract of the interface specification (Enqueue lanes), and waits
+while ``enqN_ready`` is 0. The lanes have no other back-pressure. The framers
+get at most one decision per cycle on each lane and no back-pressure. They must
+therefore be able to take every decision that their free entries allow. They
+return a credit for each entry that they free, four bits a port on
+``credit_ret``, and the block counts at most ``FRAMER_DEPTH`` entries (8 after
+reset) outstanding per port. The event and decision formats and the credit
+rules are given in the interface specification (Enqueue lanes, Decision
+lanes).
 
 Pin map
 -------
 
 The table below is generated from the final layout of the top by
 ``scripts/pin_map.tcl``, with the command that made it in its first lines. It
-gives every port group, bus bits collapsed, with its edge, its layers, the
+gives each port group, bus bits collapsed, with its edge, its layers, the
 number of pins and the span of their centres along the edge. The bits of
 neighbouring buses interleave, so a span says where a group's bits lie, not
 that it holds that stretch alone. The enqueue pins are level with the spine
-between the two rows of partitions, where the lane registers sit, and the
-decision and credit pins run up the east edge from the south-east corner to
-the spine, next to the candidate buffers and the resolution. The ring pins lie over the channel
-between ``u_slice0`` and ``u_slice1``, and the clock, reset and scan pins
-under the channel between ``u_slice2`` and ``u_slice3``, where the clock
+between the two rows of partitions, where the lane registers sit. The decision
+and credit pins run up the east edge from the south-east corner to the spine,
+next to the candidate buffers and the resolution. The ring pins lie over the
+channel between ``u_slice0`` and ``u_slice1``, and the clock, reset and scan
+pins under the channel between ``u_slice2`` and ``u_slice3``, where the clock
 trunk starts.
 
 .. include:: ../runs/pin_map_hqs_top.rst
@@ -100,13 +100,14 @@ trunk starts.
 Clocking
 --------
 
-The clock pin ``clk`` is on the south edge (see Clock pins above). The top's
-trunk runs up the channel between ``u_slice2`` and ``u_slice3`` to the spine
-and from there to each partition's clock pin, and each partition builds its
-own tree below that pin. The table gives the arrival of the rising edge at
-every register and SRAM clock pin, from the top's clock pin, by instance. The
-latest arrival is the insertion delay. The limits are 600 ps of insertion
-delay, 80 ps of skew in a partition and 100 ps across the block.
+The clock pin ``clk`` is on the south edge (see the table of clock pins in the
+pin map above). The trunk of the top runs up the channel between ``u_slice2``
+and ``u_slice3`` to the spine and from there to the clock pin of each
+partition, and each partition builds its own tree below that pin. The table
+gives the arrival of the rising edge at the registers and SRAM clock pins of
+each instance, from the clock pin of the top. The latest arrival is the
+insertion delay. The limits on insertion delay and skew are those of the plan
+(Clock tree, Clock targets).
 
 .. list-table:: ``clk`` from the top's clock pin (ps), ``make check-clock-hqs_top`` on the layouts of 9eb1334
    :header-rows: 1
@@ -179,10 +180,10 @@ delay, 80 ps of skew in a partition and 100 ps across the block.
 The functional and shift modes give the same trees, and the check runs both.
 The SRAM clock pins of each slice come first, about 35 ps ahead of the mean of
 its registers, and the configuration registers behind clock gates come last.
-The trunk reaches the slices' clock pins at 239 to 241 ps and that of
+The trunk reaches the clock pins of the slices at 239 to 241 ps and that of
 ``u_mcast`` at about 267 ps at SS (*Flat timing, clock reports and the own
-checks*, Clock reports). Timed alone from its own clock pin, each partition
-shows the same skew:
+checks*, Clock reports). Each partition, timed alone from its clock pin, shows
+the same skew.
 
 .. list-table:: ``clk`` from the partition's own clock pin (ps), ``make check-clock-hqs_slice`` on the slice of 634b1cd and ``make check-clock-hqs_mcast`` on the multicast partition of 4fa27e9
    :header-rows: 1
@@ -286,16 +287,16 @@ Inside a partition alone, ``ring_clk`` takes 104.3 to 108.8 ps at SS and
 55.7 to 58.9 ps at FF in the slice (634b1cd), and 110.4 to 112.7 ps and 58.9
 to 60.6 ps in the multicast partition (4fa27e9).
 
-Every external budget is counted from the mean clock arrival at the block's
-registers, as the constraints and the sign-off command both do. The
+Every external budget is counted from the mean clock arrival at the registers
+of the block, as the constraints and the sign-off command both do. The
 constraints take the register that ``at_mean_arrival`` picks as the reference
-pin of every input and output delay. For ``clk`` that arrival is about
-440 ps after the top's clock pin at SS and about 245 ps at FF. The budgets on
-``ring_clk`` count in the same way from the mean arrival at the ring nodes'
-registers, which lies within the 249.7 to 258.3 ps (SS) of the table above.
-The chip's clock tree must bring the neighbours' registers to that arrival,
-or their budgets shrink by the difference. The top's registers at the external
-pins are balanced with its other registers:
+pin of every input and output delay. The table below gives that arrival for
+``clk``. The budgets on ``ring_clk`` count in the same way from the mean
+arrival at the registers of the ring nodes, which lies within the 249.7 to
+258.3 ps (SS) of the table above. The clock tree of the chip must bring the
+registers of the neighbours to that arrival, or their budgets shrink by the
+difference. The registers of the top at the external pins are balanced with
+its other registers.
 
 .. list-table:: Clock arrival that the port budgets rest on (ps, from the top's clock pin)
    :header-rows: 1
@@ -324,9 +325,9 @@ Power
 
 Each partition has its grid on M1 to M6 with its supply pins on M6. The top
 adds rails on M1 and M2 in its own regions, M7 straps over the whole block and
-M8 and M9 straps above, and joins the partitions' M6 pins from M7. The top's
-supply pins are its M9 straps, 62 shapes for ``VDD`` and 63 for ``VSS`` (see
-Supply pins above).
+M8 and M9 straps above, and joins the M6 pins of the partitions from M7. The
+supply pins of the top are its M9 straps, 62 shapes for ``VDD`` and 63 for
+``VSS`` (see the table of supply pins in the pin map above).
 
 .. list-table:: Straps of the top (``flow/pdn.tcl``)
    :header-rows: 1
@@ -350,11 +351,11 @@ Supply pins above).
 
 The block is fed from bumps on a 40 um pitch for each net, with every ``VSS``
 bump half a pitch from the ``VDD`` bumps in both axes. Each bump feeds the M9
-straps of its own net that lie wholly under its 16 um pad. A strap lies under
-a pad when its centre is within 7.2 um of the pad's centre, so with a strap of
-each net every 5.4 um a pad covers two or three straps of its net wherever
-the chip's bump map falls. The 3% static drop of the specification is shared
-as 1% inside a partition and 2% in the top, because the two drops add.
+straps of its net that lie wholly under its 16 um pad. A strap lies under a pad
+when its centre is within 7.2 um of the centre of the pad. With a strap of each
+net every 5.4 um, a pad therefore covers two or three straps of its net
+wherever the bump map of the chip falls. The limits in the table are the split
+of the specification's 3% static drop that the plan derives (Power).
 
 .. list-table:: Power and static IR drop of the final layouts (estimates, resting on the SRAMs' typical views)
    :header-rows: 1
@@ -384,25 +385,25 @@ as 1% inside a partition and 2% in the top, because the two drops add.
      - 36 ``VDD`` and 32 ``VSS`` bumps, on the M9 straps under each pad
      - whole sign-off run of the top on 90c2ec3
 
-The top counts each partition at the power of its own whole run. Each SRAM is
-counted at 2 mW, an estimate, because the kit has typical views only. On the
-earlier grid (M8 and M9 straps every 21.6 um) the top read 1.78% and 1.86%
-with every M9 pin an ideal supply, and 6.41% and 8.95% from the bumps, since a
-third of the pads covered no strap of their net (*Static IR drop of the top
-from its bumps*).
+The top counts each partition at the power of the whole run of that partition.
+Each SRAM is counted at 2 mW, an estimate, because the kit has typical views
+only. On the earlier grid (M8 and M9 straps every 21.6 um) the top read 1.78%
+and 1.86% with every M9 pin an ideal supply, and 6.41% and 8.95% from the
+bumps, since a third of the pads covered no strap of their net (*Static IR drop
+of the top from its bumps*).
 
 Port budgets
 ------------
 
-The neighbours must meet the budgets below in the functional mode. In the
-shift mode every port gets 4 ns of the 10 ns period on each side. Every
-budget counts from the mean clock arrival at the block's registers (see
-Clocking). The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and
-load every output with 10 fF, in both modes, and the top's sign-off
-configuration uses the same drive and load. The chip must stay within them or
-time the block again with its own. The slack column gives the flat timing of
-the layouts of 9eb1334, setup at SS and hold at FF, as the plan (External
-ports) records it for each port group.
+The neighbours must meet the budgets below in the functional mode. In the shift
+mode every port gets 4 ns of the 10 ns period on each side. Each budget counts
+from the mean clock arrival at the registers of the block (see Clocking). The
+constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every
+output with 10 fF, in both modes, and the sign-off configuration of the top
+uses the same drive and load. The chip must stay within them or time the block
+again with the drive and load that it has. The slack column gives the flat
+timing of the layouts of 9eb1334, setup at SS and hold at FF, as the plan
+(External ports) records it for each port group.
 
 .. list-table:: Budgets outside the pins, functional mode
    :header-rows: 1
@@ -461,7 +462,7 @@ ports) records it for each port group.
 the lanes. The credit inputs have the least setup slack, because each bit
 enters the adder of its port's outstanding count in the same cycle.
 
-``make check-flat`` times the whole block, every copy of the slice where it
+``make check-flat`` times the whole block, each copy of the slice where it
 stands, with the top's constraints in both modes at SS and FF. Every group
 passes with no failing endpoint.
 
@@ -520,28 +521,26 @@ passes with no failing endpoint.
      - +8.8
 
 The worst output at SS (+49.2 ps) is also the worst path out of ``u_mcast``.
-The decision, ready and ring outputs keep +189.4 ps or more, so that path ends
-on one of the partition's ``scan_out`` bits. The closest hold
-(+8.8 ps at FF) is inside ``u_slice2``, on a path from a configuration
+The decision, ready and ring outputs keep +189.4 ps or more, and that path
+therefore ends on one of the ``scan_out`` bits of the partition. The closest
+hold (+8.8 ps at FF) is inside ``u_slice2``, on a path from a configuration
 register behind a clock gate. In the shift mode the worst setup slack is
 +726.3 ps at SS and +983.8 ps at FF, and the worst hold +42.4 ps at SS and
 +12.5 ps at FF.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Each partition takes them
-through its own two-stage synchronizers, and the pins are timed to reach every
-first stage within one core period (1.25 ns) so that all copies leave reset in
-the same cycle. The chip needs no timing between the reset pins and either
-clock. ``scan_en`` is held at 0 in the functional mode and at 1 in the shift
-mode, so the constraints time no path from it. It must be settled when the
-first shift or capture edge comes.
+through two-stage synchronizers of its own, and the pins are timed to reach
+every first stage within one core period (1.25 ns) so that all copies leave
+reset in the same cycle. The chip needs no timing between the reset pins and
+either clock. ``scan_en`` is held at 0 in the functional mode and at 1 in the
+shift mode, and the constraints time no path from it. It must be settled when
+the first shift or capture edge comes.
 
 Resets and restart
 ------------------
 
-The two resets act alone or together, and a reset takes effect at the second
-rising edge of its clock after the pin falls and ends at the second edge after
-it rises. The interface specification (Resets) gives the full behaviour. In
-short:
+The two resets act alone or together. The interface specification (Resets)
+gives the full behaviour, and the table sums it up.
 
 .. list-table::
    :header-rows: 1
@@ -566,30 +565,28 @@ short:
        whichever reset ends first.
      - As for ``rst_n`` alone.
 
-The buffer manager's restart rule follows from a core reset losing every
-window. The manager clears its own windows and announces again, in their
-original order, every frame that it had announced and not seen fetched, since
-the scheduler no longer holds them and their fetches would never come. The
-framers are reset or drained first, because the outstanding counts restart at
-zero and would otherwise stand for entries that are already taken.
+After a core reset the framers are reset or drained first. The buffer manager
+then clears its windows and announces again, in their original order, every
+frame that it had announced and not seen fetched. The plan (Resets) gives the
+reasons for both steps.
 
-A port whose framer stops returning credits is taken out as follows. When a
-port's count stays above zero with no credit for ``STALL_LIMIT`` cycles, its
-bit in ``STALL_STATUS`` is set. Software then sets the port's bit in
-``PORT_DISABLE``. The port is removed from every multicast mask from then on,
-the buffered decision included, so the stuck framer holds up no other port,
-and its outstanding count is held at zero. Software clears the bit again only
-after that framer has been reset or drained, so that the count and the framer
-agree, and clears the ``STALL_STATUS`` bit by writing a 1 to it.
+A port whose framer stops returning credits is taken out as follows. When the
+count of a port stays above zero with no credit for ``STALL_LIMIT`` cycles, its
+bit in ``STALL_STATUS`` is set. Software then sets the bit of the port in
+``PORT_DISABLE``. From then on the port is removed from every multicast mask,
+the buffered decision included, and its outstanding count is held at zero. The
+stuck framer therefore holds up no other port. Software clears the bit again
+only after that framer has been reset or drained, so that the count and the
+framer agree, and clears the ``STALL_STATUS`` bit by writing a 1 to it.
 
 Programming over the ring
 -------------------------
 
 The ring passes eight-byte frames on ``ring_clk`` through six nodes in the
 order top (hop 0), ``u_slice0``, ``u_slice1``, ``u_mcast``, ``u_slice3``,
-``u_slice2`` (hop 5), and a byte leaves ``ring_out`` seven cycles after it
-enters. The frame format, the commands and the status codes are in the
-interface specification (Register ring). An access takes two frames:
+``u_slice2`` (hop 5). The frame format, the commands, the status codes and the
+delay through the ring are given in the interface specification (Register
+ring). An access takes two frames.
 
 #. A write (command 1) or read (command 2) frame names the node by its hop
    and carries the address and data. It returns with ``ACCEPTED`` in its last
@@ -602,10 +599,10 @@ interface specification (Register ring). An access takes two frames:
 
 ``DONE_ERR`` means an address outside the map, a write to a read-only
 register, a partition in reset or still clearing its SRAMs, or a core reset
-during the access. After a core reset the sequence is therefore:
+during the access. After a core reset the sequence is therefore as follows.
 
-#. Read ``STATUS`` of hops 1 to 5 until ``SWEEP_DONE`` is 1 in every
-   partition.
+#. Read ``STATUS`` of hops 1 to 5 until ``SWEEP_DONE`` is 1 in all
+   partitions.
 #. Write the top's registers (``FRAMER_DEPTH``, ``STALL_LIMIT``,
    ``CLASS_QUANTUM``, ``PORT_DISABLE``) and each slice's (``ONU_TICK``,
    ``DEBT_LIMIT``, quanta, port rates and bursts, ``DEBT_REPAY``, the
@@ -624,10 +621,10 @@ Scan
 ----
 
 The block has 18 chains. Each partition has two chains on ``clk`` and one on
-``ring_clk``, and the top has three of its own, so no chain mixes the clocks
-and none needs a lockup latch. The kit's scan flops have only an inverted
-output, so a chain inverts between stages. The shift mode holds ``scan_en`` at
-1 and runs every chain on its own clock at 100 MHz (10 ns period).
+``ring_clk``, and the top has three of the same kind. No chain mixes the
+clocks, and none needs a lockup latch. The interface specification (Scan
+chains) describes the inversion between stages and the shift mode, in which
+all chains run at 100 MHz (10 ns period).
 
 .. list-table:: Chains at the pins
    :header-rows: 1
@@ -704,9 +701,9 @@ Limits of this release
 
 The figures of the top and of the whole block on this page come from the
 layouts of commit 9eb1334, in which the top was built again on the final views
-of the partitions, with every level at its freeze outline. The block holds the
-slice of 634b1cd and the multicast partition of 4fa27e9, and the partitions'
-own figures, timed alone, come from those layouts. Power and IR drop come
+of the partitions, with each level at its freeze outline. The block holds the
+slice of 634b1cd and the multicast partition of 4fa27e9, and the figures of
+each partition timed alone come from those layouts. Power and IR drop come
 from the whole sign-off runs of the same layouts.
 
 Open items
@@ -714,10 +711,10 @@ Open items
 
 These items remain open for the layouts of 9eb1334.
 
-* Release 1.0 is not made: the sign-off command's release run has not run at
-  any level, and ``make signoff`` has not yet run from a clean checkout on
-  these layouts. Each level's whole sign-off run and every own check were run
-  one by one on the layouts that it builds.
+* Release 1.0 is not made. The release run of the sign-off command has not run
+  at any level, and ``make signoff`` has not yet run from a clean checkout on
+  these layouts. The whole sign-off run of each level and each check that the
+  project writes were run one by one on the layouts that it builds.
 * The power and IR figures rest on the SRAMs' typical views at 2 mW each and
   on the plan's bump grid (40 um, VDD and VSS staggered), not on a package's
   bump map. They are estimates.

@@ -1,12 +1,12 @@
 Design review
 =============
 
-The table keeps the results of the plan's review (R1 to R12) and of a second
-review of the plan (C1 to C6), each row a worked case that broke the plan.
-Rows C1 to C6 were held for the plan, which now carries each fix. The last
-column names what covers each row, and runs/ records the results. A third
-review, of the architecture changes made after these two, follows the table
-(D1 to D11).
+The plan of PASTORALE-HQS was reviewed twice by working concrete cases through
+it. Each row of the table below is a case that broke the plan, with its fix
+and the test or run that covers it. Rows R1 to R12 come from the first review
+and rows C1 to C6 from the second, and the plan now carries each fix. The run
+records hold the results. A third review, of the architecture changes made
+after these two, follows the table (rows D1 to D11).
 
 .. list-table::
    :header-rows: 1
@@ -192,13 +192,13 @@ Review of the later changes
 
 Three changes to the architecture came after both reviews. Two of them, the
 per-ONU age bits that replaced the wrap scrub and the second multicast enqueue
-per slot, got a review of the same kind. It was made apart from the work on
-them, from the specification and the plan alone, and worked concrete cases
-through them. Rows D1 to D11 are its findings. Each was then checked against the RTL.
-Two were faults of the RTL, which was changed (commit a5a9229), and nine were
-faults of the documents, which now state the rule. The third change, charging
-only the class that wins a conflict, was not reviewed again and stays covered
-by bench run ``+test=conflict``.
+per slot, were reviewed in the same way. The review was made independently of
+the design work, from the specification and the plan alone, and worked
+concrete cases through them. Rows D1 to D11 are its findings, and each was then
+checked against the RTL. Two were faults of the RTL, which was changed (commit
+a5a9229), and nine were faults of the documents, which now state the rule. The
+third change, charging only the class that wins a conflict, was not reviewed
+again and stays covered by bench run ``+test=conflict``.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,7 @@ by bench run ``+test=conflict``.
        head pointer at the time of the write, the pop would have moved it and
        the new length would overwrite the stale one.
      - minor
-     - Not a fault of the RTL: the field is fixed when the event is counted,
+     - Not a fault of the RTL. The field is fixed when the event is counted,
        as ``(head + occupancy) mod 2``, and a pop never moves it. The plan
        now says so.
      - ``review_group_enqueue_at_pop`` in ``+test=enq_vs_dec``
@@ -224,21 +224,21 @@ by bench run ``+test=conflict``.
        write-back in slot cycle 3, the find for the next slot would still see
        it backlogged and decide it twice.
      - minor
-     - Not a fault of the RTL: the pop is at the edge that ends slot cycle 0
+     - Not a fault of the RTL. The pop is at the edge that ends slot cycle 0,
        and the next find samples in cycle 2. The plan gives the cycle, and its
        latency table now agrees with the text.
      - ``review_lone_group_once`` in ``+test=latency``
    * - D3
-     - A TAT written at counter 2^20 - 2 and an ONU visited 3 quarters and 2
-       cycles later. The quarter crossing two cycles after the time sample was
-       wiped by the decision's own age clear, the age read 2, and the ONU was
-       blocked for 31 ticks although unshaped.
+     - A TAT was written at counter 2^20 - 2 and the ONU was visited 3
+       quarters and 2 cycles later. The quarter crossing two cycles after the
+       time sample was cleared by the age clear of that same decision, the age
+       read 2, and the ONU was blocked for 31 ticks although unshaped.
      - serious
-     - RTL fault, fixed: the TAT is taken as behind from an age of 2, which
-       leaves a quarter of the wrap for a lost crossing. The plan's argument
-       is rewritten for it.
+     - RTL fault, fixed. The TAT is taken as behind from an age of 2, which
+       leaves a quarter of the wrap for a lost crossing. The argument in the
+       plan is rewritten for it.
      - ``+test=age_wrap`` (about 4.2 million cycles, outside the sign-off
-       runs; see ``tb/plan.rst``)
+       runs, see *Testbench plan*, Directed cases on slot and shaper timing)
    * - D4
      - An unshaped ONU idle for 2.5 quarters has ``TAT - now`` at 1.5
        quarters modulo the wrap. A two's-complement reading of the difference
@@ -253,7 +253,7 @@ by bench run ``+test=conflict``.
        terms, and was decided 1,706 cycles after the write against the
        interface's bound of ``2^ONU_TICK + 16``.
      - serious
-     - RTL fault, fixed: a write of ``ONU_TICK``, ``PROFILE_INCR`` or
+     - RTL fault, fixed. A write of ``ONU_TICK``, ``PROFILE_INCR`` or
        ``PROFILE_TOL`` unblocks every ONU of the slice for four cycles, and
        one that still does not conform is blocked again at its next visit.
        A ``MEM_CMD`` write of an ONU word already unblocked that ONU.
@@ -263,7 +263,7 @@ by bench run ``+test=conflict``.
        while the partitions still sweep their SRAMs. An event written ahead of
        the sweep would be cleared by it.
      - minor
-     - Not a fault of the RTL: the partitions take no event and run no slot
+     - Not a fault of the RTL. The partitions take no event and run no slot
        before their sweep ends, and the top holds the events by its credits.
        The interface now says that ENABLE may be set during the sweep and
        where early events wait.
@@ -278,15 +278,16 @@ by bench run ``+test=conflict``.
        release's limit.
      - synthesis counts of the slice (plan, sizing)
    * - D8
-     - A hold registered during the find that picks its group: the
-       interface's "not decided until released" cannot hold to the cycle.
+     - A hold is registered during the find that picks its group. The rule
+       of the interface, "not decided until released", cannot then hold to
+       the cycle.
      - minor
      - Not a fault of the RTL, which checks the hold bits again in the
        decision cycle. The interface now gives the latency from the hold to
        its effect.
      - ``review_held_group`` in ``+test=multicast``
    * - D9
-     - The requirements put the member mask and head length in the 256x32,
+     - The specification puts the member mask and head length in the 256x32,
        the plan moved the mask, and the register view of a group with one or
        no frame was undefined.
      - minor
@@ -307,23 +308,21 @@ by bench run ``+test=conflict``.
      - One figure, 19 cycles, in both.
      - none needed
 
-The review found the memory schedule of the multicast slot sound: reads in
-cycles 0 and 1 and writes in 2 and 3 book the length SRAM's one port exactly,
-and a write-back comes before the next read of the same group. The case that
-the second enqueue leaves open is a slot in which every event finds a frame
-in its group: the partition then takes one event per slot, as many as it
-decides.
+The review found the memory schedule of the multicast slot sound. Reads in
+cycles 0 and 1 and writes in cycles 2 and 3 use the single port of the length
+SRAM fully, and a write-back comes before the next read of the same group.
+The case that the second enqueue leaves open is a slot in which every event
+finds a frame in its group. The partition then takes one event per slot, as
+many as it decides.
 
 Port budgets, revisited
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Case C4 was settled by budgeting the outputs "from the clock pin". The
-constraints never did that: like the sign-off command, they count every
-external budget from the mean clock arrival at the registers (the
-``-reference_pin`` that ``at_mean_arrival`` picks), which is 410 to 460 ps after
-the top's clock pin at SS. Counted from the pin, the decision outputs would
-miss by about 270 ps in the layouts of 665975c, since their registers
-are clocked at about 430 ps. The
-plan and the integration notes now state the sign-off convention: the chip's
-clock tree must bring the neighbours' registers to the block's mean arrival,
-or their budgets shrink by the difference.
+Case C4 was settled by budgeting the outputs "from the clock pin", which the
+constraints never did. Like the sign-off command, they count every external
+budget from the mean clock arrival at the registers (the ``-reference_pin``
+that ``at_mean_arrival`` picks), which is 410 to 460 ps after the top's clock
+pin at SS. Counted from the pin, the decision outputs would miss by about
+270 ps in the layouts of 665975c, because their registers are clocked at about
+430 ps. The plan (External ports) and the integration notes (Clocking) now
+state this convention and what it asks of the clock tree of the chip.

@@ -220,9 +220,9 @@ should then be at least 528 cycles.
 that gains ``PORT_RATE`` every cycle up to ``PORT_BURST << 8``. Every unicast
 decision of the port and every accounting charge that names it subtract
 ``L << 8``, and the port is eligible while the count is not negative. A 50G
-port takes ``PORT_RATE = 2,000`` (7.8125 bytes per cycle). Accounting charges
-arrive whatever the count, so the count saturates at its most negative value
-instead of wrapping.
+port takes ``PORT_RATE = 2,000`` (7.8125 bytes per cycle). Because accounting
+charges arrive whatever the count, the count saturates at its most negative
+value instead of wrapping.
 
 **Candidate credits.** Each local port starts with two credits, one for each
 entry of its candidate buffer in the top. A candidate takes one, and each
@@ -473,10 +473,11 @@ and a class wins only while its deficit is at least that of the other. Once
 the deficit of one class drops below the other, that class stops winning until
 the other has spent down to it or a refill has come. A refill comes only when
 both are negative, and a deficit becomes negative only through one frame of
-at most 16,383 bytes, so both deficits stay between minus one maximum frame
-and one quantum. Between two refills each class wins conflicts worth at most
-one quantum plus one maximum frame, so a waiting class waits for at most that
-much of the other's bytes at one port (32,766 bytes at the reset value).
+at most 16,383 bytes. Both deficits therefore stay between minus one maximum
+frame and one quantum. Between two refills each class wins conflicts worth at
+most one quantum plus one maximum frame, and a waiting class waits for at most
+that much of the bytes of the other class at one port (32,766 bytes at the
+reset value).
 Issues without a conflict, at a port with two free entries or where the other
 class has no candidate, change nothing, because they take nothing from the
 other class.
@@ -658,8 +659,7 @@ allocation below leaves two cycles in hand.
      - top east
      - resolution and lane register, decision at the pins
 
-Accounting events and hold messages are deferred, so they are not on this
-path.
+Accounting events and hold messages are deferred and are not on this path.
 
 **Window and the rate of one queue.** The window contract is stated in the
 interface specification (Window contract). A frame leaves the window when its
@@ -837,7 +837,8 @@ about 220 nets (an estimate): dispatch to the east slices and to ``u_mcast``
 (75), candidates and their credits from the west slices (56), accounting to the
 west slices (31, most of them shared), holds from the west slices (20), and the
 ring, scan and resets (about 40). The spine has 247 M4 and 185 M6 tracks, about
-345 of them free of power and pin access, so the cut is about two thirds full.
+345 of them free of power and pin access. The cut is therefore about two thirds
+full.
 
 Partition ports and budgets
 ---------------------------
@@ -925,9 +926,9 @@ the fast corner while the far one fails setup at the slow corner on the same
 ports (*Major timing and implementation challenges in multi-level hierarchical
 partitioning and modelling*, section c, sub-optimal optimization and
 replication issues). We remove the clock part by balancing the trunk by delay
-so that every copy's clock pin sees the same arrival within 20 ps at each
+so that the clock pins of all copies see the same arrival within 20 ps at each
 corner (see Clock tree). The wire part stays, and the one set of slice budgets
-covers its envelope: setup from the far copy, hold from the near one.
+covers its envelope, with setup from the far copy and hold from the near one.
 
 **Hold at crossings.** The worst hold case is a top register that launches
 early (430 ps) into the latest slice register (490 ps) of the nearest copy.
@@ -997,11 +998,11 @@ ever timed, and which the decision outputs would miss by about 270 ps.
      - chain heads and tails, ``scan_en`` tree
      - +5,271.4, +52.1
 
-``enq*_ready`` goes to the buffer manager next door, so it gets the same
-500 ps as the enqueue inputs. The scan ports get the ring's 4 ns of the
-100 MHz shift period. ``scan_en`` is timed as an input in the shift mode and
-held at 0 in the functional mode, and its hold delay sits at the root of its
-buffer tree, since one net serves every chain.
+Because ``enq*_ready`` goes to the buffer manager next door, it gets the same
+500 ps as the enqueue inputs. The scan ports get the ring's 4 ns of the 100 MHz
+shift period. ``scan_en`` is timed as an input in the shift mode and held at 0
+in the functional mode, and its hold delay sits at the root of its buffer tree,
+since one net serves every chain.
 
 The credit inputs keep the least setup, because each bit enters the adder of
 its port's outstanding count in the same cycle, about 520 ps of logic after

@@ -303,9 +303,9 @@ Multicast
 * Groups are served by deficit round robin with the multicast partition's
   quantum classes, one decision every four cycles (200 M/s) while an eligible
   group is backlogged and the top has a free multicast entry. A group stays
-  backlogged only while the buffer manager keeps its window filled, so byte
-  shares between groups follow their quanta only for groups that stay
-  backlogged.
+  backlogged only while the buffer manager keeps its window filled. Byte
+  shares between groups therefore follow their quanta only for groups that
+  stay backlogged.
 * A group held by any slice is not decided until every slice has released
   it. ``u_mcast`` takes no decision of a group from the second edge after the
   one at which it samples a hold message for the group, and drops the group
@@ -712,8 +712,8 @@ Both resets
 
 Both domains start idle. The ring's request toggle is reset to 0, and while
 either reset is seen in the core domain its acknowledge follows the
-synchronized request and no access starts, so no access is performed at the
-release, whichever reset ends first.
+synchronized request and no access starts. No access is therefore performed
+at the release, whichever reset ends first.
 
 Requests that meet
 ------------------
@@ -815,8 +815,8 @@ directions.
    * - ``dec_credit``
      - in
      - 4
-     - one pulse per freed candidate entry of each local port; two per port
-       after reset
+     - one pulse per freed candidate entry of each local port, with two per
+       port after reset
    * - ``acct_valid``, ``acct_data``
      - in
      - 1, 26
@@ -853,7 +853,7 @@ directions.
    * - ``dec_credit``
      - in
      - 1
-     - one pulse per freed multicast entry of the top; two after reset
+     - one pulse per freed multicast entry of the top, with two after reset
    * - ``hold_valid``, ``hold_data``
      - in
      - 4, 36

@@ -720,8 +720,8 @@ These items remain open for the layouts of 9eb1334.
   bump map. They are estimates.
 * The tightest margins are the credit inputs' setup (+15.8 ps at SS) and the
   hold inside ``u_slice2`` (+8.8 ps at FF, flat).
-* The slice's clock gates keep their late subtrees (about 7 ps after the
-  registers' mean); the slice's skew is 48.7 ps of its 80 ps.
+* The clock gates of the slice keep their late subtrees (about 7 ps after the
+  mean of the registers), and the skew of the slice is 48.7 ps of its 80 ps.
 * The testbench's twelve runs take 35 to 48 s of processor time as measured
   on a shared machine, against the 40 s that the sign-off command asks for.
 * The ECO stage holds no edits, since no violation was left after routing.

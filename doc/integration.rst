@@ -711,10 +711,9 @@ Open items
 
 These items remain open for the layouts of 9eb1334.
 
-* Release 1.0 is not made. The release run of the sign-off command has not run
-  at any level, and ``make signoff`` has not yet run from a clean checkout on
-  these layouts. The whole sign-off run of each level and each check that the
-  project writes were run one by one on the layouts that it builds.
+* Release 1.0 is not declared. The release runs of the sign-off command pass
+  at every level (*Release runs*). The release still needs ``make signoff``
+  and ``make handoff`` from a clean checkout to reach the same verdicts.
 * The power and IR figures rest on the SRAMs' typical views at 2 mW each and
   on the plan's bump grid (40 um, VDD and VSS staggered), not on a package's
   bump map. They are estimates.

@@ -1039,23 +1039,22 @@ the north edge to each ring node.
    * - partition SRAM clock pins
      - 405 to 435 (250 to 260 inside the partition)
      - 410 to 430 slices, 400 to 402 ``u_mcast``
-   * - top registers at the external pins (lanes, ``enq*_ready``,
-       ``credit_ret``)
-     - 410 to 430
-     - 423 to 436, every top register
-   * - other top registers
-     - 430 to 480
-     - (as above)
+   * - top registers, those at the external pins (lanes, ``enq*_ready``,
+       ``credit_ret``, decision lanes) among them
+     - 430 to 480 (410 to 430 at the external pins)
+     - 423 to 436
 
 The measured column comes from the flat clock report on the layouts of commit
 9eb1334 (*Flat timing, clock reports and the own checks*). The partition trees
 came out 65 to 115 ps shorter than planned and the trunk 65 to 110 ps longer,
 and the registers of the partitions (431 to 461 ps) sit around those of the top
-(423 to 436 ps). The top's registers at the external pins are balanced with the
-others rather than clocked early, which the port budgets allow since they count
-from the mean arrival. The spine holds its cells to 30% of its area, so that
-the trunk buffers and the lane registers find room there. The targets below
-hold with the measured figures.
+(423 to 436 ps). The top's registers form one tree, built by the tree builder
+and fed from the trunk as one more branch, so the registers at the external
+pins are balanced with the others and are not clocked early. The port budgets
+allow that, because they count from the mean arrival (External ports). The
+spine holds its cells to 30% of its area, so that the trunk buffers and the
+lane registers find room there. The targets below hold with the measured
+figures.
 
 .. list-table:: Clock targets
    :header-rows: 1
@@ -1077,18 +1076,24 @@ hold with the measured figures.
      - 430 ps (measured at most 436 ps)
 
 The first version of this plan gave the trunk 200 ps and the slice tree 350 ps.
-That left 40 ps for the clock-to-output of the decision lane registers and
-their wires to the pins. Both are therefore shortened, and the registers at the
-external pins are clocked about 40 ps ahead of the top's other registers. They
-stay within 62.5 ps of the top's mean arrival, the bound that sign-off sets for
-registers on port paths. The SRAM clock pins hang on the register tree of their
-partition, not on a separate tree, and sit 30 to 40 ps ahead of the registers
-around them. That helps the setup of the read path and the hold of the SRAM
-inputs, which need about 50 ps of hold at every corner (an estimate from the
-typical model), and stays inside the 80 ps limit. These early groups are made
-by moving their sinks to earlier taps after the tree is built. At FF all
-arrivals shrink to roughly 55% and the skews with them. The flat per-instance
-skew report gives the measured figures for each copy at SS and FF.
+Counted from the clock pin, that left 40 ps for the clock-to-output of the
+decision lane registers and their wires to the pins, so both were shortened.
+The plan then also clocked the registers at the external pins ahead of the
+top's other registers (the planned column above). Once the budgets counted
+from the mean arrival (External ports), no early group was needed, and the
+flow builds none.
+
+The SRAM clock pins hang on the register tree of their partition, not on a
+separate tree. Once the tree stands, each SRAM gets a clock buffer of its own,
+fed from the input net of the nearest leaf buffer or from a net further up
+that branch. The net and the buffer size are those that bring the SRAM's
+clock pin nearest 35 ps ahead of the mean of the partition's registers. That
+helps the setup of the read path and the hold of the SRAM inputs, which need
+about 50 ps of hold at every corner (an estimate from the typical model), and
+stays inside the 80 ps limit. Measured, the SRAM pins of each slice sit about
+35 ps ahead of the mean of its registers. At FF all arrivals shrink to roughly
+55% and the skews with them. The flat per-instance skew report gives the
+measured figures for each copy at SS and FF.
 
 Power
 -----

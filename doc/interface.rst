@@ -342,10 +342,11 @@ resolves them in one cycle.
   port. When both deficits of a port are then negative, ``CLASS_QUANTUM``
   adds its unicast and multicast quanta to them. Deficits saturate. With
   quanta of at least 16,383 bytes both stay between minus one maximum frame
-  and one quantum, and the class with the larger deficit wins, so neither
-  class waits for more than one quantum of the other's bytes in conflicts at
-  one port. A multicast head that wins a conflict but cannot issue, because
-  another port of ``E`` has no free entry, is not charged.
+  and one quantum. In conflicts at one port, a class then waits for at most
+  one quantum of the other class plus one maximum frame of the other class's
+  bytes before it wins again (32,766 bytes at the reset values). A multicast
+  head that wins a conflict but cannot issue, because another port of ``E``
+  has no free entry, is not charged.
 
 Accounting and holds
 ~~~~~~~~~~~~~~~~~~~~

@@ -469,15 +469,20 @@ port, and when both deficits of the port are then negative each gains its
 quantum from ``CLASS_QUANTUM``. Both saturate, as a guard only.
 
 Neither class starves. A deficit falls only when its class wins a conflict,
-and a class wins only while its deficit is at least that of the other. Once
-the deficit of one class drops below the other, that class stops winning until
-the other has spent down to it or a refill has come. A refill comes only when
-both are negative, and a deficit becomes negative only through one frame of
-at most 16,383 bytes. Both deficits therefore stay between minus one maximum
-frame and one quantum. Between two refills each class wins conflicts worth at
-most one quantum plus one maximum frame, and a waiting class waits for at most
-that much of the bytes of the other class at one port (32,766 bytes at the
-reset value).
+and a class wins only while its deficit is at least that of the other. A
+refill comes as soon as both are negative, and with quanta of at least one
+maximum frame it leaves neither negative. A winner therefore never starts
+below zero, and both deficits stay between minus one maximum frame and one
+quantum. Call the winner's deficit less the other's its lead. A run of wins of
+one class starts with a lead of at most one maximum frame, the frame that the
+other class won last with, and it ends once the lead is spent, the last frame
+going at most one maximum frame past it. A refill changes the lead by the
+difference of the two quanta, and at most one refill falls in a run, because
+it leaves the deficit of the waiting class not negative. A run therefore
+takes at most two maximum frames plus that difference, which is never more
+than one quantum of the winning class plus one maximum frame. That is the
+bound that the interface specification states (Resolution). With equal quanta
+a run takes less than two maximum frames, whatever the quanta.
 Issues without a conflict, at a port with two free entries or where the other
 class has no candidate, change nothing, because they take nothing from the
 other class.

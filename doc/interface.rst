@@ -279,10 +279,12 @@ at or above 64 is dropped, as given under Enqueue lanes.
   sets ``TAT = max(TAT, now) + L x INCR``. An ONU that no longer conforms is
   blocked and its queues are not eligible until it conforms again, at most
   ``2^ONU_TICK + 16`` cycles late. A write of ``ONU_TICK``, ``PROFILE_INCR``
-  or ``PROFILE_TOL`` unblocks every ONU of the slice within four cycles, and
-  an ONU that still does not conform is blocked again at its next visit, which
-  loses the slot of that visit. Over any window of ``T`` cycles an ONU
-  therefore sends at most ``256 T / INCR + 256 TOL / INCR + 16,383`` bytes.
+  or ``PROFILE_TOL`` unblocks every ONU of the slice in each of the four
+  cycles after it takes effect, which also undoes a block that a slot decided
+  from the old values. An ONU that still does not conform is blocked again at
+  a later visit, which loses the slot of that visit. Over any window of ``T``
+  cycles an ONU therefore sends at most
+  ``256 T / INCR + 256 TOL / INCR + 16,383`` bytes.
   ``INCR = 0`` leaves an ONU unshaped. Profiles must keep
   ``256 x TOL + 16,383 x INCR`` below ``2^28``, which with frames of up to
   16,383 bytes allows down to about 100 Mb/s (``INCR = 16,384`` at

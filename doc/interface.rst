@@ -449,7 +449,8 @@ Registers
 Registers are 32 bits at byte addresses. Unlisted bits read 0 and ignore
 writes. ``RW`` registers read back what was written. A write to an ``RO``
 register changes nothing and ends with ``DONE_ERR``. ``W1C`` bits clear where
-a 1 is written. Reset values apply at every core reset.
+a 1 is written. A write of any value clears a ``WC`` register. Reset values
+apply at every core reset.
 
 .. list-table:: Top (hop 0)
    :header-rows: 1
@@ -491,9 +492,9 @@ a 1 is written. Reset values apply at every core reset.
      - 15:0 unicast, 31:16 multicast, bytes
    * - 0x018
      - ``DROP_COUNT``
-     - W1C
+     - WC
      - 0
-     - 15:0, malformed events, saturating, cleared by any write
+     - 15:0, malformed events, saturating
 
 .. list-table:: Slice (hops 1, 2, 4, 5)
    :header-rows: 1
@@ -510,10 +511,9 @@ a 1 is written. Reset values apply at every core reset.
      - 0: ``SWEEP_DONE``
    * - 0x004
      - ``DROP_COUNT``
-     - W1C
+     - WC
      - 0
-     - 15:0, events beyond the window or the queue range, cleared by any
-       write
+     - 15:0, events beyond the window or the queue range, saturating
    * - 0x008
      - ``ONU_TICK``
      - RW
@@ -591,9 +591,9 @@ a 1 is written. Reset values apply at every core reset.
      - 0: ``SWEEP_DONE``
    * - 0x004
      - ``DROP_COUNT``
-     - W1C
+     - WC
      - 0
-     - 15:0, events beyond the window, cleared by any write
+     - 15:0, events beyond the window, saturating
    * - 0x010 + 4c
      - ``QUANTUM[c]``, c = 0 to 3
      - RW
@@ -754,6 +754,9 @@ The table gives the outcome wherever requests meet on one address or resource.
      - takes one slot, which shows as one missing decision of that partition
    * - a second ring request while one is in flight
      - answered ``BUSY`` and ignored
+   * - a drop and a write of ``DROP_COUNT`` in the same cycle
+     - the top's count restarts at the drops of that cycle, and a
+       partition's count restarts at zero without them
    * - an accounting event and a walk visit on one group
      - handled in turn in the four-cycle schedule of the debt SRAM, and both
        are kept

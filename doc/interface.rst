@@ -136,8 +136,8 @@ An event moves when ``valid`` and ``ready`` are both 1 at a rising edge of
      - frame length in bytes, 1 to 16,383
 
 Every event of one queue or group must use the lane given by the lowest bit of
-its id (``enq_data[20]``). Even queues and groups use lane 0, and odd ones use
-lane 1. Events of one lane keep their order through the dispatch, the multicast
+its id, bit 20 of ``enqN_data``. Even queues and groups use lane 0, and odd
+ones use lane 1. Events of one lane keep their order through the dispatch, the multicast
 FIFO and the partitions, so the lengths of a queue or group are decided in the
 order in which they were announced.
 

@@ -162,11 +162,11 @@ never finds a window full. An event beyond the window breaks the contract, and
 it is dropped and counted in the ``DROP_COUNT`` of the partition.
 
 A decision reaches the east pins at most 15 cycles after the edge at which
-its enqueue was taken at the west pins, without contention (13 in this
-release, unicast and multicast). The rate that one queue or group reaches with
-this window, for a given turnaround of the buffer manager, is derived in the
-plan (Latency and rates). With a turnaround of 19 cycles one queue fills a 50G
-port at minimum frame size.
+its enqueue was taken at the west pins, without contention. The plan (Latency
+and rates) gives the allocation of these cycles and the measured latency, and
+derives the rate that one queue or group reaches with this window for a given
+turnaround of the buffer manager. With a turnaround of 19 cycles one queue
+fills a 50G port at minimum frame size.
 
 Decision lanes
 --------------

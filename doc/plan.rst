@@ -571,11 +571,11 @@ Latency and rates
 The specification allows at most 15 cycles without contention from an enqueue
 at the west pins to the decision that includes it at the east pins. Cycle 0 is
 the edge at which the lane registers the event. The table gives the planned
-allocation of 12 cycles. The RTL writes the length one cycle after the enqueue
-stage counts the frame, and the port select sees the new backlog in the cycle
-after that. The slice stage therefore takes one cycle more than planned when
-the slot phase is least favourable, and bench run ``+test=latency`` measures 13
-cycles.
+allocation of 12 cycles. The RTL writes the length one cycle after the
+enqueue stage counts the frame, and the port's registered backlog sees it one
+cycle later still. The port select therefore takes the new frame from the
+length write register in the cycle after the enqueue stage, which keeps the
+slice to its allocation in every slot phase.
 
 .. list-table:: Unicast, enqueue to decision
    :header-rows: 1
@@ -666,12 +666,18 @@ allocation below leaves two cycles in hand.
 
 Accounting events and hold messages are deferred and are not on this path.
 
+Bench run ``+test=latency`` sends frames in every phase of both slots and
+measures 12 cycles at most, unicast and multicast. The whole sign-off runs of
+every level record that figure (``bench_enq_to_decision_cycles``), the third
+run in *Whole sign-off run of the top* among them.
+
 **Window and the rate of one queue.** The window contract is stated in the
 interface specification (Window contract). A frame leaves the window when its
 decision is taken in S5, before it reaches the pins. One queue alone sends
-three frames per loop, where the loop is the enqueue-to-decision latency (13
-cycles) plus the buffer manager's turnaround from a decision at the pins to the
-next announcement of that queue. A 50G port at minimum frame size needs one
+three frames per loop, where the loop is the enqueue-to-decision latency (at
+most 13 cycles, the larger of the two allocations above) plus the buffer
+manager's turnaround from a decision at the pins to the next announcement of
+that queue. A 50G port at minimum frame size needs one
 frame per 10.75 cycles, so the loop may take at most 3 x 10.75 = 32.3 cycles,
 and the turnaround at most 19 cycles. At 19 cycles one queue reaches 3/32 of
 the clock, 75 M frames per second. A window of two frames would need a

@@ -321,8 +321,8 @@ Port budgets, revisited
 Case C4 was settled by budgeting the outputs "from the clock pin", which the
 constraints never did. Like the sign-off command, they count every external
 budget from the mean clock arrival at the registers (the ``-reference_pin``
-that ``at_mean_arrival`` picks), which is 410 to 460 ps after the top's clock
-pin at SS. Counted from the pin, the decision outputs would miss by about
+that ``at_mean_arrival`` picks), whose measured value the plan gives (External
+ports). Counted from the pin, the decision outputs would miss by about
 270 ps in the layouts of 665975c, because their registers are clocked at about
 430 ps. The plan (External ports) and the integration notes (Clocking) now
 state this convention and what it asks of the clock tree of the chip.

@@ -306,9 +306,10 @@ its other registers.
      - FF
      - Source
    * - the reference of every ``clk`` budget, the mean arrival at the
-       block's registers
-     - about 440
-     - about 245
+       registers that the run sees: the top's own in the runs of the top
+       alone, every register of the block in the flat run
+     - 429.4 alone, about 449 flat
+     - 247.7 alone, about 251 flat
      - the plan (External ports)
    * - top registers, those at the external pins (lanes, ``enq*_ready``,
        ``credit_ret``, decision lanes) among them

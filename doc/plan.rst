@@ -971,9 +971,16 @@ The specification's limits give the external budgets. Like the sign-off
 command, we count them from the mean clock arrival at the registers of the
 block. The constraints take the register nearest that mean as the reference pin
 of every port delay (``at_mean_arrival``), and the flat timing run reads the
-same constraints. At SS the mean arrival is about 440 ps after the top's clock
-pin, and about 245 ps at FF. The chip's clock tree must bring the neighbours'
-registers to that arrival, or their budgets shrink by the difference. The first
+same constraints. The mean is taken over the registers that a run sees. The
+runs of the top alone see the partitions only through their views, and there
+the mean is that of the top's own registers, 429.4 ps after the top's clock
+pin at SS and 247.7 ps at FF (final layout stage of the top on 9eb1334). The
+flat timing run sees every register of the block, whose mean is about 449 ps
+at SS and 251 ps at FF. That figure follows from the means of each level's
+registers in its final layout stage and the trunk arrivals of *Flat timing,
+clock reports and the own checks*. The chip's clock tree must bring the
+neighbours' registers to that arrival, or their budgets shrink by the
+difference. The first
 version of this section counted the budgets from the clock pin, which no run
 ever timed, and which the decision outputs would miss by about 270 ps.
 

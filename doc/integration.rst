@@ -531,11 +531,13 @@ register behind a clock gate. In the shift mode the worst setup slack is
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Each partition takes them
 through two-stage synchronizers of its own, and the pins are timed to reach
-every first stage within one core period (1.25 ns) so that all copies leave
-reset in the same cycle. The chip needs no timing between the reset pins and
-either clock. ``scan_en`` is held at 0 in the functional mode and at 1 in the
-shift mode, and the constraints time no path from it. It must be settled when
-the first shift or capture edge comes.
+every first stage within one core period (1.25 ns). Each synchronizer
+resolves on its own, so the partitions may leave reset one cycle apart. That
+is harmless, because nothing passes between them until ``CTRL.ENABLE`` is
+set. The chip needs no timing between the reset pins and either clock.
+``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode,
+and the constraints time no path from it. It must be settled when the first
+shift or capture edge comes.
 
 Resets and restart
 ------------------

@@ -961,8 +961,9 @@ top adds a small delay cell, on the decisions of ``u_mcast`` and on the
 candidates and holds of the nearest slice copy, about 75 bits in all.
 
 ``rst_n`` and ``ring_rst_n`` reach only the first stage of each synchronizer.
-They are bounded to one core period, so that all copies see a release in the
-same cycle, and carry no hold check.
+They are bounded to one core period and carry no hold check. The bound keeps
+the copies' releases close, but a release near a clock edge can still be taken
+one cycle apart by two copies (see Resets).
 
 External ports
 ~~~~~~~~~~~~~~

@@ -692,16 +692,15 @@ Floorplan
 Areas and outlines
 ~~~~~~~~~~~~~~~~~~
 
-Partition outlines follow from the planned cells, a mean cell area, the SRAM
-sizes of the kit's LEFs and the target utilization, which is standard-cell area
-over core area less SRAM area. We assume a mean of 0.12 um\ :sup:`2` per placed
-cell, about what small placed designs in this kit show. That is an estimate,
-and the first synthesis replaces it with the measured area of each level,
-counting each flop at the area of its scan equivalent (0.36 um\ :sup:`2`). The
-slice has about 27% flops, more than those designs, so its area is more likely
-to come out above the estimate than below. At 0.15 um\ :sup:`2` in the slice
-alone, each slice would be about 123.6 um wide and the outline about 348 um
-long.
+Partition outlines follow from the standard-cell area, the SRAM sizes of the
+kit's LEFs and the target utilization, which is standard-cell area over core
+area less SRAM area. The first version of this plan took the planned cells at
+an assumed mean of 0.12 um\ :sup:`2` per placed cell, about what small placed
+designs in this kit show. That gave slices of 105.41 x 69.12 um, a multicast
+partition of 77.76 x 69.12 um and a block of about 311.9 x 150.1 um. The
+outlines were fixed instead at RTL freeze from the standard-cell area measured
+after placement (*RTL freeze*, Outlines), which is larger, mostly because of
+the slice's flops (see the sizing at the start).
 
 .. list-table:: SRAM macros (kit LEFs)
    :header-rows: 1
@@ -727,7 +726,7 @@ long.
      - 351.1
      - 75 signal pins on one side, M4
 
-.. list-table:: Partition outlines (estimates)
+.. list-table:: Partition outlines, fixed at RTL freeze
    :header-rows: 1
 
    * - Partition
@@ -737,28 +736,30 @@ long.
      - Core (um)
      - Outline (um)
    * - ``hqs_slice``
-     - 22,000 x 0.12 = 2,640
+     - 3,941.4
      - 2,200.9
      - 54%
-     - 104.33 x 68.04
-     - 105.41 x 69.12
+     - 122.472 x 77.76
+     - 123.552 x 78.84
    * - ``hqs_mcast``
-     - 18,000 x 0.12 = 2,160
+     - 2,242.0
      - 1,053.4
      - 52%
-     - 76.68 x 68.04
-     - 77.76 x 69.12
+     - 69.336 x 77.76
+     - 70.416 x 78.84
 
-The core is 252 rows high (68.04 um, rows of 0.27 um) with a margin of
-0.54 um on each side, so each outline is 256 rows, an even number. The north
+The core is 288 rows high (77.76 um, rows of 0.27 um) with a margin of
+0.54 um on each side, so each outline is 292 rows, an even number. The north
 copies are mirrored about the x axis, and an even number of rows keeps their
-rails on the same grid as the south copies. Widths go in steps of 0.432 um, a
-common multiple of the site (0.054 um) and the M5 pitch (0.048 um), so that
-the pins of each copy land on the top's tracks. The core width is
-``(cell area / utilization + SRAM area) / 68.04``, and the outline width is
-rounded up to that step.
+rails on the same grid as the south copies. Both partitions take the same
+number of rows, chosen so that two rows of partitions and the spine give the
+block about 2 to 1 (*First synthesis and placement, and the choice of queues
+per port*). Widths go in steps of 0.432 um, a common multiple of the site
+(0.054 um) and the M5 pitch (0.048 um), so that the pins of each copy land on
+the top's tracks. The core width is ``(cell area / utilization + SRAM area) /
+77.76``, and the outline width is rounded up to that step.
 
-.. list-table:: Top placement (estimates, lower-left corners)
+.. list-table:: Top placement (lower-left corners)
    :header-rows: 1
 
    * - Instance or region
@@ -767,58 +768,59 @@ rounded up to that step.
      - Size (um)
    * - ``u_slice2``
      - R0
-     - 0, 0
-     - 105.41 x 69.12
+     - 0.432, 0.54
+     - 123.552 x 78.84
    * - ``u_slice3``
      - R0
-     - 117.07, 0
-     - 105.41 x 69.12
+     - 135.648, 0.54
+     - 123.552 x 78.84
    * - ``u_slice0``
      - MX
-     - 0, 81.00
-     - 105.41 x 69.12
+     - 0.432, 91.26
+     - 123.552 x 78.84
    * - ``u_slice1``
      - MX
-     - 117.07, 81.00
-     - 105.41 x 69.12
+     - 135.648, 91.26
+     - 123.552 x 78.84
    * - ``u_mcast``
-     - R0
-     - 234.14, 81.00
-     - 77.76 x 69.12
+     - MX
+     - 270.864, 91.26
+     - 70.416 x 78.84
    * - top east region
      -
-     - 234.14, 0
-     - 77.76 x 69.12
+     - 270.864, 0.54
+     - 70.416 x 78.84
    * - spine
      -
-     - 0, 69.12
-     - 311.90 x 11.88
+     - 0.432, 79.38
+     - 340.848 x 11.88
    * - channels
      -
-     - 105.41, 0 and 222.48, 0 (both rows)
-     - 11.66 wide
+     - 123.984 and 259.2 (both rows)
+     - 11.664 wide
 
-The outline is therefore about 311.9 x 150.1 um, 2.08 to 1, long side east-west.
-The spine is 44 rows (11.88 um) high and runs the whole width between the two
-rows of partitions. The channels are 27 steps of 0.432 um (11.66 um), under
-the limit of 12 um, and hold only repeaters and clock buffers. Their rows are
-narrower than 14 um beside a macro, so the top places their tap cells itself
-rather than relying on the kit's tap insertion, which leaves such rows bare.
+The die is therefore 341.712 x 170.64 um, 2.0 to 1, long side east-west, with
+a core margin of 0.432 um east and west and 0.54 um north and south. The spine
+is 44 rows (11.88 um) high and runs the whole width between the two rows of
+partitions. The channels are 27 steps of 0.432 um (11.664 um), under the limit
+of 12 um, and hold only repeaters and clock buffers. Their rows are narrower
+than 14 um beside a macro, so the top places their tap cells itself rather
+than relying on the kit's tap insertion, which leaves such rows bare.
 
 ::
 
                      north: ring_in_*, ring_out_*, ring_clk, ring_rst_n
-   150.1 +----------------+----+----------------+----+-------------+
-         | u_slice0 (MX)  | ch | u_slice1 (MX)  | ch | u_mcast     |
+   170.6 +----------------+----+----------------+----+-------------+
+         | u_slice0 (MX)  | ch | u_slice1 (MX)  | ch | u_mcast (MX)|
          | SRAMs north    |    | SRAMs north    |    | SRAMs north |
-    81.0 +----------------+----+----------------+----+-------------+
+    91.3 +----------------+----+----------------+----+-------------+
   enq -> | top west: lanes, dispatch     spine         top east    |
-    69.1 +----------------+----+----------------+----+-------------+
+    79.4 +----------------+----+----------------+----+-------------+
          | u_slice2 (R0)  | ch | u_slice3 (R0)  | ch | top east:   | -> dec_*
          | SRAMs south    |    | SRAMs south    |    | resolution, | <- credit_ret
          |                |    |                |    | lanes       |
        0 +----------------+----+----------------+----+-------------+
-         0             105.4  117.1          222.5  234.1       311.9
+         0             124.0  135.6          259.2  270.9       341.7
                   south: clk (under the west channel), rst_n, scan_*
 
 Partitions route on M1 to M6, so over them the top has only M7, which is
@@ -1035,8 +1037,8 @@ Clock tree
 
 The clock pin is on the south edge under the west channel. The top's trunk
 runs up that channel to the spine and from there to each partition's clock
-pin. The four slice pins lie 58.5 um either side of the channel, so the trunk
-to them is symmetric, and the branch to ``u_mcast`` is the long one. Each
+pin. The four slice pins lie about 67.6 um either side of the channel, so the
+trunk to them is symmetric, and the branch to ``u_mcast`` is the long one. Each
 branch is balanced by delay against the routed per-corner view of its
 partition, written without a driving cell, and the top's own registers are
 balanced to the arrivals below. The trunk is placed by script, and the
@@ -1202,8 +1204,8 @@ Estimates and their sources
      - 0.12 um\ :sup:`2`, 6,000 flops per slice
      - the first synthesis of each level
    * - partition and top outlines
-     - 105.41 x 69.12, 77.76 x 69.12, 311.9 x 150.1 um
-     - the floorplan from the first synthesis
+     - 105.41 x 69.12, 77.76 x 69.12, 311.9 x 150.1 um (first version)
+     - the outlines fixed at RTL freeze (Areas and outlines)
    * - wire delay
      - 40 ps per 100 um (setup), 25 (hold)
      - the first top placement

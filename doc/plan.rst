@@ -1126,35 +1126,45 @@ VDD and VSS staggered, each taken as a source on the M9 strap under a 16 um
 pad. The drops of the two levels add, and the specification's 3% static limit
 is therefore shared as 1% inside a partition and 2% in the top.
 
-.. list-table:: Power used for the IR drop (estimates)
+.. list-table:: Power, planned and from the workload run (estimates)
    :header-rows: 1
 
    * - Level
      - SRAMs
      - Clock
      - Logic
-     - Total
+     - Planned total
+     - Workload run at TT
    * - slice, each
      - 12 mW (6 x 2 mW)
      - 4 mW
      - 1 mW
      - 17 mW
+     - 41.3 mW
    * - multicast
      - 4 mW (2 x 2 mW)
      - 1.5 mW
      - 0.5 mW
      - 6 mW
+     - 12.3 mW
    * - top
      - none
      - 2 mW
      - 0.5 mW
      - 2.5 mW
+     - 181.6 mW for the whole block
 
 Each SRAM is taken as 2 mW (an estimate, since the model is typical only).
 Clock power assumes about 1.6 fF per flop for its clock pin and its share of
 the tree at 0.7 V, and logic power 10% activity. Together that is about 77 mW,
-two thirds of it in the SRAMs. Clock and logic power are replaced by the
-figures from the activity of bench run ``+test=workload``.
+two thirds of it in the SRAMs. The last column gives the power from the
+activity of bench run ``+test=workload`` on the final layouts: the fourth run
+of *Whole sign-off run of the routed slice*, the sixth run of *Whole sign-off
+run of the multicast partition* and the third run of *Whole sign-off run of
+the top*, which counts each partition at its own run's figure. Those runs
+still count each SRAM at 2 mW on its typical view, so their figures are
+estimates as well. They are more than twice the plan, and the IR drop checks
+use them.
 
 Cells
 -----
@@ -1224,7 +1234,8 @@ Estimates and their sources
        each routed level
    * - power
      - 77 mW
-     - power from the activity of bench run ``+test=workload``
+     - 181.6 mW from the activity of bench run ``+test=workload`` (Power),
+       itself an estimate because of the SRAMs
    * - spine nets
      - 220 at the busiest cut
      - global routing of the top

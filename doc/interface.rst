@@ -361,6 +361,13 @@ passes ``DEBT_LIMIT`` the slice holds the group. A walk over the 256 groups,
 one every four cycles, subtracts ``DEBT_REPAY[p]`` from each port's debt and
 releases the group once every debt is at or below ``DEBT_LIMIT``.
 
+A ``DEBT_LIMIT`` of 0x7FFF, the reset value, holds no group. The debts are
+still charged and repaid, but no hold is sent. A debt saturates at 32,767, and
+bytes charged above that are lost, so a group whose debt saturated is released
+before it has repaid them. Software that limits multicast by debt must
+therefore write ``DEBT_LIMIT`` before it sets ``CTRL.ENABLE``, to a value below
+32,767 less two of the largest multicast frames in use.
+
 Register ring
 -------------
 

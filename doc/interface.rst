@@ -137,9 +137,9 @@ An event moves when ``valid`` and ``ready`` are both 1 at a rising edge of
 
 Every event of one queue or group must use the lane given by the lowest bit of
 its id, bit 20 of ``enqN_data``. Even queues and groups use lane 0, and odd
-ones use lane 1. Events of one lane keep their order through the dispatch, the multicast
-FIFO and the partitions, so the lengths of a queue or group are decided in the
-order in which they were announced.
+ones use lane 1. Events of one lane keep their order through the dispatch, the
+multicast FIFO and the partitions, so the lengths of a queue or group are
+decided in the order in which they were announced.
 
 An event is malformed, and is dropped and counted in the top's ``DROP_COUNT``,
 when its reserved bits are not zero, its length is zero, a multicast id has a

@@ -110,9 +110,10 @@ FIFO. In the enqueue stage it writes the length into field ``(head +
 occupancy) mod 3`` of the queue word, under the write mask, and increments the
 occupancy in the same cycle. Occupancy (0 to 3) and head index (0 to 2) of
 each queue below ``QUEUES_PER_PORT`` are flops, 4 bits a queue (see the sizing
-above), and the three length fields form a ring that no decision rewrites. The write-back of a slot has priority on the write port.
-An enqueue that meets it waits one cycle and then uses the updated head and
-occupancy, which point to the same field. An event whose queue index is at or
+above), and the three length fields form a ring that no decision rewrites.
+The write-back of a slot has priority on the write port. An enqueue that meets
+it waits one cycle and then uses the updated head and occupancy, which point
+to the same field. An event whose queue index is at or
 above ``QUEUES_PER_PORT``, or whose queue already holds three frames, is
 dropped and counted.
 

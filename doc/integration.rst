@@ -306,8 +306,8 @@ its other registers.
      - FF
      - Source
    * - the reference of every ``clk`` budget, the mean arrival at the
-       registers that the run sees: the top's own in the runs of the top
-       alone, every register of the block in the flat run
+       registers that the run sees (the top's own in the runs of the top
+       alone, every register of the block in the flat run)
      - 429.4 alone, about 449 flat
      - 247.7 alone, about 251 flat
      - the plan (External ports)

@@ -986,9 +986,9 @@ at SS and 251 ps at FF. That figure follows from the means of each level's
 registers in its final layout stage and the trunk arrivals of *Flat timing,
 clock reports and the own checks*. The chip's clock tree must bring the
 neighbours' registers to that arrival, or their budgets shrink by the
-difference. The first
-version of this section counted the budgets from the clock pin, which no run
-ever timed, and which the decision outputs would miss by about 270 ps.
+difference. The first version of this section counted the budgets from the
+clock pin, which no run ever timed, and which the decision outputs would miss
+by about 270 ps.
 
 .. list-table:: External port budgets, flat slack of the layouts of 9eb1334 (setup at SS, hold at FF)
    :header-rows: 1

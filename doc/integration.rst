@@ -727,3 +727,10 @@ These items remain open for the layouts of 9eb1334.
 * The testbench's twelve runs take 35 to 48 s of processor time as measured
   on a shared machine, against the 40 s that the sign-off command asks for.
 * The ECO stage holds no edits, since no violation was left after routing.
+* Nothing in the RTL rejects a ``DEBT_LIMIT`` close to 32,767. With
+  ``DEBT_LIMIT`` at 32,766, ``DEBT_REPAY`` at 100 and frames of 16,383 bytes,
+  the third frame saturates the debt at 32,767, the hold is sent, and the next
+  walk visit releases the group, so it sends about two such frames per 1,024
+  cycles instead of 100 bytes. The interface specification (Accounting and
+  holds) asks software for a limit below 32,767 less three of the largest
+  frames. No test covers this case. It was found by reasoning over the RTL.

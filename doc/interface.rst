@@ -366,7 +366,9 @@ still charged and repaid, but no hold is sent. A debt saturates at 32,767, and
 bytes charged above that are lost, so a group whose debt saturated is released
 before it has repaid them. Software that limits multicast by debt must
 therefore write ``DEBT_LIMIT`` before it sets ``CTRL.ENABLE``, to a value below
-32,767 less two of the largest multicast frames in use.
+32,767 less three of the largest multicast frames in use (the frame that
+passes the limit and the two that can still be decided before the hold takes
+effect).
 
 Register ring
 -------------
@@ -764,6 +766,9 @@ The table gives the outcome wherever requests meet on one address or resource.
    * - a drop and a write of ``DROP_COUNT`` in the same cycle
      - the top's count restarts at the drops of that cycle, and a
        partition's count restarts at zero without them
+   * - a stall detected on a port and a write of 1 to its ``STALL_STATUS`` bit
+       in the same cycle
+     - the bit stays set, since the stall of that cycle is kept
    * - an accounting event and a walk visit on one group
      - handled in turn in the four-cycle schedule of the debt SRAM, and both
        are kept

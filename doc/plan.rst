@@ -343,13 +343,14 @@ behaves as a token bucket of depth ``DEBT_LIMIT`` that fills by
 ``DEBT_REPAY[p]`` bytes per 1,024 cycles. For example, ``DEBT_REPAY = 1,600``
 lets each group send about 10 Gb/s to that port in the long run. A hold takes
 effect in ``u_mcast`` about 12 cycles after the decision that passed the limit
-(an estimate). Until then at most the group's two windowed frames can still be
-decided, so no debt is lost to saturation while ``DEBT_LIMIT`` stays below
-32,767 less two of the largest frames in use, which the interface
-specification asks of software. A limit of 0x7FFF, the reset value, turns the
-holds off. Hold messages wait in a small FIFO and leave one per cycle. Each
-slice has one hold bit of the group in ``u_mcast``, and a group waits until
-every slice that held it has released it.
+(an estimate). Until then the group's two windowed frames can still be
+decided after the frame that passed the limit. No debt is lost to saturation
+while ``DEBT_LIMIT`` stays below 32,767 less three of the largest frames in
+use, which the interface specification asks of software. A limit of 0x7FFF,
+the reset value, turns the holds off. Holds are sent in phase 1 of the slot and
+releases in phase 3, so they never meet and one output register carries both.
+Each slice has one hold bit of the group in ``u_mcast``, and a group waits
+until every slice that held it has released it.
 
 Multicast partition
 -------------------

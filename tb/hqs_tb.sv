@@ -1227,18 +1227,52 @@ module hqs_tb;
     core_recover(ring_first ? "both resets, ring released first" : "both resets, core released first");
   endtask
 
+  // Queue words cleared by the sweep
+
+  // The last frame that each slice takes before a core reset goes to local
+  // port 1 queue 45, which takes nothing after the reset. The sweep clears
+  // the whole queue word, so it reads zero afterwards.
+  function automatic int cleared_queue(int s);
+    return (4 * s + 1) * 128 + 45;
+  endfunction
+
+  task automatic last_frames_before_reset();
+    for (int s = 0; s < 4; s++) manager.add_frame(cleared_queue(s), 1000 + 3333 * s);
+    drain(2000, "last frame of each slice before a core reset");
+  endtask
+
+  task automatic check_words_cleared();
+    access_t list[$];
+    for (int s = 0; s < 4; s++) begin
+      int h = slice_hop(s);
+      string what = $sformatf("slice %0d local port 1 queue 45 after a core reset, with its last frame before the reset", s);
+      list.push_back(item(h, 1, A_MEM_ADDR, {21'd0, 3'd1, 1'b0, 7'd45}, "MEM_ADDR", RING_ST_DONE_OK, 0, 0, 0, 0));
+      list.push_back(item(h, 1, A_MEM_CMD, 0, "queue word read", RING_ST_DONE_OK, 0, 0, 0, 0));
+      list.push_back(item(h, 2, A_MEM_LO, 0, {what, ", low word"}, RING_ST_DONE_OK, 1, 0));
+      list.push_back(item(h, 2, A_MEM_HI, 0, {what, ", high word"}, RING_ST_DONE_OK, 1, 0));
+    end
+    ring_rounds(list);
+    // MEM_DATA now holds the words read, so the next SRAM write sends both halves
+    for (int s = 0; s < 4; s++) begin
+      model.mem_lo[slice_hop(s)] = 32'hFFFF_FFFF;
+      model.mem_hi[slice_hop(s)] = 32'hFFFF_FFFF;
+    end
+  endtask
+
   // The first cycles after a core reset: credits returned on every port at
   // the edge at which the reset ends and the two after it, CTRL.ENABLE
   // written at once, and an event to queue 0 of every port and to group 0
   // waiting when the partitions end their sweeps. Each partition decides
   // nothing before its sweep ends and its first frame within 15 cycles of
-  // that, and every port still has FRAMER_DEPTH free entries.
+  // that, and every port still has FRAMER_DEPTH free entries. The queue
+  // word of each slice's last frame before the reset reads zero.
   task automatic core_reset_first_cycles();
     longint ends;
     longint first[5] = '{-1, -1, -1, -1, -1};
     longint prior[16];
     manager.stop_all_backlog();
     drain(20000, "traffic before a core reset");
+    last_frames_before_reset();
     @(negedge clk);
     core_pin(0);
     manager.paused = 1;
@@ -1270,6 +1304,7 @@ module hqs_tb;
         fail($sformatf("%s with events waiting decided nothing within 15 cycles of the end of its sweep (edge %0d after the reset)", name, 257));
     end
     drain(2000, "events waiting for the sweep");
+    check_words_cleared();
     manager.paused = 0;
     // Capacity of every framer: stuck framers take exactly FRAMER_DEPTH frames
     for (int p = 0; p < 16; p++) begin

@@ -1886,6 +1886,7 @@ module hqs_tb;
     rd_check(slice_hop(1), A_MEM_CMD, 0, "slice MEM_CMD after a write of one");
     rd_check(HOP_MCAST, A_MEM_CMD, 0, "multicast MEM_CMD after a write of one");
     sweep_onu_words();
+    sweep_onu_high_words();
 
     // Frames that reach no node, and commands that no node takes
     t = ring.send(ring.frame(6, 1, A_CTRL, 1));

@@ -579,6 +579,108 @@
     ops.stream(list);
   endtask
 
+  // ONU words 32 to 63 of local port 3 in slice 1 serve no queue at 64
+  // queues per port, but the ring writes and reads them like the others. Each
+  // pair of words takes one of the 16 profiles through MEM_CMD, and all 32 are
+  // read back once the last is written: the profile, the TAT in whole cycles,
+  // nothing above bit 33, and TATs rising in the order of the writes, since a
+  // write sets the TAT to the present time and no decision touches these words.
+  // The requests go to one hop back to back, each with the idle cycles that
+  // its access needs, so every one must be accepted.
+  // A write without a fetch, or a read with one
+  typedef struct {
+    int addr;
+    bit [31:0] data;
+    bit fetch;
+  } word_access_t;
+
+  task automatic onu_word_stream(int h, word_access_t list[$], output bit [31:0] results[$]);
+    int request[$];
+    int fetch[$];
+    // The ONU words written here hold the slice's ONU checks until the stream ends
+    model.onu_hold[hop_slice(h)] = 1;
+    foreach (list[i]) begin
+      request.push_back(ring.send(ring.frame(h, list[i].fetch ? 2 : 1, list[i].addr, list[i].data)));
+      ring.idle(list[i].addr == A_MEM_CMD ? 5 : 3);
+      fetch.push_back(list[i].fetch ? ring.send(ring.frame(h, 3, 0, 0)) : -1);
+    end
+    results.delete();
+    foreach (list[i]) begin
+      bit [63:0] r;
+      bit lost;
+      ring.collect(request[i], r, lost);
+      if (lost || ring.status_of(r) != RING_ST_ACCEPTED) begin
+        fail($sformatf("bench: ONU word stream to hop %0d, request to %03h answered %02h", h, list[i].addr, lost ? 8'h00 : ring.status_of(r)));
+        return;
+      end
+      ops.ring_accepted++;
+      if (!list[i].fetch) begin
+        model.cfg_written(h, list[i].addr, list[i].data);
+        continue;
+      end
+      ring.collect(fetch[i], r, lost);
+      while (!lost && ring.status_of(r) == RING_ST_PENDING) begin
+        int t = ring.send(ring.frame(h, 3, 0, 0));
+        ring.collect(t, r, lost);
+      end
+      if (lost || ring.status_of(r) != RING_ST_DONE_OK) begin
+        fail($sformatf("ONU word stream to hop %0d: read of %03h ended with %02h", h, list[i].addr, lost ? 8'h00 : ring.status_of(r)));
+        return;
+      end
+      results.push_back(ring.data_of(r));
+    end
+    model.onu_hold[hop_slice(h)] = 0;
+    model.onu_reset_slice(hop_slice(h));
+  endtask
+
+  function automatic word_access_t word_access(int addr, bit [31:0] data, bit fetch = 0);
+    word_access_t a;
+    a.addr = addr;
+    a.data = data;
+    a.fetch = fetch;
+    return a;
+  endfunction
+
+  task automatic sweep_onu_high_words();
+    int s = 1;
+    int lp = 3;
+    int h = slice_hop(s);
+    word_access_t list[$];
+    bit [31:0] results[$];
+    bit [21:0] last_tat = 0;
+    for (int k = 0; k < 32; k++) begin
+      bit [3:0] profile = 4'(k / 2);
+      if (k % 2 == 0) list.push_back(word_access(A_MEM_LO, {profile[1:0], 30'd0}));
+      if (k % 8 == 0) list.push_back(word_access(A_MEM_HI, {30'd0, profile[3:2]}));
+      list.push_back(word_access(A_MEM_ADDR, {21'd0, 3'd4, 8'(64 * lp + 32 + k)}));
+      list.push_back(word_access(A_MEM_CMD, 1));
+    end
+    onu_word_stream(h, list, results);
+    list.delete();
+    for (int k = 0; k < 32; k++) begin
+      list.push_back(word_access(A_MEM_ADDR, {21'd0, 3'd4, 8'(64 * lp + 32 + k)}));
+      list.push_back(word_access(A_MEM_CMD, 0));
+      list.push_back(word_access(A_MEM_LO, 0, 1));
+      list.push_back(word_access(A_MEM_HI, 0, 1));
+    end
+    onu_word_stream(h, list, results);
+    if (results.size() != 64) return;
+    for (int k = 0; k < 32; k++) begin
+      bit [3:0] profile = 4'(k / 2);
+      bit [31:0] lo = results[2 * k];
+      bit [31:0] hi = results[2 * k + 1];
+      string what = $sformatf("slice %0d ONU word %0d (local port %0d, ONU %0d) read back", s, 64 * lp + 32 + k, lp, 32 + k);
+      if (lo[31:30] != profile[1:0] || lo[7:0] != 0 || hi != {30'd0, profile[3:2]})
+        fail($sformatf("%s as %08h_%08h, expected profile %0d, the TAT in whole cycles and nothing above bit 33", what, hi, lo, profile));
+      if (k > 0 && lo[29:8] <= last_tat)
+        fail($sformatf("%s with TAT at cycle %0d, not after the %0d of the word written before it", what, lo[29:8], last_tat));
+      last_tat = lo[29:8];
+    end
+    // MEM_DATA now holds the last word read, so the next SRAM write sends both halves
+    model.mem_lo[h] = 32'hFFFF_FFFF;
+    model.mem_hi[h] = 32'hFFFF_FFFF;
+  endtask
+
   // Register reads in rounds: a request to every hop that still has reads,
   // then a fetch to each, so that the ring carries two frames per read
   task automatic sweep_reads(access_t list[$]);

@@ -672,8 +672,8 @@
       string what = $sformatf("slice %0d ONU word %0d (local port %0d, ONU %0d) read back", s, 64 * lp + 32 + k, lp, 32 + k);
       if (lo[31:30] != profile[1:0] || lo[7:0] != 0 || hi != {30'd0, profile[3:2]})
         fail($sformatf("%s as %08h_%08h, expected profile %0d, the TAT in whole cycles and nothing above bit 33", what, hi, lo, profile));
-      if (k > 0 && lo[29:8] <= last_tat)
-        fail($sformatf("%s with TAT at cycle %0d, not after the %0d of the word written before it", what, lo[29:8], last_tat));
+      if (lo[29:8] <= last_tat)
+        fail($sformatf("%s with TAT at cycle %0d, not after %0d (the word written before it, or the sweep's zero)", what, lo[29:8], last_tat));
       last_tat = lo[29:8];
     end
     // MEM_DATA now holds the last word read, so the next SRAM write sends both halves

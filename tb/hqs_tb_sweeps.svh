@@ -579,14 +579,8 @@
     ops.stream(list);
   endtask
 
-  // ONU words 32 to 63 of local port 3 in slice 1 serve no queue at 64
-  // queues per port, but the ring writes and reads them like the others. Each
-  // pair of words takes one of the 16 profiles through MEM_CMD, and all 32 are
-  // read back once the last is written: the profile, the TAT in whole cycles,
-  // nothing above bit 33, and TATs rising in the order of the writes, since a
-  // write sets the TAT to the present time and no decision touches these words.
-  // The requests go to one hop back to back, each with the idle cycles that
-  // its access needs, so every one must be accepted.
+  // ONU words beyond the queue range
+
   // A write without a fetch, or a read with one
   typedef struct {
     int addr;
@@ -594,6 +588,8 @@
     bit fetch;
   } word_access_t;
 
+  // The requests go to one hop back to back, each with the idle cycles that
+  // its access needs, so every one must be accepted
   task automatic onu_word_stream(int h, word_access_t list[$], output bit [31:0] results[$]);
     int request[$];
     int fetch[$];
@@ -641,6 +637,12 @@
     return a;
   endfunction
 
+  // ONU words 32 to 63 of local port 3 in slice 1 serve no queue at 64
+  // queues per port, but the ring writes and reads them like the others. Each
+  // pair of words takes one of the 16 profiles through MEM_CMD, and all 32 are
+  // read back once the last is written: the profile, the TAT in whole cycles,
+  // nothing above bit 33, and TATs rising in the order of the writes, since a
+  // write sets the TAT to the present time and no decision touches these words.
   task automatic sweep_onu_high_words();
     int s = 1;
     int lp = 3;

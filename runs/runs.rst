@@ -298,3 +298,36 @@ in the last column.
      - 3,085 cells only
      - 24,135
      - :doc:`signoff_top`
+   * - 6f5b0ff, ``make signoff`` from a fresh clone (third run)
+     - ``hqs_slice``
+     - SIGNOFF PASS
+     - +41.0
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - 4,093 cells only
+     - 28,137
+     - :doc:`fresh_clone`
+   * - 6f5b0ff, ``make signoff`` from a fresh clone (third run)
+     - ``hqs_mcast``
+     - SIGNOFF PASS
+     - +143.5
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 2,275 cells only
+     - 16,078
+     - :doc:`fresh_clone`
+   * - 6f5b0ff, ``make signoff`` from a fresh clone (third run)
+     - ``hqs_top``
+     - SIGNOFF PASS
+     - +26.0
+     - 0
+     - +12.0
+     - 1
+     - 0 (126 of 630 windows)
+     - 3,085 cells only
+     - 24,135
+     - :doc:`fresh_clone`

@@ -40,7 +40,7 @@ tree with the same testbench (counts from its ``mutants.csv``). The draw is the 
 expression's own text. The multicast partition's whole run of c96412c passed
 with 28 and 16 (``runs/signoff_mcast.rst``).
 
-The survivors left are in ``signoff/pending`` with their reasons. Most of them
+At 5445421 the survivors were listed with their reasons. Most of them
 change nothing that the specification lets a testbench see: a queue's head
 field reset to another slot of its window ring, which only rotates the ring;
 a dequeue of an empty queue, which the pipeline never issues; the queue SRAM
@@ -106,3 +106,36 @@ Survivors at 5100ad1:
    * - ``hqs_top``
      - the reset value of slice 2's quarter pulse
      - a pulse 2^20 cycles from reset, beyond the runs' length
+
+At 6f5b0ff
+----------
+
+The bench of 6f5b0ff adds two checks: the queue word of each slice's last
+frame before a core reset reads zero after the sweep (``resets``), and ONU
+words 32 to 63 of one port are written and read back through the ring
+(``regs``). The first catches slice mutant 98 (the enqueue's length write
+kept valid after it lands), which survived at 5100ad1. The whole sign-off
+runs of ``make signoff`` in the third fresh clone of 6f5b0ff
+(*make signoff from a fresh clone*) give:
+
+.. list-table:: Mutants caught at 6f5b0ff, all modules (bar 26 of 30) and control logic (bar 14 of 20)
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``hqs_slice``
+     - 26
+     - 15
+   * - ``hqs_mcast``
+     - 28
+     - 16
+   * - ``hqs_top``
+     - 27
+     - 20
+
+Each survivor of these runs has a verdict in the *Testbench plan*, section
+*Surviving mutants*: the test that catches it where one does, or the reason,
+traced through the RTL, why no run at the pins can see it. One of them, the
+reset value of slice 2's quarter pulse at the top, is caught only by
+``make check-age-wrap``, which the mutant check does not run.

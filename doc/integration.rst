@@ -712,11 +712,12 @@ from the whole sign-off runs of the same layouts.
 Open items
 ----------
 
-These items remain open for the layouts of 9eb1334.
+Release 1.0 is commit 6f5b0ff. ``make signoff`` and ``make handoff`` from a
+fresh clone of it reached the verdicts and figures of the signed-off layouts
+of 9eb1334, and a first run of the same kind, on c66b94d, rebuilt those
+layouts bit for bit (*make signoff from a fresh clone*). These items remain
+open in it.
 
-* Release 1.0 is not declared. The release runs of the sign-off command pass
-  at every level (*Release runs*). The release still needs ``make signoff``
-  and ``make handoff`` from a clean checkout to reach the same verdicts.
 * The power and IR figures rest on the SRAMs' typical views at 2 mW each and
   on the plan's bump grid (40 um, VDD and VSS staggered), not on a package's
   bump map. They are estimates.
@@ -724,8 +725,13 @@ These items remain open for the layouts of 9eb1334.
   hold inside ``u_slice2`` (+8.8 ps at FF, flat).
 * The clock gates of the slice keep their late subtrees (about 7 ps after the
   mean of the registers), and the skew of the slice is 48.7 ps of its 80 ps.
-* The testbench's twelve runs take 35 to 48 s of processor time as measured
-  on a shared machine, against the 40 s that the sign-off command asks for.
+* The testbench's twelve runs took 30.2 to 33.3 s of processor time in the
+  sign-off runs of the third fresh clone, on an idle machine, and 38.6 to
+  44.1 s in the two earlier runs on a loaded one, against the 40 s that the
+  sign-off command asks for.
+* The header comment of the slice's queue state module speaks of 512 queues,
+  where 256 are built (64 a port). Changing it would start a new build of
+  every level, so it stays until the next release.
 * The ECO stage holds no edits, since no violation was left after routing.
 * Nothing in the RTL rejects a ``DEBT_LIMIT`` close to 32,767. With
   ``DEBT_LIMIT`` at 32,766, ``DEBT_REPAY`` at 100 and frames of 16,383 bytes,

@@ -46,6 +46,62 @@ whole runs that the top's levels check reads stay as they were.
    PASS  record       17 of 17 items passed
    SIGNOFF PASS hqs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Every level passes its release bars on the signed-off layouts. What release
-1.0 still needs is the run of ``make signoff`` and ``make handoff`` from a
-fresh clone with an empty build folder, to the same verdicts and figures.
+Every level passed its release bars on the signed-off layouts, with the
+bench of ba5fa1c.
+
+Release runs of 6f5b0ff
+-----------------------
+
+The bench of 6f5b0ff adds two checks to that of ba5fa1c. The release runs
+were made again, one level at a time, on the layouts that the third
+``make signoff`` from a fresh clone built (*make signoff from a fresh clone*),
+in that clone, each into ``build/signoff/LEVEL.release``. A dry run of
+``.ci/run`` shared the machine with the first two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+     - Mutants caught, all / control
+     - Bench processor time (s)
+   * - ``hqs_slice``
+     - SIGNOFF PASS (release)
+     - 29 passed, the lock and record checks among them (17 of 17)
+     - 26 / 15
+     - 44.8
+   * - ``hqs_mcast``
+     - SIGNOFF PASS (release)
+     - 29 passed, the lock and record checks among them (17 of 17)
+     - 28 / 16
+     - 44.5
+   * - ``hqs_top``
+     - SIGNOFF PASS (release)
+     - 30 passed, the lock, levels, die area goal and record checks (17 of
+       17) among them; DRC on 126 of the die's 630 windows
+     - 27 / 20
+     - 41.9
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1535 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hqs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ...
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hqs_mcast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ...
+   PASS  drc          3 of 3 items passed, 4360 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hqs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 passes its release bars at every level. The bench took 44.5
+and 44.8 s of processor time in the partitions' runs, with the dry run of CI
+beside them, and 41.9 s in the top's run, beside its own DRC and mutant
+checks, against 30.2 to 33.3 s in the whole runs of the same clone. The
+release bars passed either way, and the time stays an open item in the
+README.

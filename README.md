@@ -16,34 +16,44 @@ What is seen at the pins and in the registers is specified in
 
 ## State
 
-Figures come from the layouts of commit 9eb1334 (RTL of a5a9229): the slice
-built on 634b1cd, the multicast partition on 4fa27e9 and the top on 9eb1334,
-every level at the outline fixed at RTL freeze (`runs/outline_rebuild.rst`).
+**Release 1.0** is the design, constraints, flow and testbench of commit
+6f5b0ff. Later commits add only records and documents.
 
-**Sign-off.** Every level passes a whole run of the sign-off command with
-`--record`, one level at a time on these layouts: `hqs_slice` (SIGNOFF PASS,
-28 checks, commit 1e8f938), `hqs_mcast` (SIGNOFF PASS, 28 checks, 3fa6e12) and
-`hqs_top` with the partitions hardened (SIGNOFF PASS, 29 checks with the
-levels check and the die area goal, 90c2ec3); see `runs/signoff_slice.rst`,
-`runs/signoff_mcast.rst` and `runs/signoff_top.rst`. Flat timing across the
-hierarchy, the clock reports and every own check pass on the same layouts
-(`runs/hierarchy.rst`). `make handoff` writes the views, the reports and a
-manifest (`doc/integration.rst` has the chip team's notes).
+**Signed off.** `make signoff` ran from a fresh clone of 6f5b0ff with an empty
+build folder, on a machine that had built nothing before
+(`runs/fresh_clone.rst`, third run, 1 h 58 min). It built every level to GDS
+and gave SIGNOFF PASS at `hqs_slice` (28 checks, the lock check among them),
+`hqs_mcast` (28 checks) and `hqs_top` with the partitions hardened (29 checks,
+with the levels check and the die area goal). Every own check passed, and
+`make handoff` wrote its 64 files with their manifest. A first run of the same
+kind, on c66b94d, rebuilt the signed-off layouts of 9eb1334 bit for bit, and
+every run since gave the same figures. Every level is at the outline fixed at
+RTL freeze (`runs/outline_rebuild.rst`). The release runs of the sign-off
+command (`--release`) pass at every level on the layouts of the third run,
+with the bench of 6f5b0ff (`runs/release.rst`). Flat timing across the
+hierarchy and the clock reports are in `runs/hierarchy.rst`, and the chip
+team's notes in `doc/integration.rst`.
 
 The review of the two architecture changes made after the plan's reviews found
 two faults in the slice's ONU shaper, which were fixed in the RTL, and nine
 faults of the documents, which now state each rule (`doc/design_review.rst`,
-rows D1 to D11). The release runs of the sign-off command pass at every
-level on these layouts (`runs/release.rst`). Release 1.0 is not declared yet,
-because `make signoff` and `make handoff` have not yet run from a fresh clone
-to the same verdicts.
+rows D1 to D11).
 
-Open: `signoff/pending` is empty. The runs above were made one by one on the
-layouts that `make` builds; `make signoff` has not yet run end to end from a
-clean checkout on them. The testbench's
-twelve runs take 35 to 48 s of processor time as measured here, against the
-40 s that the sign-off command asks for (it notes this and goes on). The DRC
-check of the top samples 126 of its 630 windows.
+**Open.** `signoff/pending` is empty. These items stay open:
+
+- The testbench's twelve runs took 30.2 to 33.3 s of processor time in the
+  whole runs of the third run of `runs/fresh_clone.rst`, but 38.6 to 44.8 s
+  in the other fresh-clone and release runs, on a machine shared with other
+  runs, against the 40 s that the sign-off command asks for. The bench has no
+  margin on a loaded machine.
+- The DRC check of the top samples 126 of its 630 windows.
+- Nothing in the RTL rejects a `DEBT_LIMIT` close to 32,767, where a saturated
+  debt releases a group early. The interface asks software for a lower limit
+  (`doc/integration.rst`, Open items).
+- Mutant survivors are answered in `tb/plan.rst`. One of them (the reset value
+  of the quarter pulse) is caught only by `make check-age-wrap`, which the
+  mutant check does not run.
+- Power and IR drop rest on typical-only SRAM views and are estimates.
 
 ## Targets
 
@@ -55,12 +65,12 @@ check of the top samples 126 of its 630 windows.
 | Decisions per slice | at least 400 M/s | 400 M/s | bench `+test=workload` | met |
 | Enqueue at the west pins to decision at the east pins | at most 15 cycles | 12 cycles, unicast and multicast | bench `+test=latency` | met |
 | Multicast decisions while groups are backlogged | one per four cycles | 500 in 500 slots | bench `+test=multicast` | met |
-| Size | about 118,000 cells and 26 SRAMs | 152,761 cells after routing, 26 SRAMs | `make check-cells-hqs_top` on 9eb1334 | 29% over the estimate, `doc/plan.rst` |
+| Size | about 118,000 cells and 26 SRAMs | 152,761 cells after routing, 26 SRAMs | `make signoff` on 6f5b0ff (`make check-cells-hqs_top`) | 29% over the estimate, `doc/plan.rst` |
 | Outline at RTL freeze | goal of the limits, within 1% | slice 123.552 x 78.84 um, multicast 70.416 x 78.84 um, top 341.712 x 170.64 um | whole sign-off runs | met |
-| Utilization at RTL freeze | 54% slice, 52% multicast | 53.9%, 51.7% placed | `make check-util-LEVEL` on 9eb1334 | met, within 0.7 and 0.9 points |
+| Utilization at RTL freeze | 54% slice, 52% multicast | 53.9%, 51.7% placed | `make signoff` on 6f5b0ff (`make check-util-LEVEL`) | met, within 0.7 and 0.9 points |
 | Channels between partitions | at most 12 um | 11.664 um | `make check-channels` | met |
-| Insertion delay, top clock pin to every flop and SRAM of each slice | at most 600 ps | 460.7 ps at SS | `make check-clock-hqs_top` on 9eb1334 | met |
-| Skew | 80 ps in a partition, 100 ps across the hierarchy | 48.7 ps in a slice, 43.1 ps in the multicast partition, 60.8 ps across the hierarchy at SS; `ring_clk` 8.6 ps | `make check-clock-hqs_top` on 9eb1334 | met |
+| Insertion delay, top clock pin to every flop and SRAM of each slice | at most 600 ps | 460.7 ps at SS | `make signoff` on 6f5b0ff (`make check-clock-hqs_top`) | met |
+| Skew | 80 ps in a partition, 100 ps across the hierarchy | 48.7 ps in a slice, 43.1 ps in the multicast partition, 60.8 ps across the hierarchy at SS; `ring_clk` 8.6 ps | `make signoff` on 6f5b0ff (`make check-clock-hqs_top`) | met |
 | Hold-repair cells | under 10% of cell area | 1.86% slice, 0.66% multicast, 1.63% top | `make check-cells-hqs_top` | met |
 | SLVT cells | at most 32% | 3.5% of the design (13.5% top, 1.8% slice, 0.0% multicast) | `make check-cells-hqs_top` | met |
 | Static IR drop | 1% partition, 2% top | top 1.00% VDD and 1.16% VSS from its 68 bumps; slice 0.58%, multicast 0.19% (estimates: SRAMs at 2 mW) | whole sign-off runs, `runs/ir_bumps.rst` | met |
@@ -68,9 +78,10 @@ check of the top samples 126 of its 630 windows.
 | Reset | no unknown control output | 14 outputs known after reset | `make check-xreset` | met |
 | ONU time wrap | no unshaped ONU blocked at a quarter boundary | 32 ONUs written at the boundary, all decided | `make check-age-wrap` | met |
 | Coverage | 90% of lines and branches | lines and branches: top (the whole RTL) 99.1% and 98.3%, slice 98.8% and 98.3%, multicast 99.6% and 99.5% | whole sign-off runs | met |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 27 and 20, slice 26 and 14, multicast 28 and 16 | `runs/mutants.rst`, whole sign-off runs | met |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 27 and 20, slice 26 and 15, multicast 28 and 16 | `make signoff` on 6f5b0ff, `runs/mutants.rst` | met |
+| Bench run time | the twelve runs under 40 s of processor time together (the sign-off command's rule) | 30.2 s slice, 33.3 s multicast, 33.2 s top | `make signoff` on 6f5b0ff, idle machine | open: met on an idle machine only, 38.6 to 44.8 s on a loaded one (`runs/release.rst`) |
 
-The architects accept 64 to 128 queues per port. At 128 the design placed
+The specification accepts 64 to 128 queues per port. At 128 the design placed
 205,524 cells, at 64 it placed 137,806, so 64 is built (`runs/sizing.rst`),
 and each port serves 32 ONUs (`doc/interface.rst`).
 
@@ -117,10 +128,10 @@ sign-off run of the constraints on every level, and
 `scripts/check_floorplan.tcl`, which holds the placed slice to its floorplan
 and scan settings and is also run on the bad inputs in
 `tests/cases/floorplan/`. The last dry run of `.ci/run` on a fresh clone with
-an empty HOME (commit c096896, `CI_JOBS=6` while release runs shared the
-machine) passed all 28 steps in 2,254 s, about 38 minutes; the three levels'
-sources steps with their mutant checks took 27 minutes of it, side by side.
-An earlier dry run (b66b5dc, `CI_JOBS=9`) took 1,865 s.
+an empty HOME and no variable but PATH set (commit 8e060d8, whose design,
+flow and tests are those of 6f5b0ff, `CI_JOBS=6` while release runs shared
+the machine) passed all 28 steps in 2,274 s, about 38 minutes. A dry run of
+6f5b0ff on the earlier machine took 2,123 s.
 
 The chip team's notes (block, pins, clocking, power, budgets, resets, scan and
 the limits of this release) are in `doc/integration.rst`.

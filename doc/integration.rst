@@ -726,9 +726,10 @@ open in it.
 * The clock gates of the slice keep their late subtrees (about 7 ps after the
   mean of the registers), and the skew of the slice is 48.7 ps of its 80 ps.
 * The testbench's twelve runs took 30.2 to 33.3 s of processor time in the
-  sign-off runs of the third fresh clone, on an idle machine, and 38.6 to
-  44.1 s in the two earlier runs on a loaded one, against the 40 s that the
-  sign-off command asks for.
+  whole sign-off runs of the third fresh clone, and 38.6 to 44.8 s in the
+  other fresh-clone runs and the release runs, which shared the machine with
+  other runs, against the 40 s that the sign-off command asks for (*Release
+  runs*).
 * The header comment of the slice's queue state module speaks of 512 queues,
   where 256 are built (64 a port). Changing it would start a new build of
   every level, so it stays until the next release.

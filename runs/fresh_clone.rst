@@ -44,8 +44,9 @@ First run
 The layouts took 8 minutes (synthesis of the three levels, then the slice and
 the multicast partition side by side, then the top), the sign-off runs 23, 16
 and 65 minutes (55 of them the top's DRC), and the checks and the hand-off
-7 minutes, 2 hours in all. There was no ``../shared/lock`` beside this clone,
-so the lock check was not applicable in this run. It passes in the second.
+7 minutes, 2 hours in all. No copy of the locked limits stood beside this
+clone, so the lock check was not applicable in this run. It passes in the
+second and third.
 
 .. code-block:: text
 

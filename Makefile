@@ -41,7 +41,7 @@ VIEWS_hqs_top := $(foreach block,$(PARTITIONS),$(ABSTRACT_$(block)))
 # Targets: STAGE-LEVEL for one level's checkpoint, STAGE for every level
 STAGE_FILES := synth:1_synth.v floorplan:2_1_floorplan.odb pdn:2_2_pdn.odb scan:2_floorplan.odb \
   global:3_1_global.odb stitch:3_2_stitch.odb place:3_place.odb cts:4_cts.odb grt:5_1_grt.odb \
-  route:5_route.odb final:6_final.odb gds:6_final.gds views:abstract/views.done eco:eco/7_eco.odb \
+  route:5_route.odb final:6_final.odb gds:6_final.gds views:abstract/views.done \
   picture:reports/3_place.png picture-final:reports/6_final.png equiv:eq_place/pass equiv-synth:eq_synth/pass
 $(foreach level,$(LEVELS),$(foreach entry,$(STAGE_FILES),\
   $(eval $(word 1,$(subst :, ,$(entry)))-$(level): $(B)/$(level)/$(word 2,$(subst :, ,$(entry))))))
@@ -72,7 +72,6 @@ route: $(addprefix route-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
 gds: $(addprefix gds-,$(LEVELS))
 views: $(addprefix views-,$(PARTITIONS))
-eco: $(addprefix eco-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
 picture: $(addprefix picture-,$(LEVELS)) $(addprefix picture-final-,$(LEVELS))
 
@@ -184,41 +183,37 @@ $(foreach block,$(PARTITIONS),$(eval $(ABSTRACT_$(block)): $(B)/$(block)/abstrac
 # check-clock-LEVEL. The flat timing reports go to build/handoff/flat, and MANIFEST.txt lists every
 # file with its sum, the commit and the target that made it.
 HANDOFF := $(B)/handoff
+# The layouts of the release: release 1.1, the ECO in build/eco
+R := $(B)/eco
 
 # The checks run inside the recipes, so that make -j starts them only on the finished layouts.
 handoff: $(addprefix handoff-,$(LEVELS))
-	$(MAKE) --no-print-directory check-flat
+	$(MAKE) --no-print-directory check-flat CHECK_ROOT=$(R)
 	rm -rf $(HANDOFF)/flat && mkdir -p $(HANDOFF)/flat
-	cp $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(mode).$(corner).log)) $(HANDOFF)/flat/
+	cp $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(R)/checks/flat/$(mode).$(corner).log)) $(HANDOFF)/flat/
 	python3 scripts/handoff_manifest.py $(HANDOFF)
 
 # A view made from an earlier layout than the routed one stops the hand-off: the views stage recorded
 # the sums of the database and parasitics that it read, and they must still match.
-views_current = grep -E '^[0-9a-f]{64} ' $(B)/$*/stamps/views.sum | sha256sum --check --quiet
+views_current = grep -E '^[0-9a-f]{64} ' $(R)/$*/stamps/views.sum | sha256sum --check --quiet
 
 clock_reports = $(foreach clock,$(CHECK_CLOCKS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
-  $(CHECKS)/clock/$*.$(clock).$(mode).$(corner).log)))
+  $(R)/checks/clock/$*.$(clock).$(mode).$(corner).log)))
 
-$(addprefix handoff-,$(LEVELS)): handoff-%: $(B)/%/6_final.gds $(B)/%/abstract/views.done
+$(addprefix handoff-,$(LEVELS)): handoff-%: $(R)/%/6_final.gds $(R)/%/abstract/views.done
 	@$(views_current)
-	$(MAKE) --no-print-directory check-clock-$*
+	$(MAKE) --no-print-directory check-clock-$* CHECK_ROOT=$(R)
 	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*/clock
-	cp $(B)/$*/6_final.gds $(HANDOFF)/$*/$*.gds
-	cp $(B)/$*/6_final.v $(HANDOFF)/$*/$*.v
-	cp $(B)/$*/abstract/$*.lef $(foreach corner,$(CORNERS),$(B)/$*/abstract/$*_$(corner).lib) $(HANDOFF)/$*/
-	$(foreach corner,$(CORNERS),cp $(B)/$*/6_final.$(corner).spef $(HANDOFF)/$*/$*.$(corner).spef &&) true
+	cp $(R)/$*/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(R)/$*/6_final.v $(HANDOFF)/$*/$*.v
+	cp $(R)/$*/abstract/$*.lef $(foreach corner,$(CORNERS),$(R)/$*/abstract/$*_$(corner).lib) $(HANDOFF)/$*/
+	$(foreach corner,$(CORNERS),cp $(R)/$*/6_final.$(corner).spef $(HANDOFF)/$*/$*.$(corner).spef &&) true
 	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF)/$*/
 	cp $(clock_reports) $(HANDOFF)/$*/clock/
-	$(call run,pin_map,env LEVEL=$* OUT=$(HANDOFF)/$*/$*.pins.rst openroad -no_init -no_splash -exit scripts/pin_map.tcl)
+	$(call run,pin_map,env LEVEL=$* BUILD_ROOT=$(R) OUT=$(HANDOFF)/$*/$*.pins.rst openroad -no_init -no_splash -exit scripts/pin_map.tcl)
 
-# ECO on the routed database, into build/LEVEL/eco/
-$(B)/%/stamps/eco.sum: $(B)/%/6_final.odb FORCE
-	@$(call hash,$< $(foreach corner,$(CORNERS),$(B)/$*/6_final.$(corner).spef) $(wildcard eco/$*.tcl) \
-	  flow/eco.tcl $(TIMING_COMMON) $(FLOW_COMMON),$(PNR_VERSION))
-
-$(B)/%/eco/7_eco.odb: $(B)/%/stamps/eco.sum
-	@mkdir -p $(@D)
-	$(call layout,7_eco,flow/eco.tcl)
+# Release 1.1, an ECO on these layouts
+include eco/eco.mk
 
 # Equivalence: the RTL against the synthesized netlist, and that against the placed one
 $(B)/%/stamps/eq_synth.sum: $(B)/%/1_synth.v FORCE
@@ -256,6 +251,6 @@ signoff: gds views eco
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_ROOT=$(R) CHECK_SRC=$(ECO_SRC) UTIL_ROOT=$(B) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

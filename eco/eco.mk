@@ -40,7 +40,7 @@ $(ECO_RTL_hqs_slice) $(ECO_SRC)/tb/hqs_tb.sv: $(ECO_SRC)/applied ;
 
 # The base: release 1.0's routed levels, as the flow rebuilt them
 eco-base: $(foreach level,$(LEVELS),$(B)/$(level)/6_final.def $(B)/$(level)/6_final.v)
-	@cd $(B) && sha256sum --check --quiet $(CURDIR)/$(ECO_BASE_SUMS) || \
+	@cd $(B) && sha256sum --check --quiet $(abspath $(ECO_BASE_SUMS)) || \
 	  { echo "eco: the routed layouts in $(B) are not those of release 1.0 ($(ECO_BASE_SUMS)); the ECO needs them as its start"; exit 1; }
 	@echo "eco: the base matches release 1.0"
 

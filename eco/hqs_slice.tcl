@@ -140,35 +140,44 @@ dict for {name net} $loosened {
 puts $eco_log "nets with changed pins: [dict size $loosened], of which removed: $emptied"
 
 # Placement beside the logic
-# Each new cell starts at the mean of the placed pins that it connects to, new cells after the
-# cells they connect to, and the detailed placement of the repair moves it to free sites.
-set pending $new_insts
-for {set round 0} {$round < 20 && [llength $pending] > 0} {incr round} {
-  set later {}
-  foreach inst $pending {
+# Each new cell is drawn to the mean of the pins that it connects to, standing cells fixed and new
+# cells where the previous round put them, until the new cones settle between their registers and
+# the SRAM. The detailed placement then moves them to free sites, most of them those that the removed
+# gates left. Nets of more than 16 pins pull nothing, so that a register with a wide fanout does not
+# gather the cones around itself.
+set core [$block getCoreArea]
+set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set position [dict create]
+foreach inst $new_insts { dict set position [$inst getName] $centre }
+for {set pass 0} {$pass < 40} {incr pass} {
+  foreach inst $new_insts {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} continue
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
-        if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
-        lassign [$other_inst getLocation] x y
+        if {$other_inst eq $inst} continue
+        set other_name [$other_inst getName]
+        if {[dict exists $position $other_name]} {
+          lassign [dict get $position $other_name] x y
+        } elseif {[$other_inst getPlacementStatus] ne "NONE"} {
+          lassign [$other_inst getLocation] x y
+        } else {
+          continue
+        }
         lappend xs $x
         lappend ys $y
       }
     }
-    if {[llength $xs] == 0} {
-      lappend later $inst
-      continue
-    }
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    if {[llength $xs] == 0} continue
+    dict set position [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                                            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
   }
-  set pending $later
 }
-if {[llength $pending] > 0} { error "eco: [llength $pending] new cells have no placed neighbour" }
+foreach inst $new_insts {
+  $inst setLocation {*}[dict get $position [$inst getName]]
+  $inst setPlacementStatus PLACED
+}
 close $eco_log

@@ -190,4 +190,6 @@ check-cases: $(CHECK_CELLS)
 	$(call expect,flat_slow,FLAT FAIL hqs_top: func at SS$(comma) setup WNS -,$(call case_timing,part_slow.v,top.v,check_flat))
 	$(call expect,pins_good,PINMAP PASS,$(call case_pins,good))
 	$(call expect,pins_off_edge,PINMAP FAIL hqs_top: 1 of 6 signal pins off every edge,$(call case_pins,off_edge))
+	$(call expect,eco_base_other,the ECO needs them as its start,$(MAKE) --no-print-directory eco-base \
+	  ECO_BASE_SUMS=$(CASES)/eco/other_base.sha256)
 	@echo "CASES PASS: every check failed on its bad inputs and passed on its good ones"

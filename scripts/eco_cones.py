@@ -332,13 +332,16 @@ def main():
             nets[net] = reusable[signature]
             reused.add(nets[net])
         else:
+            # A cell with two outputs (a full adder) is copied once, with each output that the cones use
             nets[net] = args.prefix + net.replace("[", "_").replace("]", "_").strip("_")
             cell = args.prefix + name.strip("_")
-            connections = {}
-            cells[cell] = (new.cells[name], connections)
-            connections[pin] = nets[net]
-            for input_pin, input_net in new.inputs_of(name):
-                connections[input_pin] = place_net(input_net)
+            if cell in cells:
+                cells[cell][1][pin] = nets[net]
+            else:
+                connections = {pin: nets[net]}
+                cells[cell] = (new.cells[name], connections)
+                for input_pin, input_net in new.inputs_of(name):
+                    connections[input_pin] = place_net(input_net)
         return nets[net]
 
     endpoint_nets = []

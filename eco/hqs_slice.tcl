@@ -1,8 +1,9 @@
 # Release 1.1: multicast debt in units of 4 bytes
 # The new cones come from scripts/eco_cones.py, which compares the netlists synthesized from the RTL
-# of release 1.0 and of the patched RTL, and names each changed register or macro input with the
-# routed net that must now drive it. Its gates are added where no net of the routed layout already
-# carries their function.
+# of release 1.0 and of the patched RTL, and names each changed register or macro input with the net
+# that must now drive it. Every gate of a changed cone is added, down to the registers, SRAM outputs
+# and ports that it reads. Routed nets that seemed to carry a gate's function were not taken: random
+# values could not tell a carry chain's rare difference, and the equivalence check found four.
 
 source $::env(ECO_CONES)
 set block [ord::get_db_block]

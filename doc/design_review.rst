@@ -6,7 +6,8 @@ it. Each row of the table below is a case that broke the plan, with its fix
 and the test or run that covers it. Rows R1 to R12 come from the first review
 and rows C1 to C6 from the second, and the plan now carries each fix. The run
 records hold the results. A third review, of the architecture changes made
-after these two, follows the table (rows D1 to D11).
+after these two, follows the table (rows D1 to D11), and a fourth, of the debt
+unit of release 1.1, ends the page (rows E1 to E9).
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +327,105 @@ ports). Counted from the pin, the decision outputs would miss by about
 270 ps in the layouts of 665975c, because their registers are clocked at about
 430 ps. The plan (External ports) and the integration notes (Clocking) now
 state this convention and what it asks of the clock tree of the chip.
+
+Review of the debt unit (release 1.1)
+-------------------------------------
+
+Release 1.1 counts the multicast debt in units of 4 bytes (plan, Accounting
+and debt). The change was reviewed in the same way as the plan, independently
+of the design work, from the specification, the plan and the changed debt
+module alone. The review worked the cases that the change touches by hand and
+in a short simulation of the debt module by itself: limits of 0, 1, 32,766 and
+32,767, frames of 1 to 5 and of 16,383 bytes, a limit or a repayment written
+in traffic, a core reset in traffic and the sweep after it, a hold and a
+release in one walk visit, repayments larger than the debt and below 4, the
+largest frame at every member of a group whose debts sit just under the limit,
+and the width of every intermediate value. It found the arithmetic and the
+widths right in every case. Rows E1 to E9 are its findings. None needed a change
+of the RTL: E1 and E2 are behaviours that release 1.0 shares, which the
+interface now states, and the others were faults of the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - E1
+     - A write of ``DEBT_REPAY[p]`` lands between the read and the write of a
+       walk visit. The release test uses the value registered at the read and
+       the repayment the new one. With a held group at 12,000 units, a write
+       from 32,767 to 0 released the group with its debt above the limit, and
+       a write from 0 to 32,767 repaid the debt but released the group a walk
+       later.
+     - minor
+     - The interface states the outcome among the requests that meet: the
+       group can be released one visit early or late. Registering the
+       repayment with the threshold would add 52 flops to the routed slice,
+       for a case that only a write in traffic reaches.
+     - none. The bench does not judge debts while a setting write is in
+       flight.
+   * - E2
+     - After ``DEBT_LIMIT`` was lowered from 0x7FFF to 4,000 with a port's
+       debt at 12,288 units, an event that charged only another port held
+       the group. The specification spoke of a member's debt.
+     - minor
+     - The interface states that the accounting of an event holds the group
+       when any of its four debts is above the limit.
+     - none needed
+   * - E3
+     - The bound of three frames past the limit rested on the two-frame
+       window and an estimate of the hold loop, and the slice alone takes
+       4 to 7 cycles from the event to the hold, by the frame's phase.
+     - document
+     - The plan derives the bound from the hold latency and states that the
+       15 bits hold six of the largest frames past the limit (32,767 units).
+     - BENCHCHECK
+   * - E4
+     - "The debt is never below the bytes decided less the repayments" fails
+       where ``DEBT_REPAY`` is not a multiple of 4 (7 repays 4 bytes a
+       visit), and contradicts the ceiling.
+     - document
+     - The interface defines the debt in bytes as the charges rounded up,
+       less 4 bytes for each unit repaid, below the ceiling.
+     - none needed
+   * - E5
+     - "Below 0x7FFF no debt can reach its ceiling" is false after the limit
+       is lowered from 0x7FFF, when debts may already sit at the ceiling.
+     - document
+     - The bound is stated for a limit that has stayed below 0x7FFF since
+       every debt was last at or below it.
+     - none needed
+   * - E6
+     - Writing 0x7FFF does not release a held group. With ``DEBT_REPAY``
+       below 4 a held group stays held until a core reset.
+     - document
+     - Both are stated.
+     - none needed
+   * - E7
+     - The specification gave neither the walk order and start, nor that
+       accounting comes before the walk in a frame, nor the latency of a hold
+       or a release in the slice, so releases could only be judged within a
+       walk.
+     - document
+     - The interface gives the frame from the end of the sweep, the walk
+       from group 0 upwards, and the latencies of 4 to 7 cycles for a hold
+       and 2 for a release.
+     - none needed
+   * - E8
+     - An accounting event that arrives during the sweep is dropped, and
+       neither the debt nor the port shaper is charged.
+     - document
+     - The interface states it, and that ``u_mcast`` decides nothing before
+       the sweeps end, so no event can arrive then.
+     - bench run ``+test=resets`` (``review_enqueue_in_sweep``)
+   * - E9
+     - The plan said holds are sent in phase 1 "of the slot" and that the
+       debt frame is aligned to the cycle counter. The frame is counted from
+       the end of the sweep.
+     - document
+     - Corrected in the plan.
+     - none needed

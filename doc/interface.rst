@@ -356,19 +356,48 @@ Accounting and holds
 Every multicast decision is sent back to all four slices as an accounting
 event ``{group, the slice's four bits of E, length}``, at least four cycles
 apart. A slice subtracts the length from the port shaper of each member port
-and adds it to that group and port's debt (15 bits, saturating). When a debt
-passes ``DEBT_LIMIT`` the slice holds the group. A walk over the 256 groups,
-one every four cycles, subtracts ``DEBT_REPAY[p]`` from each port's debt and
-releases the group once every debt is at or below ``DEBT_LIMIT``.
+and adds it to that group and port's debt. When a debt passes ``DEBT_LIMIT``
+the slice holds the group. A walk over the 256 groups, one every four cycles,
+subtracts ``DEBT_REPAY[p]`` from each port's debt and releases the group once
+every debt is at or below ``DEBT_LIMIT``.
 
-A ``DEBT_LIMIT`` of 0x7FFF, the reset value, holds no group. The debts are
-still charged and repaid, but no hold is sent. A debt saturates at 32,767, and
-bytes charged above that are lost, so a group whose debt saturated is released
-before it has repaid them. Software that limits multicast by debt must
-therefore write ``DEBT_LIMIT`` before it sets ``CTRL.ENABLE``, to a value below
-32,767 less three of the largest multicast frames in use (the frame that
-passes the limit and the two that can still be decided before the hold takes
-effect).
+Debts count units of 4 bytes in 15 bits. A frame of ``L`` bytes adds
+``ceil(L / 4)`` units to the debt of each member port, and a walk visit
+subtracts ``floor(DEBT_REPAY[p] / 4)`` units, stopping at zero. For example, a
+16,383-byte frame adds 4,096 units, a 5-byte frame adds 2, and a
+``DEBT_REPAY`` of 100 takes off 25 units a visit. A ``DEBT_REPAY[p]`` of 1 to 3
+repays nothing, like 0. Each of the group's debts, taken as 4 bytes a unit, is
+compared with ``DEBT_LIMIT``. The accounting of an event holds the group when
+any of its four debts is above the limit after the charge, and a walk visit
+releases a held group when all four are at or below it after the repayment.
+Below the ceiling, the debt in bytes is the bytes charged, each frame rounded
+up to a multiple of 4, less 4 bytes for each unit repaid. A 1-byte frame
+therefore counts as 4 bytes, and two 16,383-byte frames pass a limit of
+32,766. Limits that differ only in their two lowest bits hold at the same
+debt, so 32,764 to 32,766 all hold above 8,191 units.
+
+Each slice runs a four-cycle frame from the end of its sweep after a core
+reset: the accounting read and write of the oldest event come first, then the
+read and write of the group at the walk pointer. The walk starts at group 0
+and visits the groups in ascending order, each once per 1,024 cycles. A hold
+leaves the slice 4 to 7 cycles after its accounting event arrives, depending
+on the frame's phase, and a release 2 cycles after its visit's read. An
+accounting event that arrives while the sweep runs is dropped, with neither
+the debt nor the port shaper charged. Since ``u_mcast`` decides nothing before
+the sweeps end, no event can arrive then.
+
+A ``DEBT_LIMIT`` of 0x7FFF, the reset value, sends no hold. The debts are
+still charged and repaid. Writing 0x7FFF does not release a group that is
+held, which is released by the walk once every debt is at or below 32,767
+bytes, and with a ``DEBT_REPAY`` below 4 it stays held until a core reset. A
+debt stops at its ceiling of 32,767 units (131,068 bytes). While
+``DEBT_LIMIT`` has stayed below 0x7FFF since every debt was last at or below
+it, a debt passes the limit by at most the frames decided before the hold
+takes effect, and the 15 bits hold the largest limit and six of the largest
+frames past it (8,191 + 6 x 4,096 = 32,767 units). With holds off a debt can
+reach the ceiling, so a limit written in traffic may find debts that
+understate what was decided while holds were off. Software that limits
+multicast by debt should write ``DEBT_LIMIT`` before it sets ``CTRL.ENABLE``.
 
 Register ring
 -------------
@@ -653,7 +682,7 @@ the configured field of the word, which is one of these:
    * - ONU word (per ONU)
      - 29:0 ``TAT``; 33:30 profile
    * - debt word (per group, in each slice)
-     - 15 bits per local port at 15p; 60 held
+     - 15 bits per local port at 15p, in units of 4 bytes; 60 held
    * - group word (per group)
      - 16:0 deficit; 18:17 quantum class; 32:19 next length
    * - member word (per group)
@@ -759,6 +788,11 @@ The table gives the outcome wherever requests meet on one address or resource.
    * - ring write to a configuration register while traffic runs
      - takes effect at the next decision that reads it, and no decision is
        lost
+   * - a write of ``DEBT_REPAY[p]`` that takes effect between the read and
+       the write of a walk visit
+     - that visit's release test uses the old value and its repayment the
+       new one, so the group can be released one visit early or one visit
+       late
    * - ring ``MEM_CMD`` while traffic runs
      - takes one slot, which shows as one missing decision of that partition
    * - a second ring request while one is in flight

@@ -293,13 +293,13 @@ SRAM of its port, and enqueues use any write port that is free.
        ports free for enqueues
      - write for ``m-2``
 
-The debt SRAM has one port, and its accesses follow a four-cycle frame aligned
-to the cycle counter modulo 4.
+The debt SRAM has one port, and its accesses follow a four-cycle frame counted
+from the end of the sweep after a core reset.
 
 .. list-table:: Debt SRAM frame
    :header-rows: 1
 
-   * - Cycle mod 4
+   * - Phase
      - Access
      - Work
    * - 0
@@ -330,9 +330,30 @@ SRAM, whose frame takes one event per four cycles.
 
 The accounting write subtracts the length from the port shaper of each member
 port and adds it to the debt of that group and port. Debts are 15 bits per
-port, saturating at 32,767, with a held bit in the same word. When a debt
-passes ``DEBT_LIMIT`` and the group is not yet held, the slice sets the held
-bit and sends a hold for the group to ``u_mcast`` through the top.
+port in units of 4 bytes, with a held bit in the same 64-bit word, which
+leaves three bits free. When a debt passes ``DEBT_LIMIT`` and the group is not
+yet held, the slice sets the held bit and sends a hold for the group to
+``u_mcast`` through the top.
+
+The unit follows from the word. A debt must hold the largest limit and the
+frames that can pass it before the hold takes effect. The hold leaves the
+slice 4 to 7 cycles after the accounting event, by the frame's phase, and
+reaches ``u_mcast`` about 12 cycles after the decision that passed the limit
+(an estimate). With multicast decisions at least four cycles apart, that is
+the frame that passes the limit and the two in the group's window, 32,766 + 3
+x 16,383 = 81,915 bytes. That needs 17 bits in bytes, and four ports of 17
+bits and the held bit do not fit in 64. In units of 4 bytes the same debt is
+8,191 + 3 x 4,096 = 20,479 units, and 15 bits hold six of the largest frames
+past the limit (8,191 + 6 x 4,096 = 32,767), which leaves room for a hold that
+takes 12 cycles longer than the estimate. A charge is rounded up and a repayment down, so that no byte
+decided is lost from a debt. The limit needs no rounding: a whole number of
+units is above ``DEBT_LIMIT`` bytes exactly when it is above
+``floor(DEBT_LIMIT / 4)`` units, so the thresholds are taken in units from
+bits 14:2 of ``DEBT_LIMIT`` and ``DEBT_REPAY[p]``. The charge ``ceil(L / 4)``
+is the length plus 3, shifted by two bits, and it is formed twice, once for
+the hold threshold and once for the debt written back, each from a register.
+Release 1.0 counted bytes and saturated at 32,767, so that with a limit close
+to 32,767 a group was released before it had repaid what it had sent.
 
 Debt is repaid by a walk. In the walk half of each frame the slice visits the
 group at its walk pointer, and each group is visited once per 1,024 cycles. The
@@ -340,14 +361,12 @@ visit subtracts ``DEBT_REPAY[p]`` from the debt of each port ``p``, stopping at
 zero, and when the group is held and every debt is at or below ``DEBT_LIMIT``
 it clears the held bit and sends a release. A group's debt at a port therefore
 behaves as a token bucket of depth ``DEBT_LIMIT`` that fills by
-``DEBT_REPAY[p]`` bytes per 1,024 cycles. For example, ``DEBT_REPAY = 1,600``
+``DEBT_REPAY[p]`` bytes, rounded down to a multiple of 4, per 1,024 cycles. For example, ``DEBT_REPAY = 1,600``
 lets each group send about 10 Gb/s to that port in the long run. A hold takes
 effect in ``u_mcast`` about 12 cycles after the decision that passed the limit
 (an estimate). Until then the group's two windowed frames can still be
-decided after the frame that passed the limit. No debt is lost to saturation
-while ``DEBT_LIMIT`` stays below 32,767 less three of the largest frames in
-use, which the interface specification asks of software. A limit of 0x7FFF,
-the reset value, turns the holds off. Holds are sent in phase 1 of the slot and
+decided after the frame that passed the limit. A limit of 0x7FFF, the reset
+value, turns the holds off. Holds are sent in phase 1 of the frame and
 releases in phase 3, so they never meet and one output register carries both.
 Each slice has one hold bit of the group in ``u_mcast``, and a group waits
 until every slice that held it has released it.

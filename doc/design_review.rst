@@ -383,7 +383,9 @@ interface now states, and the others were faults of the documents.
      - document
      - The plan derives the bound from the hold latency and states that the
        15 bits hold six of the largest frames past the limit (32,767 units).
-     - BENCHCHECK
+     - bench run ``+test=lanes``: a group backlogged with 16,383-byte frames
+       takes at most five, and groups on every port whose debts sit at the
+       limit stay held
    * - E4
      - "The debt is never below the bytes decided less the repayments" fails
        where ``DEBT_REPAY`` is not a multiple of 4 (7 repays 4 bytes a

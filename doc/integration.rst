@@ -709,35 +709,59 @@ slice of 634b1cd and the multicast partition of 4fa27e9, and the figures of
 each partition timed alone come from those layouts. Power and IR drop come
 from the whole sign-off runs of the same layouts.
 
+Release 1.1
+-----------
+
+Release 1.1 counts each slice's multicast debt in units of 4 bytes, so that
+no byte decided is lost from a debt for any ``DEBT_LIMIT``, ``DEBT_REPAY`` or
+frame length (interface specification, Accounting and holds). Release 1.0
+counted bytes in 15 bits and saturated at 32,767, so with a limit near the
+top a held group was released before it had repaid what it sent. The fix
+changes one module of the slice and was made as an ECO on release 1.0's
+routed layouts (*ECO of release 1.1*): the slice gained 696 cells of new
+arithmetic and the repair's 45 buffers and lost 646 gates of the old, with
+its ports, pins, outline, clock tree and every standing cell in place, and the
+top and the multicast partition are release 1.0's. The RTL and testbench of
+release 1.1 are those of release 1.0 with ``eco/release_1_1.patch`` applied
+(``make eco-src``), and the hand-off views come from the ECO layouts in
+``build/eco``.
+
+For the chip the pins, the outline, the clock tree and the budgets are
+unchanged. Software sees the new rounding: a frame is charged its length
+rounded up to a multiple of 4, ``DEBT_REPAY`` is repaid in whole units of 4
+bytes (1 to 3 repay nothing), and ``DEBT_LIMIT`` values that differ only in
+their two lowest bits hold at the same debt.
+
 Open items
 ----------
 
 Release 1.0 is commit 6f5b0ff. ``make signoff`` and ``make handoff`` from a
 fresh clone of it reached the verdicts and figures of the signed-off layouts
 of 9eb1334, and a first run of the same kind, on c66b94d, rebuilt those
-layouts bit for bit (*make signoff from a fresh clone*). These items remain
-open in it.
+layouts bit for bit (*make signoff from a fresh clone*). Release 1.1 is the
+ECO on those layouts. These items remain open in it.
 
 * The power and IR figures rest on the SRAMs' typical views at 2 mW each and
   on the plan's bump grid (40 um, VDD and VSS staggered), not on a package's
   bump map. They are estimates.
-* The tightest margins are the credit inputs' setup (+15.8 ps at SS) and the
-  hold inside ``u_slice2`` (+8.8 ps at FF, flat).
+* The tightest margins are the credit inputs' setup (+16.4 ps at SS, flat)
+  and the hold inside ``u_slice0`` and ``u_slice2`` (+8.9 ps at FF, flat), in
+  the ECO layouts.
 * The clock gates of the slice keep their late subtrees (about 7 ps after the
   mean of the registers), and the skew of the slice is 48.7 ps of its 80 ps.
-* The testbench's twelve runs took 30.2 to 33.3 s of processor time in the
-  whole sign-off runs of the third fresh clone, and 38.6 to 44.8 s in the
-  other fresh-clone runs and the release runs, which shared the machine with
-  other runs, against the 40 s that the sign-off command asks for (*Release
-  runs*).
-* The header comment of the slice's queue state module speaks of 512 queues,
-  where 256 are built (64 a port). Changing it would start a new build of
-  every level, so it stays until the next release.
-* The ECO stage holds no edits, since no violation was left after routing.
-* Nothing in the RTL rejects a ``DEBT_LIMIT`` close to 32,767. With
-  ``DEBT_LIMIT`` at 32,766, ``DEBT_REPAY`` at 100 and frames of 16,383 bytes,
-  the third frame saturates the debt at 32,767, the hold is sent, and the next
-  walk visit releases the group, so it sends about two such frames per 1,024
-  cycles instead of 100 bytes. The interface specification (Accounting and
-  holds) asks software for a limit below 32,767 less three of the largest
-  frames. No test covers this case. It was found by reasoning over the RTL.
+* The testbench's twelve runs take about as long as the 40 s that the
+  sign-off command asks for, and more on a shared machine (*Release runs*).
+  On the idle machine, three rounds of each gave 38.1 to 45.3 s of processor
+  time for release 1.0's bench and RTL and 42.9 to 49.5 s for release 1.1's,
+  a difference within the spread between rounds. Their instruction counts
+  differ by 0.005% (``tb/plan.rst``, Run time).
+* A write of ``DEBT_REPAY[p]`` that meets a walk visit can release the group
+  one visit early or late (review row E1). The interface states it, and the
+  bench does not judge debts while such a write is in flight.
+* The reset value of the quarter pulse of slice 2 (top mutant 29) is caught
+  only by ``make check-age-wrap``, which the mutant check does not run. Three
+  quarters of the time wrap take about 325 s of simulation, eight times the
+  bench's limit (``tb/plan.rst``, Surviving mutants).
+* The ECO's cone comparison calls an endpoint unchanged where both netlists
+  agree on 16,384 biased random values. The sign-off command's equivalence
+  check, against the synthesized patched RTL, is what proves the result.

@@ -252,5 +252,6 @@ signoff: gds views eco
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks CHECK_ROOT=$(R) CHECK_SRC=$(ECO_SRC) UTIL_ROOT=$(B) || status=1; \
+	$(MAKE) --no-print-directory eco-top-unchanged || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

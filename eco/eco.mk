@@ -16,7 +16,7 @@ ECO_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 ECO_LIBS := $(foreach group,AO OA INVBUF SIMPLE,$(foreach vt,RVT LVT SLVT,\
   $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz))))
 
-.PHONY: eco eco-src eco-base eco-hqs_slice eco-hqs_top eco-views eco-frozen
+.PHONY: eco eco-src eco-base eco-hqs_slice eco-hqs_top eco-views eco-frozen eco-top-unchanged
 
 eco: $(ECO)/hqs_slice/6_final.gds $(ECO)/hqs_top/6_final.gds $(ECO)/hqs_slice/abstract/views.done \
   $(ECO)/hqs_top/abstract/views.done
@@ -122,3 +122,10 @@ eco-frozen: $(ECO)/hqs_slice/6_final.odb
 	  --moved $(ECO)/hqs_slice/reports/7_eco_moved.txt --start build/hqs_slice/6_final.def \
 	  --reason "the multicast debt counts units of 4 bytes: the gates of the old debt arithmetic are removed, and cells that the timing repair widened were moved to free sites beside their places" \
 	  --output eco/hqs_slice.frozen.toml
+
+# The top's ECO changes nothing: its DEF and netlist keep release 1.0's sums.
+ECO_TOP_SUMS ?= $(ECO_BASE_SUMS)
+eco-top-unchanged: $(ECO)/hqs_top/6_final.def $(ECO)/hqs_top/6_final.v
+	@grep ' hqs_top/' $(ECO_TOP_SUMS) | (cd $(ECO) && sha256sum --check --quiet) || \
+	  { echo "eco: the top's ECO layout differs from release 1.0's"; exit 1; }
+	@echo "eco: the top's ECO layout is release 1.0's, byte for byte"

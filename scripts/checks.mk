@@ -192,6 +192,6 @@ check-cases: $(CHECK_CELLS)
 	$(call expect,pins_off_edge,PINMAP FAIL hqs_top: 1 of 6 signal pins off every edge,$(call case_pins,off_edge))
 	$(call expect,eco_base_other,the ECO needs them as its start,$(MAKE) --no-print-directory eco-base \
 	  ECO_BASE_SUMS=$(CASES)/eco/other_base.sha256)
-	$(call expect,eco_top_other,the top's ECO layout differs,$(MAKE) --no-print-directory eco-top-unchanged \
+	$(call expect,eco_top_other,ECO layout differs from release 1.0,$(MAKE) --no-print-directory eco-top-unchanged \
 	  ECO_TOP_SUMS=$(CASES)/eco/other_top.sha256)
 	@echo "CASES PASS: every check failed on its bad inputs and passed on its good ones"

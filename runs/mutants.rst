@@ -139,3 +139,34 @@ Each survivor of these runs has a verdict in the *Testbench plan*, section
 traced through the RTL, why no run at the pins can see it. One of them, the
 reset value of slice 2's quarter pulse at the top, is caught only by
 ``make check-age-wrap``, which the mutant check does not run.
+
+At release 1.1
+--------------
+
+Release 1.1 (*ECO of release 1.1*) changes the slice's debt module and adds
+the debt checks of ``lanes`` to the bench. The whole sign-off runs of the
+release 1.1 sources on the ECO layouts give:
+
+.. list-table:: Mutants caught in release 1.1, all modules (bar 26 of 30) and control logic (bar 14 of 20)
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``hqs_slice``
+     - 27
+     - 15
+   * - ``hqs_mcast``
+     - 28
+     - 16
+   * - ``hqs_top``
+     - 27
+     - 20
+
+The draw follows the RTL, so it changed where the debt module changed, and the
+numbers of release 1.0's mutants do not carry over. The slice's survivors are
+16, 18 and 23 over all modules and 94, 97, 100, 101 and 103 in control logic,
+the same changes as release 1.0's survivors of those numbers, each with its
+verdict in the *Testbench plan*. Every mutant drawn in the debt module is
+caught by ``lanes`` (mutants 1 and 26 over all modules, 105 in control logic),
+so the change brought no new survivor.

@@ -331,3 +331,36 @@ in the last column.
      - 3,085 cells only
      - 24,135
      - :doc:`fresh_clone`
+   * - b827230, ECO of release 1.1 on the layouts of 6f5b0ff
+     - ``hqs_slice``
+     - SIGNOFF PASS, ``[frozen]`` kept
+     - +48.2
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 4,097 cells only
+     - 28,239
+     - :doc:`eco`
+   * - b827230, release 1.1 (the layout of 6f5b0ff, bench of release 1.1)
+     - ``hqs_mcast``
+     - SIGNOFF PASS
+     - +143.5
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 2,274 cells only
+     - 16,078
+     - :doc:`eco`
+   * - b827230, release 1.1 (the layout of 6f5b0ff with the ECO slice views)
+     - ``hqs_top``
+     - SIGNOFF PASS
+     - +26.0
+     - 0
+     - +12.0
+     - 1
+     - 0 (126 of 630 windows)
+     - 3,085 cells only
+     - 24,135
+     - :doc:`eco`

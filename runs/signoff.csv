@@ -16,19 +16,19 @@ hqs_mcast,timed_endpoints,11266
 hqs_mcast,wire_length_um,104013
 hqs_slice,bench_enq_to_decision_cycles,12
 hqs_slice,bench_slice_decision_rate_mps,400
-hqs_slice,cell_area_um2,4092.8
+hqs_slice,cell_area_um2,4096.78
 hqs_slice,core_area_um2,9523.42
 hqs_slice,die_area_um2,9740.84
 hqs_slice,excepted_endpoints,352
 hqs_slice,exceptions,14
-hqs_slice,hold_slack_ns,0.017296
+hqs_slice,hold_slack_ns,0.014443
 hqs_slice,max_delays_ns,1.25
 hqs_slice,period_ns,1.25
-hqs_slice,power_mw,41.2558
-hqs_slice,setup_slack_ns,0.041023
-hqs_slice,synth_cells,25239
-hqs_slice,timed_endpoints,21240
-hqs_slice,wire_length_um,166575
+hqs_slice,power_mw,41.2757
+hqs_slice,setup_slack_ns,0.048224
+hqs_slice,synth_cells,25273
+hqs_slice,timed_endpoints,21224
+hqs_slice,wire_length_um,170716
 hqs_top,bench_enq_to_decision_cycles,12
 hqs_top,bench_slice_decision_rate_mps,400
 hqs_top,cell_area_um2,3085.11
@@ -39,7 +39,7 @@ hqs_top,exceptions,14
 hqs_top,hold_slack_ns,0.012004
 hqs_top,max_delays_ns,1.25
 hqs_top,period_ns,1.25
-hqs_top,power_mw,181.64
+hqs_top,power_mw,181.72
 hqs_top,setup_slack_ns,0.025953
 hqs_top,synth_cells,15743
 hqs_top,timed_endpoints,12198

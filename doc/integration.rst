@@ -26,8 +26,9 @@ PASTORALE-HQS*).
      - signals on M1 to M7, supplies up to M9
      - the top's sign-off configuration
    * - cells after routing
-     - 152,761 cells and 26 SRAMs (28,137 in each slice, 16,078 in the
-       multicast partition, 24,135 in the top)
+     - 153,169 cells and 26 SRAMs in release 1.1 (28,239 in each slice,
+       16,078 in the multicast partition, 24,135 in the top), 152,761 in
+       release 1.0 (28,137 in each slice)
      - ``make check-cells-hqs_top``
    * - clocks
      - ``clk`` 800 MHz, ``ring_clk`` 100 MHz, asynchronous to each other

@@ -16,31 +16,32 @@ What is seen at the pins and in the registers is specified in
 
 ## State
 
-**Release 1.1** is release 1.0 with one functional fix, made as an ECO on
-release 1.0's routed layouts: each slice now counts its multicast debt in
-units of 4 bytes. Release 1.0 counted bytes in 15 bits and saturated at
-32,767, so with `DEBT_LIMIT` near the top a held group was released before it
-had repaid what it had sent, and no limit that software could write bounded
-multicast by debt when frames were long. The RTL and testbench of release 1.1
-are `rtl/` and `tb/` with `eco/release_1_1.patch` applied (`make eco-src`, in
-`build/eco/src/`), since the RTL and scripts of release 1.0 stay as they are
-so that make rebuilds its layouts. `make eco` checks that `build/LEVEL/` holds
-release 1.0's routed layouts (`eco/release_1_0.sha256`), synthesizes the
-patched slice, copies its 188 changed cones (696 cells) into the routed slice
-and removes the 646 gates they replace, repairs and routes only what changed,
-and re-times the top against the new slice views, which needed no change
-(`runs/eco.rst`). The layouts of release 1.1 are in `build/eco/`, and the
-hand-off is made from them. The review of the change is in
-`doc/design_review.rst` (rows E1 to E9).
+**Release 1.1** is commit 46148ed (design, constraints, flow, ECO and tests;
+later commits add only records and documents). It is release 1.0 with one
+functional fix, made as an ECO on release 1.0's routed layouts: each slice now
+counts its multicast debt in units of 4 bytes. Release 1.0 counted bytes in 15
+bits and saturated at 32,767, so with `DEBT_LIMIT` near the top a held group
+was released before it had repaid what it had sent, and no limit that software
+could write bounded multicast by debt when frames were long. The RTL and
+testbench of release 1.1 are `rtl/` and `tb/` with `eco/release_1_1.patch`
+applied (`make eco-src`, in `build/eco/src/`), since the RTL and scripts of
+release 1.0 stay as they are so that make rebuilds its layouts. `make eco`
+checks that `build/LEVEL/` holds release 1.0's routed layouts
+(`eco/release_1_0.sha256`), synthesizes the patched slice, copies its 188
+changed cones (696 cells) into the routed slice and removes the 646 gates they
+replace, repairs and routes only what changed, and re-times the top against
+the new slice views, which needed no change (`runs/eco.rst`). The layouts of
+release 1.1 are in `build/eco/`, and the hand-off is made from them. The
+review of the change is in `doc/design_review.rst` (rows E1 to E9).
 
 **Signed off on the ECO layouts.** Whole sign-off runs of release 1.1, one
-level at a time with `--record`, on the ECO layouts of b827230 in this working
-tree: SIGNOFF PASS at `hqs_slice` (29 checks, with the frozen check against
-release 1.0's layout and the lock check), `hqs_mcast` (28 checks) and
-`hqs_top` with the partitions hardened (29 checks, with the levels check and
-the die area goal). The new bench checks fail on release 1.0's RTL and pass
-on release 1.1's (`tb/plan.rst`, Debt in 4-byte units). Every own check passes
-on `build/eco` (`make checks`, `make eco-top-unchanged`, and
+level at a time with `--record`, on the ECO layouts that `make eco` built with
+the scripts of b827230: SIGNOFF PASS at `hqs_slice` (29 checks, with the
+frozen check against release 1.0's layout and the lock check), `hqs_mcast` (28
+checks) and `hqs_top` with the partitions hardened (29 checks, with the levels
+check and the die area goal). The new bench checks fail on release 1.0's RTL
+and pass on release 1.1's (`tb/plan.rst`, Debt in 4-byte units). Every own
+check passes on `build/eco` (`make checks`, `make eco-top-unchanged`, and
 `make check-cases` with the two cases of the ECO). The release runs of release
 1.1 are recorded in `runs/release.rst`.
 
@@ -57,8 +58,9 @@ release 1.0. Flat timing across the hierarchy and the clock reports of release
 **Open.** `signoff/pending` is empty. These items stay open:
 
 - `make signoff` of release 1.1 from a fresh clone with an empty build folder
-  has not been run. The sign-off runs above are on the ECO layouts built in
-  this working tree from a base whose sums match release 1.0's.
+  has not been run. The sign-off runs above are on ECO layouts built from a
+  base whose sums match release 1.0's, in a build folder that had built the
+  earlier ECO attempts too.
 - The testbench's twelve runs take about the 40 s of processor time that the
   sign-off command asks for: on the idle machine 38.1 to 45.3 s for release
   1.0 and 42.9 to 49.5 s for release 1.1 over three rounds each, a difference

@@ -105,3 +105,55 @@ beside them, and 41.9 s in the top's run, beside its own DRC and mutant
 checks, against 30.2 to 33.3 s in the whole runs of the same clone. The
 release bars passed either way, and the time stays an open item in the
 README.
+
+Release runs of release 1.1
+---------------------------
+
+The release runs of release 1.1 ran one level at a time on the ECO layouts of
+b827230 (*ECO of release 1.1*), after the whole runs with
+``--record`` that renewed ``runs/signoff.csv``, each into
+``build/signoff/LEVEL.release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+     - Bench time (s)
+   * - ``hqs_slice``
+     - SIGNOFF PASS (release)
+     - 30 passed, the frozen, lock and record checks among them (record
+       17 of 17)
+     - 48
+   * - ``hqs_mcast``
+     - SIGNOFF PASS (release)
+     - 29 passed, the lock and record checks among them (record 17 of 17)
+     - 41
+   * - ``hqs_top``
+     - SIGNOFF PASS (release)
+     - 30 passed, the levels, die area goal and record checks among them
+       (record 17 of 17); DRC on 126 of the die's 630 windows
+     - 41
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 204 s
+   PASS  mutants      2 of 2 items passed, 1359 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hqs_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   ...
+   PASS  mutants      2 of 2 items passed, 997 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hqs_mcast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ...
+   PASS  drc          3 of 3 items passed, 3388 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hqs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.1 passes its release bars at every level on the ECO layouts, with
+the frozen check at the slice. The bench took 41 to 48 s of processor time in
+these runs, beside the runs' own checks, and the sign-off command noted it
+over 40 s without failing it.

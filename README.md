@@ -42,9 +42,10 @@ checks) and `hqs_top` with the partitions hardened (29 checks, with the levels
 check and the die area goal). The new bench checks fail on release 1.0's RTL
 and pass on release 1.1's (`tb/plan.rst`, Debt in 4-byte units). Every own
 check passes on `build/eco` (`make checks`, `make eco-top-unchanged`, and
-`make check-cases` with the two cases of the ECO). The release runs (`--release`) pass at every level on the same layouts: 30
-checks at the slice, 29 at the multicast partition and 30 at the top, the
-record check among them (`runs/release.rst`).
+`make check-cases` with the two cases of the ECO). The release runs
+(`--release`) pass at every level on the same layouts: 30 checks at the slice,
+29 at the multicast partition and 30 at the top, the record check among them
+(`runs/release.rst`).
 
 **Release 1.0** is the design, constraints, flow and testbench of commit
 6f5b0ff. `make signoff` ran from a fresh clone of it with an empty build

@@ -740,7 +740,9 @@ Release 1.0 is commit 6f5b0ff. ``make signoff`` and ``make handoff`` from a
 fresh clone of it reached the verdicts and figures of the signed-off layouts
 of 9eb1334, and a first run of the same kind, on c66b94d, rebuilt those
 layouts bit for bit (*make signoff from a fresh clone*). Release 1.1 is the
-ECO on those layouts. These items remain open in it.
+ECO on those layouts, and ``make signoff`` from a fresh clone of b171adc
+rebuilt its layouts bit for bit with the same verdicts and figures (*make
+signoff from a fresh clone*, Release 1.1). These items remain open in it.
 
 * The power and IR figures rest on the SRAMs' typical views at 2 mW each and
   on the plan's bump grid (40 um, VDD and VSS staggered), not on a package's

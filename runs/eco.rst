@@ -308,5 +308,6 @@ patched RTL. The record runs renewed the slice's figures in
 ``runs/signoff.csv`` (cell area 4,096.78 um2, setup +48.2 ps, hold +14.4 ps,
 wire length 170,716 um, 25,273 synthesized cells) and the top's power.
 
-Not run yet: ``make signoff`` of release 1.1 from a fresh clone with an empty
-build folder.
+``make signoff`` of release 1.1 from a fresh clone with an empty build folder
+(b171adc) rebuilt these ECO layouts bit for bit and gave the same verdicts and
+figures (``runs/fresh_clone.rst``, Release 1.1).

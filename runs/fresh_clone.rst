@@ -7,7 +7,9 @@ builds every level to GDS, runs a whole sign-off run of each level in turn
 (``--record``), then ``make checks`` and ``make handoff``. It ran three times,
 each time from ``git clone`` of the repository into a new folder under
 ``/var/cache`` with ``build`` linked to an empty folder beside it, as
-``make -j2 signoff RECORD=1``.
+``make -j2 signoff RECORD=1``. Release 1.1's ``make signoff``, which also
+builds the ECO on those layouts, ran once in the same way (*Release 1.1*,
+below).
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +201,115 @@ later run can be compared file by file:
    e733b0831baa630ac483bc77eef9d661666dad304478de55ba15cd89689cd14d  hqs_mcast/6_final.v
    56a94da06c77b99fca8e715080cdf25dd8510ca1766806b1da751a928661fa7a  hqs_top/6_final.def
    b3effb9a31620d42cef3f31ba901926d71f6bbe74464722154057a2f13161837  hqs_top/6_final.v
+
+Release 1.1
+-----------
+
+At release 1.1 ``make signoff`` builds release 1.0's layouts in
+``build/LEVEL/`` from the unchanged RTL and scripts, checks them against
+``eco/release_1_0.sha256`` (``make eco-base``), applies
+``eco/release_1_1.patch`` to a copy of the sources, runs the ECO into
+``build/eco/`` (``make eco``), runs a whole sign-off run of each level on the
+ECO layouts with ``--record``, then ``make checks`` on ``build/eco``, ``make
+eco-top-unchanged`` and ``make handoff``. It ran on b171adc (release 1.1 is
+46148ed; the later commits change only records and documents) from a fresh
+clone into a new folder under ``/var/cache``, with ``build`` linked to an
+empty folder beside it, a copy of the locked limits beside the clone and
+nothing else running, as ``make -j2 signoff RECORD=1``.
+
+It started at 23:44 and ended at 01:40 with exit status 0, 1 hour 56 minutes
+in all. Release 1.0's layouts and the ECO took 7 minutes, the sign-off runs
+18, 18 and 67 minutes (the top's DRC 67, beside its other checks), and the
+checks, the comparison of the top and the hand-off 6 minutes.
+
+.. code-block:: text
+
+   eco: the base matches release 1.0
+   eco_cones: 188 endpoints changed, 696 cells new
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 140 s
+   PASS  mutants      2 of 2 items passed, 1094 s
+   SIGNOFF PASS hqs_slice: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  lock         2 of 2 items passed, 0 s
+   SIGNOFF PASS hqs_mcast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          7 of 7 items passed, 1471 s
+   PASS  mutants      2 of 2 items passed, 2851 s
+   PASS  drc          3 of 3 items passed, 4047 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS hqs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   XRESET PASS: 14 outputs known in 668 samples
+   UTILIZATION PASS hqs_slice: 53.9% against a target of 54.0% within 0.7 points
+   UTILIZATION PASS hqs_mcast: 51.7% against a target of 52.0% within 0.9 points
+   CHANNELS PASS hqs_top: 0 of 3 channels over 12.0 um, widest 11.664 um
+   AGE_WRAP PASS: 32 ONUs written at the quarter boundary, every one decided
+   CELLS PASS hqs_top: 153,169 cells and 26 SRAMs in the design, hold area under 10% and SLVT at most 32% of cells at every level
+   CLOCK PASS hqs_top: clk in func at SS, skew across the hierarchy 60.8 ps (limit 100), within a partition limit 80, insertion limit 600
+   CLOCK PASS hqs_top: clk in func at FF, skew across the hierarchy 39.7 ps (limit 100), within a partition limit 80, insertion limit 600
+   FLAT PASS hqs_top: func at SS, setup WNS 16.4 ps (0 endpoints failing), hold WNS 42.4 ps (0 failing)
+   FLAT PASS hqs_top: func at FF, setup WNS 294.0 ps (0 endpoints failing), hold WNS 8.9 ps (0 failing)
+   FLAT PASS hqs_top: shift at SS, setup WNS 726.3 ps (0 endpoints failing), hold WNS 42.4 ps (0 failing)
+   FLAT PASS hqs_top: shift at FF, setup WNS 983.8 ps (0 endpoints failing), hold WNS 12.5 ps (0 failing)
+   SCAN PASS hqs_top: 18 chains, 25482 flops
+   eco: the top's ECO layout is release 1.0's, byte for byte
+   MANIFEST 64 files of b171adc50334d8dd7ff3e5b611fe63e157a7e98a in build/handoff/MANIFEST.txt
+
+The slice's run includes the frozen check against release 1.0's slice
+layout. The skews were those of the ECO layouts (48.7 ps in a slice and
+43.1 ps in the multicast partition at SS, 8.6 ps on ``ring_clk`` across the
+hierarchy). The slice's coverage was 98.8% of lines and 98.3% of branches,
+the multicast partition's 99.6% and 99.5%, and the top's 99.1% and 98.3%.
+The DRC check ran on 36 of the slice's 104 windows, 36 of the multicast
+partition's 64 and 126 of the top's 630.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO layouts of b827230 (``runs/eco.rst``)
+     - This run
+   * - setup slack at SS, slice / multicast / top (ps)
+     - +48.2 / +143.5 / +26.0
+     - +48.2 / +143.5 / +26.0
+   * - hold slack at FF, slice / multicast / top (ps)
+     - +14.4 / +12.4 / +12.0
+     - +14.4 / +12.4 / +12.0
+   * - static IR drop, slice / multicast / top (%)
+     - 0.58 / 0.19 / 1.16
+     - 0.58 / 0.19 / 1.16
+   * - power of the workload run, slice / multicast / top (mW)
+     - 41.28 / 12.27 / 181.72
+     - 41.28 / 12.27 / 181.72
+   * - flat setup at SS / hold at FF (ps)
+     - +16.4 / +8.9
+     - +16.4 / +8.9
+   * - frozen check: cells added / removed / resized / moved, nets rerouted
+     - 748 / 646 / 4 / 0, 2,110
+     - 748 / 646 / 4 / 0, 2,110
+   * - mutants caught, all / control, slice / multicast / top
+     - 27, 15 / 28, 16 / 27, 20
+     - 27, 15 / 28, 16 / 27, 20
+   * - bench processor time, slice / multicast / top check (s)
+     - 42.9 to 49.5 (idle machine, ``tb/plan.rst``)
+     - 31.5 / 42.4 / 40.8
+
+The ECO layouts came out bit for bit: the final DEF and netlist of the slice
+and the top in ``build/eco/`` have the sums of the ECO layouts that the
+sign-off runs of ``runs/eco.rst`` judged, and the top's are release 1.0's
+(third run, above). ``--record`` left ``runs/signoff.csv`` unchanged. The GDS
+files differ from those of the earlier build only in the time stamps of their
+library and cell headers (BGNLIB and BGNSTR records; every other record is
+equal).
+
+.. code-block:: text
+
+   37f357f63b715ed317875e113c35eb0e3e044f51e9a19fa960495ddea4bda300  eco/hqs_slice/6_final.def
+   4e9eb164fe0e41d0c12624acff1d76a248afe65f8571cf3b9c1755cc1ede366e  eco/hqs_slice/6_final.v
+   56a94da06c77b99fca8e715080cdf25dd8510ca1766806b1da751a928661fa7a  eco/hqs_top/6_final.def
+   b3effb9a31620d42cef3f31ba901926d71f6bbe74464722154057a2f13161837  eco/hqs_top/6_final.v
+
+The bench's time in the multicast partition's and the top's runs was again
+just over the 40 s that the sign-off command asks for (its note: "the runs
+took 42 s in all; over 40 s makes gatesim and mutants slow"); this stays an
+open item.

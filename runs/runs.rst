@@ -364,3 +364,36 @@ in the last column.
      - 3,085 cells only
      - 24,135
      - :doc:`eco`
+   * - b171adc (release 1.1), ``make signoff`` from a fresh clone
+     - ``hqs_slice``
+     - SIGNOFF PASS, ``[frozen]`` kept
+     - +48.2
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 4,097 cells only
+     - 28,239
+     - :doc:`fresh_clone`
+   * - b171adc (release 1.1), ``make signoff`` from a fresh clone
+     - ``hqs_mcast``
+     - SIGNOFF PASS
+     - +143.5
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 2,274 cells only
+     - 16,078
+     - :doc:`fresh_clone`
+   * - b171adc (release 1.1), ``make signoff`` from a fresh clone
+     - ``hqs_top``
+     - SIGNOFF PASS
+     - +26.0
+     - 0
+     - +12.0
+     - 1
+     - 0 (126 of 630 windows)
+     - 3,085 cells only
+     - 24,135
+     - :doc:`fresh_clone`

@@ -47,6 +47,14 @@ check passes on `build/eco` (`make checks`, `make eco-top-unchanged`, and
 29 at the multicast partition and 30 at the top, the record check among them
 (`runs/release.rst`).
 
+**From a fresh clone.** `make signoff` of release 1.1 ran on b171adc from a
+fresh clone with an empty build folder (`runs/fresh_clone.rst`, Release 1.1,
+1 h 56 min, exit status 0). It rebuilt release 1.0's layouts, whose sums
+matched, built the ECO layouts bit for bit (the same DEF and netlist sums),
+and gave SIGNOFF PASS at `hqs_slice` (29 checks), `hqs_mcast` (28) and
+`hqs_top` (29), with every own check and the hand-off passing, and with the
+timing, IR, power, coverage and mutant figures of the ECO layouts of b827230.
+
 **Release 1.0** is the design, constraints, flow and testbench of commit
 6f5b0ff. `make signoff` ran from a fresh clone of it with an empty build
 folder (`runs/fresh_clone.rst`, third run, 1 h 58 min) and gave SIGNOFF PASS
@@ -59,17 +67,15 @@ release 1.0. Flat timing across the hierarchy and the clock reports of release
 
 **Open.** `signoff/pending` is empty. These items stay open:
 
-- `make signoff` of release 1.1 from a fresh clone with an empty build folder
-  has not been run. The sign-off runs above are on ECO layouts built from a
-  base whose sums match release 1.0's, in a build folder that had built the
-  earlier ECO attempts too.
 - The testbench's twelve runs take about the 40 s of processor time that the
   sign-off command asks for: on the idle machine 38.1 to 45.3 s for release
   1.0 and 42.9 to 49.5 s for release 1.1 over three rounds each, a difference
   within the spread, with instruction counts equal to 0.005%
-  (`tb/plan.rst`, Run time). The bench has no margin.
+  (`tb/plan.rst`, Run time). In the sign-off runs of release 1.1 from a fresh
+  clone they took 31.5, 42.4 and 40.8 s at the slice, the multicast partition
+  and the top. The bench has no margin.
 - The DRC check of the top samples some of its windows (126 of 630 in
-  release 1.0).
+  release 1.0 and in release 1.1).
 - Mutant survivors are answered in `tb/plan.rst`. One of them (the reset value
   of the quarter pulse of slice 2) is caught only by `make check-age-wrap`,
   which the mutant check does not run. Three quarters of the time wrap take
@@ -80,9 +86,10 @@ release 1.0. Flat timing across the hierarchy and the clock reports of release
 
 ## Targets
 
-Figures of release 1.1 come from the ECO layouts of b827230 (`make eco`, the sign-off runs
-and `make checks` on `build/eco`); `runs/eco.rst` sets each beside release
-1.0's.
+Figures of release 1.1 come from the ECO layouts of b827230 (`make eco`, the
+sign-off runs and `make checks` on `build/eco`); `runs/eco.rst` sets each
+beside release 1.0's. `make signoff` from a fresh clone of b171adc rebuilt
+those layouts bit for bit and gave the same figures.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|

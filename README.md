@@ -167,15 +167,11 @@ every level, and runs `scripts/check_floorplan.tcl`, which holds the placed
 slice to its floorplan and scan settings and is also run on the bad inputs in
 `tests/cases/floorplan/`.
 
-A dry run of `.ci/run` on a fresh clone of 4f3beed (release 1.1's sources,
-with the top's `[frozen]` table that 1c24576 removed, which the CI steps do
-not read), with an empty HOME and only PATH set and `CI_JOBS=4`, passed 28 of
-its 29 steps in 1,990 s beside the sign-off runs. The step that failed, the
-top's sources, was stopped from outside at 1,334 s (exit 143) while its bench
-had passed and its mutant check was running, when a sign-off run of the top
-was stopped by its command line. Its checks (bench, coverage, mutants) are
-also in the top's whole sign-off run (`runs/eco.rst`). The last full dry run
-before the ECO (8e060d8) passed all 28 steps in 2,274 s.
+A dry run of `.ci/run` on a fresh clone of b171adc (release 1.1's sources),
+with an empty HOME, only PATH set and `CI_JOBS=4`, on an otherwise idle
+machine, passed all 29 of its steps in 2,124 s. An earlier dry run, on
+4f3beed, passed 28 of 29: its top sources step was stopped from outside
+(exit 143) when a sign-off run of the top was stopped by its command line.
 
 The chip team's notes (block, pins, clocking, power, budgets, resets, scan and
 the limits of this release) are in `doc/integration.rst`.

@@ -334,8 +334,8 @@ Review of the debt unit (release 1.1)
 Release 1.1 counts the multicast debt in units of 4 bytes (plan, Accounting
 and debt). The change was reviewed in the same way as the plan, independently
 of the design work, from the specification, the plan and the changed debt
-module alone. The review worked the cases that the change touches by hand and
-in a short simulation of the debt module by itself: limits of 0, 1, 32,766 and
+module alone. The review worked the cases that the change touches through the
+module's arithmetic and in a short simulation of the debt module by itself: limits of 0, 1, 32,766 and
 32,767, frames of 1 to 5 and of 16,383 bytes, a limit or a repayment written
 in traffic, a core reset in traffic and the sweep after it, a hold and a
 release in one walk visit, repayments larger than the debt and below 4, the

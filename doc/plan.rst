@@ -7,7 +7,7 @@ queues and 256 ONUs. The multicast partition schedules the 256 groups, each
 once, as a virtual node. The top owns the clock tree, dispatches the enqueue
 events, resolves unicast against multicast for all ports in one cycle and
 drives the decision lanes. What is seen at the pins and in the registers is
-specified in *Interface of PASTORALE-HQS*. Here we describe the structure
+specified in *Interface of PASTORALE-HQS*. This plan describes the structure
 behind it with its floorplan and clocking, and derive the sizes and budgets.
 
 .. list-table::
@@ -55,10 +55,10 @@ estimate because its group state sits in its SRAMs and only the hold mask and
 occupancy are flops.
 
 ``QUEUES_PER_PORT`` in the package sets the size. It is even and lies between
-64 and 128. We set it from the first synthesis and placement so that the placed
+64 and 128. It is set from the first synthesis and placement so that the placed
 cells of all levels, without fill, tap and decap cells, come nearest the
 estimate. At 128 the design placed 205,524 cells and at 64 it placed 137,806,
-and we chose 64. The run record *First synthesis and placement, and the choice
+and 64 is built. The run record *First synthesis and placement, and the choice
 of queues per port* has the counts per level. Whatever the value, the queue
 index stays 7 bits and the SRAMs keep their size. At 64, ONUs 32 to 63 of each
 port have no queue. The flops of a queue (occupancy and head, 4 bits) and of an
@@ -120,8 +120,8 @@ dropped and counted.
 Slice decisions
 ---------------
 
-A slice issues at most one decision every two cycles, and we call these two
-cycles a slot. This gives 400 M decisions per second against the 298 Mpps that
+A slice issues at most one decision every two cycles, and these two
+cycles are called a slot. This gives 400 M decisions per second against the 298 Mpps that
 four 50G ports need at minimum frame size. The slot runs through six pipeline
 stages, and three slots are in flight at any time.
 
@@ -426,7 +426,7 @@ it starts from the word of the first entry instead of from its own read,
 because the first is written after that read.
 
 The specification places the member mask and the head length together in the
-256x32 SRAM. We depart from that. The mask stays with the deficit and the class
+256x32 SRAM. This plan departs from that. The mask stays with the deficit and the class
 in the 256x64, and the 256x32 holds both window lengths, so that a decision
 pops without writing lengths and leaves three cycles of each slot to the
 enqueues. The group word and the member word of the interface specification
@@ -896,7 +896,7 @@ is about 95 ps at SS with a small load (kit Liberty), and an input needs about
 wire, the skew between the two registers (up to 100 ps) and the on-chip
 variation of the clock paths that the two sides do not share (about 35 ps).
 
-For the wire we assume 40 ps per 100 um for repeated M4 to M7 wires at SS,
+For the wire the plan assumes 40 ps per 100 um for repeated M4 to M7 wires at SS,
 the upper end of the usual 25 to 40 ps, and 25 ps per 100 um for hold. The
 kit is slower than that. With the platform's layer resistance and capacitance
 (M6 at 11.9 ohm and 0.176 fF per um) and a x12 buffer every 150 to 200 um, a
@@ -961,7 +961,7 @@ prevents it, a later clock than a near one. The near copy then fails hold at
 the fast corner while the far one fails setup at the slow corner on the same
 ports (*Major timing and implementation challenges in multi-level hierarchical
 partitioning and modelling*, section c, sub-optimal optimization and
-replication issues). We remove the clock part by balancing the trunk by delay
+replication issues). The clock part is removed by balancing the trunk by delay
 so that the clock pins of all copies see the same arrival within 20 ps at each
 corner (see Clock tree). The wire part stays, and the one set of slice budgets
 covers its envelope, with setup from the far copy and hold from the near one.
@@ -994,7 +994,7 @@ External ports
 ~~~~~~~~~~~~~~
 
 The specification's limits give the external budgets. Like the sign-off
-command, we count them from the mean clock arrival at the registers of the
+command, the plan counts them from the mean clock arrival at the registers of the
 block. The constraints take the register nearest that mean as the reference pin
 of every port delay (``at_mean_arrival``), and the flat timing run reads the
 same constraints. The mean is taken over the registers that a run sees. The

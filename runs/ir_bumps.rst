@@ -29,9 +29,9 @@ Before
 
 On the present routed top (333.936 x 170.64 um, straps of 1.6 um on a 21.6 um
 pitch for each net on M8 and M9) the script stops: 12 of the 32 VDD bumps and
-16 of the 32 VSS bumps have no strap of their net under the pad. We wrote the
-sources with ``--skip-missing``, which leaves those bumps out, and ran
-``signoff run signoff/hqs_top.toml --only power,ir -j 2 --out build/so-ir-before``:
+16 of the 32 VSS bumps have no strap of their net under the pad. The sources
+were written with ``--skip-missing``, which leaves those bumps out, and the
+run was ``signoff run signoff/hqs_top.toml --only power,ir -j 2 --out build/so-ir-before``:
 
 .. code-block:: text
 
@@ -85,7 +85,7 @@ M8 follows M9, which also cuts the M7 runs between M8 crossings from 21.6 um
 to 5.4 um. M7, the cut pitches (0.078 for M2 and M6 to M7, 0.114 for M8 to M9)
 and the partitions' grid are unchanged.
 
-To try grids before the top is rebuilt, we loaded
+To try grids before the top is rebuilt, a script loaded
 ``build/hqs_top/6_final.odb`` in the router's session, removed the supply
 wires and pins of VDD and VSS, and ran pdngen again with the top's settings
 and the candidate M8 and M9 straps. With the old straps this gives the same

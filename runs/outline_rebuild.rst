@@ -107,7 +107,7 @@ on five leaf nets of their own, 15 ps later than the other leaves, and each
 gate drives its 10 to 16 registers through one buffer, which adds about
 85 ps in all.
 
-We tried three changes at the clock tree stage on the placed slice, judged by
+Three changes were tried at the clock tree stage on the placed slice, judged by
 the arrivals with estimated wires:
 
 .. list-table::

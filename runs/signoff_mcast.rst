@@ -1,7 +1,7 @@
 Whole sign-off run of the multicast partition
 =============================================
 
-We ran ``signoff run signoff/hqs_mcast.toml`` on the routed multicast
+``signoff run signoff/hqs_mcast.toml`` ran on the routed multicast
 partition with two enqueues per slot (RTL of commit e91e5bc, flow as in
 45a7f6b). It is the partition's first whole run. Every layout, timing, power
 and equivalence check passes, and the bench passes all eleven runs where the

@@ -1,7 +1,7 @@
 Whole sign-off run of the routed slice
 ======================================
 
-We ran ``signoff run signoff/hqs_slice.toml`` (signoff 1.6d) on the routed
+``signoff run signoff/hqs_slice.toml`` (signoff 1.6d) ran on the routed
 slice of commit 048fb0e. The testbench files were those of the working tree
 while the lane record was being reworked, between commits e507a7c and
 227f5cd, so the bench figures are those of that state. The verdict was SIGNOFF FAIL, with

@@ -1,7 +1,7 @@
 Whole sign-off run of the top
 =============================
 
-We ran ``signoff run signoff/hqs_top.toml`` on the routed top, made with
+``signoff run signoff/hqs_top.toml`` ran on the routed top, made with
 the flow as it stood between commits 048fb0e and e4b8246, whose last changes
 landed in e4b8246 (the top routed with 0 router markers, +17.0 ps of
 setup at SS and +12.6 ps of hold at FF in the flow's report), with the routed

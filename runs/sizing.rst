@@ -3,7 +3,7 @@ First synthesis and placement, and the choice of queues per port
 
 The plan sets ``QUEUES_PER_PORT`` once, from the first synthesis and the
 first placement, so that the placed cells of all levels come nearest the
-planned 118,000. We ran synthesis and placement of every level at 128, the
+planned 118,000. Synthesis and placement of every level ran at 128, the
 planned value, with the flow of commit 2ca8fff and the RTL as it stood in
 the working tree just before commit 5ab6ca9 (the slice RTL changed a little
 after that run), and then at 64 at commit c48b994. Placed cells are counted without fill, tap and decap cells by
@@ -78,7 +78,7 @@ above the planned size. Most of the difference is in the slice (26,165 against
 and age flops with their lookups take about two thirds of its cells, and in
 the top (18,928 against 12,000), where the sixteen pairs of class deficits take
 about a third. The multicast partition is below its estimate (14,218 against
-18,000). We did not pad or cut any unit to move these counts.
+18,000). No unit was padded or cut to move these counts.
 
 The first floorplan kept the slices at 324 rows, which at 64 queues per port
 gave a top of 294.6 x 190.1 um, about 1.55:1. Both partitions now take 288

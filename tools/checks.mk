@@ -5,9 +5,8 @@ CHECK_THREADS := 2
 # simulate FILE_LIST TOP: RTL in four states, registers start at X
 RTL_SIM = poppy sim --threads $(CHECK_THREADS) --seed 1 -f $(1) --top $(2)
 
-# simulate FILE_LIST TOP PLUSARGS: the testbench on the RTL, with the testbench's folder for its
-# include files
-BENCH_SIM = poppy sim --threads $(CHECK_THREADS) --seed 1 -I$(SRC_PREFIX)tb -f $(1) --top $(2) $(3)
+# simulate FILE_LIST TOP PLUSARGS: the testbench on the RTL, with tb/ for its include files
+BENCH_SIM = poppy sim --threads $(CHECK_THREADS) --seed 1 -Itb -f $(1) --top $(2) $(3)
 
 # simulate FILE_LIST TOP: gate-level netlists with the cell models of scripts/cell_models.py, which
 # carry no timing

@@ -63,7 +63,7 @@ run = mkdir -p $(B)/$*/logs && { flock 9 && { $(2) > $(B)/$*/logs/$(1).log 2>&1 
 
 layout = $(call run,$(1),env LEVEL=$* $(PNR) $(2))
 
-all: gds eco
+all: gds views
 
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
@@ -183,36 +183,34 @@ $(foreach block,$(PARTITIONS),$(eval $(ABSTRACT_$(block)): $(B)/$(block)/abstrac
 # check-clock-LEVEL. The flat timing reports go to build/handoff/flat, and MANIFEST.txt lists every
 # file with its sum, the commit and the target that made it.
 HANDOFF := $(B)/handoff
-# The layouts of the release: release 1.1, the ECO in build/eco
-R := $(B)/eco
 
 # The checks run inside the recipes, so that make -j starts them only on the finished layouts.
 handoff: $(addprefix handoff-,$(LEVELS))
-	$(MAKE) --no-print-directory check-flat CHECK_ROOT=$(R)
+	$(MAKE) --no-print-directory check-flat
 	rm -rf $(HANDOFF)/flat && mkdir -p $(HANDOFF)/flat
-	cp $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(R)/checks/flat/$(mode).$(corner).log)) $(HANDOFF)/flat/
+	cp $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(mode).$(corner).log)) $(HANDOFF)/flat/
 	python3 scripts/handoff_manifest.py $(HANDOFF)
 
 # A view made from an earlier layout than the routed one stops the hand-off: the views stage recorded
 # the sums of the database and parasitics that it read, and they must still match.
-views_current = grep -E '^[0-9a-f]{64} ' $(R)/$*/stamps/views.sum | sha256sum --check --quiet
+views_current = grep -E '^[0-9a-f]{64} ' $(B)/$*/stamps/views.sum | sha256sum --check --quiet
 
 clock_reports = $(foreach clock,$(CHECK_CLOCKS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
-  $(R)/checks/clock/$*.$(clock).$(mode).$(corner).log)))
+  $(CHECKS)/clock/$*.$(clock).$(mode).$(corner).log)))
 
-$(addprefix handoff-,$(LEVELS)): handoff-%: $(R)/%/6_final.gds $(R)/%/abstract/views.done
+$(addprefix handoff-,$(LEVELS)): handoff-%: $(B)/%/6_final.gds $(B)/%/abstract/views.done
 	@$(views_current)
-	$(MAKE) --no-print-directory check-clock-$* CHECK_ROOT=$(R)
+	$(MAKE) --no-print-directory check-clock-$*
 	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*/clock
-	cp $(R)/$*/6_final.gds $(HANDOFF)/$*/$*.gds
-	cp $(R)/$*/6_final.v $(HANDOFF)/$*/$*.v
-	cp $(R)/$*/abstract/$*.lef $(foreach corner,$(CORNERS),$(R)/$*/abstract/$*_$(corner).lib) $(HANDOFF)/$*/
-	$(foreach corner,$(CORNERS),cp $(R)/$*/6_final.$(corner).spef $(HANDOFF)/$*/$*.$(corner).spef &&) true
+	cp $(B)/$*/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(B)/$*/6_final.v $(HANDOFF)/$*/$*.v
+	cp $(B)/$*/abstract/$*.lef $(foreach corner,$(CORNERS),$(B)/$*/abstract/$*_$(corner).lib) $(HANDOFF)/$*/
+	$(foreach corner,$(CORNERS),cp $(B)/$*/6_final.$(corner).spef $(HANDOFF)/$*/$*.$(corner).spef &&) true
 	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF)/$*/
 	cp $(clock_reports) $(HANDOFF)/$*/clock/
-	$(call run,pin_map,env LEVEL=$* BUILD_ROOT=$(R) OUT=$(HANDOFF)/$*/$*.pins.rst openroad -no_init -no_splash -exit scripts/pin_map.tcl)
+	$(call run,pin_map,env LEVEL=$* OUT=$(HANDOFF)/$*/$*.pins.rst openroad -no_init -no_splash -exit scripts/pin_map.tcl)
 
-# Release 1.1, an ECO on these layouts
+# Functional ECO on the routed layouts of an earlier release, into build/eco
 include eco/eco.mk
 
 # Equivalence: the RTL against the synthesized netlist, and that against the placed one
@@ -246,12 +244,11 @@ include scripts/checks.mk
 # ahead when one before it fails, and the target fails if any did. RECORD=1 writes the figures to
 # runs/signoff.csv.
 SIGNOFF_CORES ?= 8
-signoff: gds views eco
+signoff: gds views
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checks CHECK_ROOT=$(R) CHECK_SRC=$(ECO_SRC) UTIL_ROOT=$(B) || status=1; \
-	$(MAKE) --no-print-directory eco-top-unchanged || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

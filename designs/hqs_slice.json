@@ -1,6 +1,6 @@
 {
   "top": "hqs_slice",
-  "files": ["build/eco/src/rtl/hqs_pkg.sv", "build/eco/src/rtl/common/*.sv", "build/eco/src/rtl/slice/*.sv"],
+  "files": ["rtl/hqs_pkg.sv", "rtl/common/*.sv", "rtl/slice/*.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
@@ -11,16 +11,16 @@
   "bench": {
     "top": "hqs_tb",
     "instance": "dut.u_slice0",
-    "files": ["build/eco/src/rtl/mcast/*.sv", "build/eco/src/rtl/top/*.sv", "build/eco/src/rtl/hqs_top.sv", "build/eco/src/tb/hqs_model_pkg.sv", "build/eco/src/tb/hqs_traffic_pkg.sv", "build/eco/src/tb/hqs_ring_pkg.sv", "build/eco/src/tb/hqs_ops_pkg.sv",
-              "build/eco/src/tb/hqs_ring_bfm.sv", "build/eco/src/tb/hqs_tb.sv"],
-    "inc": ["build/eco/src/tb"],
+    "files": ["rtl/mcast/*.sv", "rtl/top/*.sv", "rtl/hqs_top.sv", "tb/hqs_model_pkg.sv", "tb/hqs_traffic_pkg.sv", "tb/hqs_ring_pkg.sv", "tb/hqs_ops_pkg.sv",
+              "tb/hqs_ring_bfm.sv", "tb/hqs_tb.sv"],
+    "inc": ["tb"],
     "data": null,
     "plusargs": ["+test=workload", "+test=latency", "+test=bursts", "+test=enq_vs_dec", "+test=onu_block", "+test=multicast",
                  "+test=resets", "+test=stuck_framer", "+test=lanes", "+test=conflict", "+test=regs",
                  "+test=holds"]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco/src/tb/hqs_model_pkg.sv",
+  "model": "tb/hqs_model_pkg.sv",
   "macros": [
     {"name": "fakeregfile_128x64", "model": "models/fakeregfile_128x64.v"},
     {"name": "fakeram7_256x34", "model": "models/fakeram7_256x34.v"},

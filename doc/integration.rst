@@ -722,10 +722,10 @@ changes one module of the slice and was made as an ECO on release 1.0's
 routed layouts (*ECO of release 1.1*): the slice gained 696 cells of new
 arithmetic and the repair's 45 buffers and lost 646 gates of the old, with
 its ports, pins, outline, clock tree and every standing cell in place, and the
-top and the multicast partition are release 1.0's. The RTL and testbench of
-release 1.1 are those of release 1.0 with ``eco/release_1_1.patch`` applied
-(``make eco-src``), and the hand-off views come from the ECO layouts in
-``build/eco``.
+top and the multicast partition are release 1.0's. At commit 46148ed the RTL
+and testbench of release 1.1 are those of release 1.0 with a patch applied at
+build time, and its hand-off views come from the ECO layouts. On main the
+change is part of ``rtl/`` and ``tb/``.
 
 For the chip the pins, the outline, the clock tree and the budgets are
 unchanged. Software sees the new rounding: a frame is charged its length

@@ -1,7 +1,7 @@
-# Release 1.1: multicast debt in units of 4 bytes
+# Changed cones of the slice
 # The new cones come from scripts/eco_cones.py, which compares the netlists synthesized from the RTL
-# of release 1.0 and of the patched RTL, and names each changed register or macro input with the net
-# that must now drive it. Every gate of a changed cone is added, down to the registers, SRAM outputs
+# of the routed release and of the current RTL, and names each changed register or macro input with
+# the net that must now drive it. Every gate of a changed cone is added, down to the registers, SRAM outputs
 # and ports that it reads. Routed nets that seemed to carry a gate's function were not taken: random
 # values could not tell a carry chain's rare difference, and the equivalence check found four.
 
@@ -37,8 +37,8 @@ proc find_or_create_net {name} {
   return [odb::dbNet_create $::block $name]
 }
 
-# Only the debt accounting may change
-set expected {u_debt.hold_threshold* u_debt.release_threshold* u_debt.u_sram.u_macro}
+# Only the endpoints that the change names may move
+set expected $::env(ECO_EXPECTED)
 foreach endpoint $eco_endpoints {
   set name [lindex $endpoint 0]
   set known 0

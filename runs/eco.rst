@@ -311,3 +311,16 @@ wire length 170,716 um, 25,273 synthesized cells) and the top's power.
 ``make signoff`` of release 1.1 from a fresh clone with an empty build folder
 (b171adc) rebuilt these ECO layouts bit for bit and gave the same verdicts and
 figures (``runs/fresh_clone.rst``, Release 1.1).
+
+The ECO stage as kept for later releases
+----------------------------------------
+
+When release 1.1 was folded into ``rtl/`` and ``tb/``, the stage was made to
+take any release's build folder as its base (``make eco ECO_BASE=...``,
+``eco/README.rst``) in place of release 1.0's fixed sums and patch. It was
+run with the build of release 1.0 from the fresh clone of b171adc as its base
+and the folded RTL as the change, in a build folder of its own. The cone
+script again found 188 changed endpoints, and the slice's and the top's DEF
+and netlist had the SHA-256 sums of release 1.1's signed-off ECO layouts
+(``37f357f6...`` and ``4e9eb164...`` for the slice, ``56a94da0...`` and
+``b3effb9a...`` for the top).

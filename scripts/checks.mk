@@ -4,12 +4,6 @@ include tools/checks.mk
 
 CHECK_ROOT ?= $(or $(BUILD_ROOT),build)
 CHECKS := $(CHECK_ROOT)/checks
-# The scripts find the levels' layouts under BUILD_ROOT. CHECK_SRC holds the rtl/ and tb/ to simulate,
-# and UTIL_ROOT, where given, the placed partitions whose utilization is judged.
-export BUILD_ROOT := $(CHECK_ROOT)
-CHECK_SRC ?=
-SRC_PREFIX = $(if $(CHECK_SRC),$(CHECK_SRC)/)
-UTIL_ROOT ?=
 CHECK_PLATFORM ?= $(or $(PLATFORM_DIR),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7)
 CHECK_OPENROAD = openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit
 CHECK_LEVELS := hqs_slice hqs_mcast hqs_top
@@ -44,8 +38,8 @@ $(CHECK_CELLS): scripts/cell_models.py
 	    $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
 # Four-state reset: RTL, or the synthesized netlists with the cell models
-XRESET_RTL = $(SRC_PREFIX)rtl/hqs_pkg.sv $(sort $(foreach dir,common slice mcast top,$(wildcard $(SRC_PREFIX)rtl/$(dir)/*.sv))) \
-  $(SRC_PREFIX)rtl/hqs_top.sv $(sort $(wildcard models/*.v))
+XRESET_RTL := rtl/hqs_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/mcast/*.sv rtl/top/*.sv)) \
+  rtl/hqs_top.sv $(sort $(wildcard models/*.v))
 XRESET_NETLISTS = $(CHECK_CELLS) $(CHECK_SRAM_MODELS) \
   $(foreach level,hqs_slice hqs_mcast hqs_top,$(CHECK_ROOT)/$(level)/1_synth.v)
 XRESET_TB := tests/xreset/xreset_tb.sv
@@ -72,7 +66,7 @@ check-xreset-netlist: $(CHECK_CELLS)
 # The ONU shaper across a quarter of its time wrap: the testbench's run age_wrap, about four million
 # cycles and too long for the sign-off runs. AGE_WRAP_RTL replaces the RTL files.
 AGE_WRAP_RTL = $(XRESET_RTL)
-AGE_WRAP_TB = $(addprefix $(SRC_PREFIX)tb/,hqs_model_pkg.sv hqs_traffic_pkg.sv hqs_ring_pkg.sv hqs_ops_pkg.sv hqs_ring_bfm.sv hqs_tb.sv)
+AGE_WRAP_TB := $(addprefix tb/,hqs_model_pkg.sv hqs_traffic_pkg.sv hqs_ring_pkg.sv hqs_ops_pkg.sv hqs_ring_bfm.sv hqs_tb.sv)
 
 check-age-wrap:
 	@mkdir -p $(CHECKS)/age_wrap
@@ -103,8 +97,7 @@ $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%: $(CHECK_CELLS)
 
 # Utilization of each partition
 $(addprefix check-util-,$(CHECK_PARTITIONS)): check-util-%:
-	@$(call check_log,$(CHECKS)/util/$*.log,env LEVEL=$* $(if $(UTIL_ROOT),DEF=$(UTIL_ROOT)/$*/3_place.def) \
-	  $(CHECK_OPENROAD) scripts/check_utilization.tcl)
+	@$(call check_log,$(CHECKS)/util/$*.log,env LEVEL=$* $(CHECK_OPENROAD) scripts/check_utilization.tcl)
 
 # Plain channels between the top's partitions
 check-channels:
@@ -172,9 +165,9 @@ check-cases: $(CHECK_CELLS)
 	$(call expect,util_wide_over,UTILIZATION FAIL hqs_slice: 55.6,env LEVEL=hqs_slice TARGET=54 DEF=$(CASES)/util/wide_over.def \
 	  $(CHECK_OPENROAD) scripts/check_utilization.tcl)
 	@mkdir -p $(CASE_LOGS)/age_wrap
-	@sed 's/age\[age_onu\]\[1\]/age[age_onu] == 2'"'"'d3/' $(SRC_PREFIX)rtl/slice/hqs_slice_onu_state.sv > $(CASE_LOGS)/age_wrap/third_quarter.sv
+	@sed 's/age\[age_onu\]\[1\]/age[age_onu] == 2'"'"'d3/' rtl/slice/hqs_slice_onu_state.sv > $(CASE_LOGS)/age_wrap/third_quarter.sv
 	$(call expect,age_wrap_third_quarter,AGE_WRAP FAIL,$(case_make) check-age-wrap \
-	  AGE_WRAP_RTL="$(filter-out $(SRC_PREFIX)rtl/slice/hqs_slice_onu_state.sv,$(XRESET_RTL)) $(CASE_LOGS)/age_wrap/third_quarter.sv")
+	  AGE_WRAP_RTL="$(filter-out rtl/slice/hqs_slice_onu_state.sv,$(XRESET_RTL)) $(CASE_LOGS)/age_wrap/third_quarter.sv")
 	$(call expect,channels_good,CHANNELS PASS,$(call case_channels,good))
 	$(call expect,channels_wide,CHANNELS FAIL hqs_top: 3 of 3,$(call case_channels,wide_channel))
 	$(call expect,cells_good,CELLS PASS,$(case_make) check-cells-hqs_slice CELLS_DEFS=--def=hqs_slice=$(CASES)/cells/good.def)
@@ -190,8 +183,4 @@ check-cases: $(CHECK_CELLS)
 	$(call expect,flat_slow,FLAT FAIL hqs_top: func at SS$(comma) setup WNS -,$(call case_timing,part_slow.v,top.v,check_flat))
 	$(call expect,pins_good,PINMAP PASS,$(call case_pins,good))
 	$(call expect,pins_off_edge,PINMAP FAIL hqs_top: 1 of 6 signal pins off every edge,$(call case_pins,off_edge))
-	$(call expect,eco_base_other,the ECO needs them as its start,$(MAKE) --no-print-directory eco-base \
-	  ECO_BASE_SUMS=$(CASES)/eco/other_base.sha256)
-	$(call expect,eco_top_other,ECO layout differs from release 1.0,$(MAKE) --no-print-directory eco-top-unchanged \
-	  ECO_TOP_SUMS=$(CASES)/eco/other_top.sha256)
 	@echo "CASES PASS: every check failed on its bad inputs and passed on its good ones"

@@ -1,16 +1,14 @@
-include = ["signoff/hqs_slice.limits.toml", "eco/hqs_slice.frozen.toml"]
+include = "signoff/hqs_slice.limits.toml"
 design = "designs/hqs_slice.json"
 
-# Release 1.1: the ECO of build/eco/hqs_slice on the routed layout of release 1.0 in build/hqs_slice.
-# The layout to judge is the final one, or an earlier checkpoint by -D root=build -D layout=3_place.
+# The layout to judge: the final one, or an earlier checkpoint by -D layout=3_place
 [vars]
-root = "build/eco"
 layout = "6_final"
 
 [files]
-synth = "build/eco/hqs_slice/1_synth.v"
-def = "$root/hqs_slice/$layout.def"
-gds = "$root/hqs_slice/$layout.gds"
+synth = "build/hqs_slice/1_synth.v"
+def = "build/hqs_slice/$layout.def"
+gds = "build/hqs_slice/$layout.gds"
 
 # Modes
 [[mode]]

@@ -511,7 +511,9 @@ package hqs_model_pkg;
     // Debt bound: a group is held once a debt passes DEBT_LIMIT, and the walk repays
     // DEBT_REPAY once every 1024 cycles. A debt is at most DEBT_LIMIT plus the
     // frames that passed it, of which three may be decided before the hold
-    // reaches the multicast partition.
+    // reaches the multicast partition. Debts count 4-byte units, a frame is
+    // charged its length rounded up and a visit repays DEBT_REPAY rounded down,
+    // so the bound takes both settings in whole units.
     function void debt_track(int g, bit [15:0] mask, int len);
       for (int p = 0; p < 16; p++) begin
         int s = p / 4;
@@ -525,7 +527,7 @@ package hqs_model_pkg;
         if (!debt_cum.exists(key)) debt_cum[key] = 0;
         debt_cum[key] += len;
         foreach (debt_recent[key][i]) recent += debt_recent[key][i];
-        bound = longint'(debt_limit[s]) + longint'(debt_repay[p]) * ((cycle - debt_t0[s]) / 1024 + 1) + recent;
+        bound = 4 * longint'(debt_limit[s] / 4) + 4 * longint'(debt_repay[p] / 4) * ((cycle - debt_t0[s]) / 1024 + 1) + recent;
         if (debt_cum[key] > bound)
           fail($sformatf("group %0d decided %0d bytes on port %0d since the debt settings changed, above the hold bound %0d",
                          g, debt_cum[key], p, bound));

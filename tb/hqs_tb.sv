@@ -133,6 +133,32 @@ module hqs_tb;
     lane_took_data[1] <= enq1_data;
   end
 
+  // Held groups
+  // A watched group may take only so many more decisions before an edge. The
+  // monitor judges this ahead of the model, so the first failure names the
+  // hold that did not last.
+  int watch_left[int];
+  longint watch_from[int];
+  longint watch_until[int];
+  string watch_why[int];
+
+  function automatic void watch_group(int id, int frames, longint last_edge, string why);
+    watch_left[id] = frames;
+    watch_from[id] = cycle;
+    watch_until[id] = last_edge;
+    watch_why[id] = why;
+  endfunction
+
+  function automatic void watch_decision(int id);
+    if (!watch_left.exists(id) || cycle > watch_until[id]) return;
+    if (watch_left[id] > 0) watch_left[id]--;
+    else fail($sformatf("group %0d decided %0d cycles after %s", id - MC_BASE, cycle - watch_from[id], watch_why[id]));
+  endfunction
+
+  function automatic void watch_end(int id);
+    if (watch_left.exists(id)) watch_left.delete(id);
+  endfunction
+
   // Per-cycle monitor and drivers, on the falling edge of clk
   always @(negedge clk) begin
     bit [63:0] next_credit;
@@ -172,6 +198,7 @@ module hqs_tb;
         if (dec_mc_valid === 1'b1) begin
           int serial;
           int id;
+          watch_decision(MC_BASE + int'(dec_mc_data[21:14]));
           id = model.mc_decision(dec_mc_data, serial);
           if (serial >= 0) framers.push_mc(dec_mc_data[37:22], id, serial);
         end else if (dec_mc_valid !== 1'b0) begin
@@ -1400,10 +1427,13 @@ module hqs_tb;
     check_drop_counters("stuck_framer");
   endtask
 
-  // Lanes: order, malformed events, two lanes into one slice, and two
-  // multicast decisions whose accounting only together passes DEBT_LIMIT
+  // Lanes: order, malformed events, two lanes into one slice, two
+  // multicast decisions whose accounting only together passes DEBT_LIMIT,
+  // and holds of groups whose debts reach the top of their range
   task automatic test_lanes();
     int h;
+    int held;
+    access_t list[$];
     longint t2;
     longint t3;
     longint lane_count[2];
@@ -1461,11 +1491,29 @@ module hqs_tb;
       fail($sformatf("two lanes into one slice: %0d and %0d events, expected them to alternate", lane_count[0], lane_count[1]));
     drain(10000, "two lanes into one slice");
 
-    // Port 11 full; two frames of group 90 wait, then go out together
-    wr(slice_hop(2), A_DEBT_LIMIT, 10000);
-    wr(slice_hop(2), A_DEBT_REPAY + 12, 2000);
-    set_member(90, 16'h0800);
+    // Port 11 full; two frames of group 90 wait, then go out together.
+    // Meanwhile group 120 on port 13 is backlogged with frames of 16,383 bytes
+    // against DEBT_LIMIT 32,766 and DEBT_REPAY 100. Its debt bound lets five
+    // frames (81,915 bytes) go in the first walk visit, and a sixth only after
+    // 164 visits. A debt that saturates at 32,767 bytes is released at the next
+    // visit instead.
     h = MC_BASE + 90;
+    held = MC_BASE + 120;
+    list.push_back(sweep_item(slice_hop(2), A_DEBT_LIMIT, 10000));
+    list.push_back(sweep_item(slice_hop(2), A_DEBT_REPAY + 12, 2000));
+    list.push_back(sweep_item(slice_hop(3), A_DEBT_LIMIT, 32766));
+    list.push_back(sweep_item(slice_hop(3), A_DEBT_REPAY + 4, 100));
+    if (model.mem_hi[HOP_MCAST] != 0) list.push_back(sweep_item(HOP_MCAST, A_MEM_HI, 0));
+    list.push_back(sweep_item(HOP_MCAST, A_MEM_ADDR, 'h100 | 90));
+    list.push_back(sweep_item(HOP_MCAST, A_MEM_LO, 'h0800));
+    list.push_back(sweep_item(HOP_MCAST, A_MEM_CMD, 1));
+    list.push_back(sweep_item(HOP_MCAST, A_MEM_ADDR, 'h100 | 120));
+    list.push_back(sweep_item(HOP_MCAST, A_MEM_LO, 'h2000));
+    list.push_back(sweep_item(HOP_MCAST, A_MEM_CMD, 1));
+    sweep_writes(list);
+    watch_group(held, 5, cycle + 100000,
+                "its backlog of 16,383-byte frames began, a sixth frame where DEBT_LIMIT 32,766 and DEBT_REPAY 100 allow five in the first 164 walk visits");
+    manager.set_backlog(held, 1, 16383, 16383);
     framers.mode[11] = STUCK;
     manager.add_frames(11 * 128 + 2, '{400, 400, 400, 400, 400, 400, 400, 400});
     wait_decided(11 * 128 + 2, 8, 3000, "filling port 11");
@@ -1478,7 +1526,21 @@ module hqs_tb;
     wait_decided(h, 2, 600, "two frames released together");
     t2 = model.last_dec[h];
     framers.set_prompt(11);
-    tick(200);
+
+    // Group 120 has been held for more than one walk visit by now. DEBT_REPAY
+    // releases it while group 90 waits for its third frame.
+    while (cycle < watch_from[held] + 1200) tick(10);
+    $display("lanes: group 120 took %0d frames of 16,383 bytes in %0d cycles, the last %0d cycles ago",
+             model.id_count(held), cycle - watch_from[held], cycle - model.last_dec[held]);
+    if (model.id_count(held) < 2)
+      fail($sformatf("bench: group 120 took %0d frames of 16,383 bytes, too few to pass DEBT_LIMIT 32,766", model.id_count(held)));
+    manager.set_backlog(held, 0);
+    watch_end(held);
+    list.delete();
+    list.push_back(sweep_item(slice_hop(3), A_DEBT_REPAY + 4, 'h7FFF));
+    list.push_back(sweep_item(slice_hop(3), A_DEBT_LIMIT, 'h7FFF));
+    sweep_writes(list);
+
     manager.add_frame(h, 9000);
     wait_decided(h, 3, 6000, "third frame of group 90");
     t3 = model.last_dec[h];

@@ -773,35 +773,32 @@
 
   // Group debts at their limit
 
-  // A group on all sixteen ports takes frames of exactly L bytes, one at a
-  // time, while DEBT_REPAY is 0. With DEBT_LIMIT 2L the first two frames
-  // leave every debt at or below the limit, so the third goes too, and its
-  // accounting holds the group. A debt charged a few bytes too high holds it
-  // one frame early. With DEBT_LIMIT 3L - 1 the third frame passes the limit
-  // by one byte, so a debt charged a few bytes too low holds nothing.
-  task automatic sweep_debt_limit(int g, int length, int limit, int free_frames);
+  // Groups 230 and 231 have every port as a member, DEBT_LIMIT is 32,766 in
+  // every slice (8,191 units of 4 bytes) and DEBT_REPAY 3 repays no whole
+  // unit. Group 230 takes frames of 16,383 and 16,380 bytes, which leave every
+  // debt at exactly 8,191 units, so its third frame goes too. That frame, the
+  // largest, takes the debts to 12,287 units and holds the group for good,
+  // while a debt that saturates at 32,767 bytes is released at the next walk
+  // visit. Group 231 takes 16,383 and 16,381 bytes, 8,192 units, which hold it
+  // although 32,764 bytes would not pass the limit.
+  task automatic debt_frames(int g, int lengths[$], int last);
     int id = MC_BASE + g;
     longint prior = model.id_count(id);
-    access_t list[$];
-    for (int s = 0; s < 4; s++) list.push_back(sweep_item(slice_hop(s), A_DEBT_LIMIT, limit));
-    sweep_writes(list);
-    for (int i = 0; i < free_frames; i++) begin
-      manager.add_frame(id, length);
+    foreach (lengths[i]) begin
+      manager.add_frame(id, lengths[i]);
       wait_decided(id, prior + i + 1, 100, $sformatf("frame %0d of group %0d with every debt at most DEBT_LIMIT", i + 1, g));
       // Room for the accounting and a hold to come back
       tick(60);
     end
-    manager.add_frame(id, length);
-    tick(200);
-    if (model.id_count(id) != prior + free_frames)
-      fail($sformatf("group %0d decided with DEBT_REPAY 0 after its debts passed DEBT_LIMIT %0d", g, limit));
+    manager.add_frame(id, last);
   endtask
 
   task automatic sweep_debts();
     access_t list[$];
-    int length = 'h2AAA;
+    longint window_end;
     for (int lp = 0; lp < 4; lp++)
-      for (int s = 0; s < 4; s++) list.push_back(sweep_item(slice_hop(s), A_DEBT_REPAY + 4 * lp, 0));
+      for (int s = 0; s < 4; s++) list.push_back(sweep_item(slice_hop(s), A_DEBT_REPAY + 4 * lp, 3));
+    for (int s = 0; s < 4; s++) list.push_back(sweep_item(slice_hop(s), A_DEBT_LIMIT, 32766));
     list.push_back(sweep_item(HOP_MCAST, A_MEM_LO, 'hFFFF));
     list.push_back(sweep_item(HOP_MCAST, A_MEM_HI, 0));
     for (int g = 230; g < 232; g++) begin
@@ -809,12 +806,25 @@
       list.push_back(sweep_item(HOP_MCAST, A_MEM_CMD, 1));
     end
     sweep_writes(list);
-    sweep_debt_limit(230, length, 2 * length, 3);
-    sweep_debt_limit(231, length, 3 * length - 1, 3);
-    // With the limit at its top the walk releases both groups at its next
-    // visit, whatever DEBT_REPAY is
+
+    // Both held for one walk visit and the cycles for a release to show
+    debt_frames(230, '{16383, 16380, 16383}, 16383);
+    window_end = cycle + 1200;
+    watch_group(MC_BASE + 230, 0, window_end,
+                "its fourth frame was announced, with debts of 12,287 units over DEBT_LIMIT 32,766 (8,191 units) and DEBT_REPAY 3, which repays nothing");
+    debt_frames(231, '{16383, 16381}, 100);
+    watch_group(MC_BASE + 231, 0, window_end,
+                "its third frame was announced, with debts of 8,192 units over DEBT_LIMIT 32,766 (8,191 units) and DEBT_REPAY 3, which repays nothing");
+    while (cycle <= window_end) tick(10);
+    watch_end(MC_BASE + 230);
+    watch_end(MC_BASE + 231);
+
+    // DEBT_REPAY at its reset value releases both groups at their next visit.
+    // DEBT_LIMIT 0x7FFF alone would not, since 12,287 units stay above the
+    // 8,191 that it allows.
     list.delete();
-    for (int s = 0; s < 4; s++) list.push_back(sweep_item(slice_hop(s), A_DEBT_LIMIT, 'h7FFF));
+    for (int lp = 0; lp < 4; lp++)
+      for (int s = 0; s < 4; s++) list.push_back(sweep_item(slice_hop(s), A_DEBT_REPAY + 4 * lp, 'h7FFF));
     sweep_writes(list);
     drain(3000, "groups held at DEBT_LIMIT");
   endtask

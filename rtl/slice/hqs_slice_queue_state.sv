@@ -1,4 +1,4 @@
-// Occupancy and head index of the 512 queues of the slice.
+// Occupancy and head index of the 256 queues of the slice.
 // A queue's window is a ring of three length fields in its queue word, and
 // these flops say how many are in use and which one is the head. An enqueue
 // adds one, a decision removes the head. Each port's eligible vector (backlogged

@@ -16,54 +16,19 @@ What is seen at the pins and in the registers is specified in
 
 ## State
 
-**Release 1.1** is commit 46148ed (design, constraints, flow, ECO and tests;
-later commits add only records and documents). It is release 1.0 with one
-functional fix, made as an ECO on release 1.0's routed layouts: each slice now
-counts its multicast debt in units of 4 bytes. Release 1.0 counted bytes in 15
-bits and saturated at 32,767, so with `DEBT_LIMIT` near the top a held group
-was released before it had repaid what it had sent, and no limit that software
-could write bounded multicast by debt when frames were long. The RTL and
-testbench of release 1.1 are `rtl/` and `tb/` with `eco/release_1_1.patch`
-applied (`make eco-src`, in `build/eco/src/`), since the RTL and scripts of
-release 1.0 stay as they are so that make rebuilds its layouts. `make eco`
-checks that `build/LEVEL/` holds release 1.0's routed layouts
-(`eco/release_1_0.sha256`), synthesizes the patched slice, copies its 188
-changed cones (696 cells) into the routed slice and removes the 646 gates they
-replace, repairs and routes only what changed, and re-times the top against
-the new slice views, which needed no change (`runs/eco.rst`). The layouts of
-release 1.1 are in `build/eco/`, and the hand-off is made from them. The
-review of the change is in `doc/design_review.rst` (rows E1 to E9).
+The RTL and testbench of release 1.1 are in `rtl/` and `tb/`, with the change
+that release 1.1 made as an ECO folded in, and `make signoff` builds them with
+the flow into `build/LEVEL/`. Release 1.2, which recovers power without a
+change of function, is in progress (`doc/plan.rst`, Power, and
+`runs/power.rst`). The last release signed off is release 1.1; its state, its
+targets and the history of release 1.0 are in `runs/releases.rst`.
 
-**Signed off on the ECO layouts.** Whole sign-off runs of release 1.1, one
-level at a time with `--record`, on the ECO layouts that `make eco` built with
-the scripts of b827230: SIGNOFF PASS at `hqs_slice` (29 checks, with the
-frozen check against release 1.0's layout and the lock check), `hqs_mcast` (28
-checks) and `hqs_top` with the partitions hardened (29 checks, with the levels
-check and the die area goal). The new bench checks fail on release 1.0's RTL
-and pass on release 1.1's (`tb/plan.rst`, Debt in 4-byte units). Every own
-check passes on `build/eco` (`make checks`, `make eco-top-unchanged`, and
-`make check-cases` with the two cases of the ECO). The release runs
-(`--release`) pass at every level on the same layouts: 30 checks at the slice,
-29 at the multicast partition and 30 at the top, the record check among them
-(`runs/release.rst`).
-
-**From a fresh clone.** `make signoff` of release 1.1 ran on b171adc from a
-fresh clone with an empty build folder (`runs/fresh_clone.rst`, Release 1.1,
-1 h 56 min, exit status 0). It rebuilt release 1.0's layouts, whose sums
-matched, built the ECO layouts bit for bit (the same DEF and netlist sums),
-and gave SIGNOFF PASS at `hqs_slice` (29 checks), `hqs_mcast` (28) and
-`hqs_top` (29), with every own check and the hand-off passing, and with the
-timing, IR, power, coverage and mutant figures of the ECO layouts of b827230.
-
-**Release 1.0** is the design, constraints, flow and testbench of commit
-6f5b0ff. `make signoff` ran from a fresh clone of it with an empty build
-folder (`runs/fresh_clone.rst`, third run, 1 h 58 min) and gave SIGNOFF PASS
-at `hqs_slice` (28 checks), `hqs_mcast` (28 checks) and `hqs_top` (29 checks),
-with every own check and the hand-off passing, and its release runs pass
-(`runs/release.rst`). `make signoff` at 6f5b0ff still builds and judges
-release 1.0. Flat timing across the hierarchy and the clock reports of release
-1.0 are in `runs/hierarchy.rst`, and the chip team's notes in
-`doc/integration.rst`.
+Releases 1.0 (commit 6f5b0ff) and 1.1 (commit 46148ed) are built from their
+own commits in a clone of their own, as `git checkout 46148ed && make
+signoff`. Their lock check now reports the testbench as changed, since both
+commits hold release 1.0's `tb/` and release 1.1 applied its patch to a copy.
+The stage that made release 1.1 is kept for the next functional ECO
+(`eco/README.rst`).
 
 **Open.** `signoff/pending` is empty. These items stay open:
 
@@ -86,10 +51,11 @@ release 1.0. Flat timing across the hierarchy and the clock reports of release
 
 ## Targets
 
-Figures of release 1.1 come from the ECO layouts of b827230 (`make eco`, the
-sign-off runs and `make checks` on `build/eco`); `runs/eco.rst` sets each
-beside release 1.0's. `make signoff` from a fresh clone of b171adc rebuilt
-those layouts bit for bit and gave the same figures.
+These are the figures of release 1.1, the last release signed off, from its
+ECO layouts of b827230 (`make eco`, the sign-off runs and `make checks` on
+`build/eco` of that commit). `make signoff` from a fresh clone of b171adc
+rebuilt those layouts bit for bit and gave the same figures. Release 1.2 will
+replace them.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -130,14 +96,13 @@ make place-hqs_slice      # floorplan, power grid, scan chains and placement
 make equiv-hqs_slice      # the placed netlist against the RTL
 make final-hqs_slice      # clock tree, routing, extraction, GDS
 make checks               # the project's own checks of the targets
-make eco                  # release 1.1: the ECO on release 1.0's routed layouts, into build/eco
-make signoff              # every level to GDS and the ECO, a whole sign-off run a level, the checks, the hand-off
+make signoff              # every level to GDS, a whole sign-off run a level, the checks, the hand-off
 make handoff              # build/handoff: GDS, LEF, Liberty, netlist, SPEF and SDC of every level,
                           # clock and flat timing reports, pin maps and a manifest
 ```
 
-Results go to `build/LEVEL/` for release 1.0 and to `build/eco/LEVEL/` for
-release 1.1, whose sources `make eco-src` puts in `build/eco/src/`. The tools
+Results go to `build/LEVEL/`. A functional ECO on the routed layouts of a
+release is `make eco ECO_BASE=...` (`eco/README.rst`), into `build/eco/`. The tools
 that the flow needs, and everything that names a particular synthesis, layout,
 simulation or equivalence tool, are in `tools/`; its README says which tool
 runs each step.
@@ -149,7 +114,7 @@ interface specification; `tb/plan.rst` lists its runs. The partitions are
 tested where they stand in the top. The test command is
 
 ```
-make eco-src && signoff run signoff/hqs_top.toml --only lock,design,bench,coverage,mutants
+signoff run signoff/hqs_top.toml --only lock,design,bench,coverage,mutants
 ```
 
 `signoff` is the installed sign-off command. It is not part of this
@@ -157,21 +122,18 @@ repository, but the project needs it for every check, and its configuration
 for each level is in `signoff/`. The limits that come from the specification
 are in `signoff/LEVEL.limits.toml`.
 
-CI runs `bash .ci/run`: it applies the release 1.1 patch (`make eco-src`),
-runs the command above on every level, the three levels side by side (coverage
+CI runs `bash .ci/run`: it runs the command above on every level, the three levels side by side (coverage
 has been judged since RTL freeze, and the mutant check since the testbench
 passed at every level), builds the flow through global placement of
-`hqs_slice` (release 1.0's, which the ECO starts from) with the equivalence
+`hqs_slice` with the equivalence
 check of its placed netlist, runs an early sign-off run of the constraints on
 every level, and runs `scripts/check_floorplan.tcl`, which holds the placed
 slice to its floorplan and scan settings and is also run on the bad inputs in
 `tests/cases/floorplan/`.
 
-A dry run of `.ci/run` on a fresh clone of b171adc (release 1.1's sources),
-with an empty HOME, only PATH set and `CI_JOBS=4`, on an otherwise idle
-machine, passed all 29 of its steps in 2,124 s. An earlier dry run, on
-4f3beed, passed 28 of 29: its top sources step was stopped from outside
-(exit 143) when a sign-off run of the top was stopped by its command line.
+A dry run of `.ci/run` on a fresh clone of b171adc (release 1.1's sources
+applied by patch), with an empty HOME, only PATH set and `CI_JOBS=4`, on an
+otherwise idle machine, passed all 29 of its steps in 2,124 s.
 
 The chip team's notes (block, pins, clocking, power, budgets, resets, scan and
 the limits of this release) are in `doc/integration.rst`.

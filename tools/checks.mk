@@ -8,6 +8,9 @@ RTL_SIM = poppy sim --threads $(CHECK_THREADS) --seed 1 -f $(1) --top $(2)
 # simulate FILE_LIST TOP PLUSARGS: the testbench on the RTL, with tb/ for its include files
 BENCH_SIM = poppy sim --threads $(CHECK_THREADS) --seed 1 -Itb -f $(1) --top $(2) $(3)
 
+# simulate FILE_LIST TOP PLUSARGS VCD: the testbench on the RTL, every signal and array into VCD
+BENCH_VCD = poppy sim --threads $(CHECK_THREADS) --seed 1 -Itb -f $(1) --top $(2) $(3) -vcd $(4) +vcd_arrays
+
 # simulate FILE_LIST TOP: gate-level netlists with the cell models of scripts/cell_models.py, which
 # carry no timing
 NETLIST_SIM = poppy sim --threads $(CHECK_THREADS) --seed 1 -nospecify -f $(1) --top $(2)

@@ -12,7 +12,7 @@ CHECK_CORNERS := SS FF
 CHECK_MODES := func shift
 CHECK_SRAM_MODELS := $(sort $(wildcard models/fake*.v))
 
-.PHONY: checks check-xreset check-xreset-netlist check-age-wrap check-channels check-flat check-cases \
+.PHONY: checks check-xreset check-xreset-netlist check-age-wrap check-channels check-flat check-cases power-shares power-breakdown \
   $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-cells-$(level) check-clock-$(level)) \
   $(addprefix check-util-,$(CHECK_PARTITIONS))
 
@@ -77,6 +77,28 @@ check-age-wrap:
 	  else \
 	    echo "AGE_WRAP FAIL: simulator status $$status, $$(grep -m1 -E 'Error|ERROR|FAIL' $(CHECKS)/age_wrap/run.log), log $(CHECKS)/age_wrap/run.log"; exit 1; \
 	  fi
+
+# Power figures of the workload run: the SRAM ports' access shares and the register banks' load
+# shares from the RTL, and the breakdown of each level's power from its last whole sign-off run
+POWER_FIGURES := $(CHECK_ROOT)/power
+power-shares: $(foreach level,$(CHECK_LEVELS),$(CHECK_ROOT)/$(level)/1_synth.v)
+	@mkdir -p $(POWER_FIGURES)
+	@printf '%s\n' $(AGE_WRAP_RTL) $(AGE_WRAP_TB) > $(POWER_FIGURES)/workload.f
+	@$(call BENCH_VCD,$(POWER_FIGURES)/workload.f,hqs_tb,+test=workload +period_ns=1.25,$(POWER_FIGURES)/workload.vcd) \
+	  > $(POWER_FIGURES)/workload.log 2>&1 && grep -q '^BENCH PASS' $(POWER_FIGURES)/workload.log || \
+	  { echo "POWER FAIL: the workload run did not pass, log $(POWER_FIGURES)/workload.log"; exit 1; }
+	python3 scripts/power_shares.py $(POWER_FIGURES)/workload.vcd --sources $(POWER_FIGURES)/workload.f \
+	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(CHECK_ROOT)/$(level)/1_synth.v) \
+	  --sram $(POWER_FIGURES)/sram_shares.tsv --banks $(POWER_FIGURES)/bank_shares.tsv | tee $(POWER_FIGURES)/shares.txt
+	@rm -f $(POWER_FIGURES)/workload.vcd
+
+SIGNOFF_RUNS ?= $(CHECK_ROOT)/signoff
+power-breakdown:
+	@mkdir -p $(POWER_FIGURES)
+	python3 scripts/power_breakdown.py $(SIGNOFF_RUNS)/hqs_slice | tee $(POWER_FIGURES)/hqs_slice.txt
+	python3 scripts/power_breakdown.py $(SIGNOFF_RUNS)/hqs_mcast | tee $(POWER_FIGURES)/hqs_mcast.txt
+	python3 scripts/power_breakdown.py $(SIGNOFF_RUNS)/hqs_top --partition hqs_slice=$(SIGNOFF_RUNS)/hqs_slice \
+	  --partition hqs_mcast=$(SIGNOFF_RUNS)/hqs_mcast | tee $(POWER_FIGURES)/hqs_top.txt
 
 # Scan shift through every chain of the stitched netlist. SCAN_NETLISTS and SCAN_CHAINS replace the
 # level's own files, the level's netlist last.

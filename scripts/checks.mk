@@ -83,22 +83,23 @@ check-age-wrap:
 POWER_FIGURES := $(CHECK_ROOT)/power
 power-shares: $(foreach level,$(CHECK_LEVELS),$(CHECK_ROOT)/$(level)/1_synth.v)
 	@mkdir -p $(POWER_FIGURES)
-	@printf '%s\n' $(AGE_WRAP_RTL) $(AGE_WRAP_TB) > $(POWER_FIGURES)/workload.f
+	@printf '%s\n' $(abspath $(AGE_WRAP_RTL) $(AGE_WRAP_TB)) > $(POWER_FIGURES)/workload.f
 	@$(call BENCH_VCD,$(POWER_FIGURES)/workload.f,hqs_tb,+test=workload +period_ns=1.25,$(POWER_FIGURES)/workload.vcd) \
 	  > $(POWER_FIGURES)/workload.log 2>&1 && grep -q '^BENCH PASS' $(POWER_FIGURES)/workload.log || \
 	  { echo "POWER FAIL: the workload run did not pass, log $(POWER_FIGURES)/workload.log"; exit 1; }
-	python3 scripts/power_shares.py $(POWER_FIGURES)/workload.vcd --sources $(POWER_FIGURES)/workload.f \
+	@python3 scripts/power_shares.py $(POWER_FIGURES)/workload.vcd --sources $(POWER_FIGURES)/workload.f \
 	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(CHECK_ROOT)/$(level)/1_synth.v) \
-	  --sram $(POWER_FIGURES)/sram_shares.tsv --banks $(POWER_FIGURES)/bank_shares.tsv | tee $(POWER_FIGURES)/shares.txt
-	@rm -f $(POWER_FIGURES)/workload.vcd
+	  --sram $(POWER_FIGURES)/sram_shares.tsv --banks $(POWER_FIGURES)/bank_shares.tsv > $(POWER_FIGURES)/shares.txt; \
+	  status=$$?; cat $(POWER_FIGURES)/shares.txt; rm -f $(POWER_FIGURES)/workload.vcd; exit $$status
 
 SIGNOFF_RUNS ?= $(CHECK_ROOT)/signoff
 power-breakdown:
 	@mkdir -p $(POWER_FIGURES)
-	python3 scripts/power_breakdown.py $(SIGNOFF_RUNS)/hqs_slice | tee $(POWER_FIGURES)/hqs_slice.txt
-	python3 scripts/power_breakdown.py $(SIGNOFF_RUNS)/hqs_mcast | tee $(POWER_FIGURES)/hqs_mcast.txt
+	python3 scripts/power_breakdown.py $(SIGNOFF_RUNS)/hqs_slice > $(POWER_FIGURES)/hqs_slice.txt
+	python3 scripts/power_breakdown.py $(SIGNOFF_RUNS)/hqs_mcast > $(POWER_FIGURES)/hqs_mcast.txt
 	python3 scripts/power_breakdown.py $(SIGNOFF_RUNS)/hqs_top --partition hqs_slice=$(SIGNOFF_RUNS)/hqs_slice \
-	  --partition hqs_mcast=$(SIGNOFF_RUNS)/hqs_mcast | tee $(POWER_FIGURES)/hqs_top.txt
+	  --partition hqs_mcast=$(SIGNOFF_RUNS)/hqs_mcast > $(POWER_FIGURES)/hqs_top.txt
+	@cat $(foreach level,$(CHECK_LEVELS),$(POWER_FIGURES)/$(level).txt)
 
 # Scan shift through every chain of the stitched netlist. SCAN_NETLISTS and SCAN_CHAINS replace the
 # level's own files, the level's netlist last.

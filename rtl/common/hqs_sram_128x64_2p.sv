@@ -12,12 +12,28 @@ module hqs_sram_128x64_2p (
 
   import hqs_pkg::*;
 
+  logic read_clk;
+  logic write_clk;
+
+  // Each port clocked only in the cycles that use it
+  hqs_sram_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .gated_clk(read_clk)
+  );
+
+  hqs_sram_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .gated_clk(write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(read_enable),
     .raddr_in(read_addr),
     .rdata_out(read_data),
-    .wclk(clk),
+    .wclk(write_clk),
     .wen_in(write_enable),
     .waddr_in(write_addr),
     .wdata_in(write_data),

@@ -10,8 +10,17 @@ module hqs_sram_256x34 (
 
   import hqs_pkg::*;
 
-  fakeram7_256x34 u_macro (
+  logic gated_clk;
+
+  // Clocked only in the cycles that access it
+  hqs_sram_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(enable),
+    .gated_clk(gated_clk)
+  );
+
+  fakeram7_256x34 u_macro (
+    .clk(gated_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(addr),

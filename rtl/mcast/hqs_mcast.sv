@@ -194,6 +194,7 @@ module hqs_mcast
   hqs_mcast_group_state u_group_state (
     .clk            (clk),
     .reset          (core_reset),
+    .scan_en        (scan_en),
     .enq_take       (take),
     .enq_group      (take_group),
     .enq_occupancy  (take_occupancy),

@@ -4,11 +4,14 @@
 // has one bit per slice. A group is eligible when it has a frame and no hold bit. A
 // decision pops the head by flipping the pointer. An enqueue and a decision of one
 // cycle on one group both apply, and each slice writes only its own hold bit.
+// The groups are clocked in banks of eight, each through a clock gate that opens
+// in the cycles that can change one of its groups.
 module hqs_mcast_group_state
   import hqs_pkg::*;
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         scan_en,
 
   // enqueue stage
   input  logic                         enq_take,
@@ -37,6 +40,34 @@ module hqs_mcast_group_state
   logic [GROUPS-1:0][SLICES-1:0] hold;
   logic [GROUPS-1:0]             held;
 
+  // Bank clocks
+  localparam int BANK_GROUPS = 8;
+  localparam int BANKS = GROUPS / BANK_GROUPS;
+  localparam int BANK_BITS = GROUP_BITS - 3;
+
+  logic [BANKS-1:0] bank_clk;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [SLICES-1:0] message;
+    logic              enable;
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      assign message[s] = hold_valid[s] &&
+                          hold_data[HOLD_W*s+3 +: BANK_BITS] == BANK_BITS'(b);
+    end
+
+    assign enable = reset || |message ||
+                    (enq_take && enq_group[GROUP_BITS-1:3] == BANK_BITS'(b)) ||
+                    (decide_try && slot_group[GROUP_BITS-1:3] == BANK_BITS'(b));
+
+    hqs_clock_gate u_gate (
+      .clk(clk),
+      .enable(enable),
+      .test_enable(scan_en),
+      .gated_clk(bank_clk[b])
+    );
+  end
+
   // window occupancy and head pointer
   for (genvar g = 0; g < GROUPS; g++) begin : g_occupancy
     logic add;
@@ -46,7 +77,7 @@ module hqs_mcast_group_state
     assign add = enq_take && enq_group == g && occupancy[g] != 2'd2;
     assign remove = decide_try && slot_group == g && !held[g];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_clk[g/BANK_GROUPS]) begin
       if (reset) begin
         occupancy[g] <= '0;
       end else if (add && !remove) begin
@@ -56,7 +87,7 @@ module hqs_mcast_group_state
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_clk[g/BANK_GROUPS]) begin
       if (reset) begin
         pointer[g] <= 1'b0;
       end else if (remove) begin
@@ -76,7 +107,7 @@ module hqs_mcast_group_state
     assign group = hold_data[HOLD_W*s +: GROUP_BITS];
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      always_ff @(posedge clk) begin
+      always_ff @(posedge bank_clk[g/BANK_GROUPS]) begin
         if (reset) begin
           hold[g][s] <= 1'b0;
         end else if (message && group == g) begin

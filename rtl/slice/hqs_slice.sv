@@ -238,6 +238,7 @@ module hqs_slice
   hqs_slice_queue_state u_queue_state (
     .clk(clk),
     .reset(core_reset),
+    .scan_en(scan_en),
     .stage_port(stage_port),
     .stage_queue(stage_queue),
     .stage_increment(stage_increment),
@@ -260,6 +261,7 @@ module hqs_slice
   hqs_slice_onu_state u_onu_state (
     .clk(clk),
     .reset(core_reset),
+    .scan_en(scan_en),
     .coarse_now(coarse_now),
     .quarter(quarter),
     .block_set_valid(block_set_valid),

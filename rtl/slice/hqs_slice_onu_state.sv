@@ -5,11 +5,14 @@
 // counts the quarters of the fine-time wrap since the ONU's TAT was written.
 // From two quarters on the TAT is behind whatever its value, which leaves a
 // quarter of slack for the cycles between the time sample and the age clear.
+// The ONUs are clocked in banks of eight, each through a clock gate that opens
+// in the cycles that can change one of its ONUs.
 module hqs_slice_onu_state
   import hqs_pkg::*;
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic [5:0]   coarse_now,
   input  logic         quarter,
   // block at the decision, stamp one cycle later
@@ -99,6 +102,33 @@ module hqs_slice_onu_state
   assign refresh_select = refresh_valid ? (256'(1) << refresh_onu) : '0;
   assign open_select = open_valid ? (256'(1) << open_onu) : '0;
 
+  // Bank clocks, for the banks that hold used ONUs
+  localparam int BANK_ONUS = 8;
+
+  logic [255/BANK_ONUS:0] bank_clk;
+
+  for (genvar b = 0; b < 256 / BANK_ONUS; b++) begin : g_bank
+    if ((b * BANK_ONUS) % 64 < QUEUES_PER_PORT / 2) begin : g_used
+      logic enable;
+
+      assign enable = reset || quarter || reopen_all ||
+                      (block_set_valid && block_set_onu[7:3] == 5'(b)) ||
+                      (stamp_valid && stamp_onu[7:3] == 5'(b)) ||
+                      (refresh_valid && refresh_onu[7:3] == 5'(b)) ||
+                      (open_valid && open_onu[7:3] == 5'(b)) ||
+                      (check_group == 4'(b / 2) && |release_hit[BANK_ONUS*(b%2) +: BANK_ONUS]);
+
+      hqs_clock_gate u_gate (
+        .clk(clk),
+        .enable(enable),
+        .test_enable(scan_en),
+        .gated_clk(bank_clk[b])
+      );
+    end else begin : g_unused
+      assign bank_clk[b] = 1'b0;
+    end
+  end
+
   // ONUs whose queues are all at or above QUEUES_PER_PORT are never used
   for (genvar o = 0; o < 256; o++) begin : g_onu
     if (o % 64 < QUEUES_PER_PORT / 2) begin : g_used
@@ -106,7 +136,7 @@ module hqs_slice_onu_state
       logic [1:0] quarters;
       logic [5:0] release_stamp;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge bank_clk[o/BANK_ONUS]) begin
         if (reset) begin
           closed <= 1'b0;
           quarters <= 2'd3;

@@ -4,11 +4,14 @@
 // adds one, a decision removes the head. Each port's eligible vector (backlogged
 // and on an open ONU) feeds the port select, and a registered summary per port
 // already accounts for the decision and the block of the current cycle.
+// The queues are clocked in banks of sixteen, each through a clock gate that
+// opens in the cycles that can change one of its queues.
 module hqs_slice_queue_state
   import hqs_pkg::*;
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   // enqueue stage
   input  logic [1:0]            stage_port,
   input  logic [6:0]            stage_queue,
@@ -45,6 +48,29 @@ module hqs_slice_queue_state
   assign dequeue_select = dequeue_valid ? (512'(1) << {dequeue_port, dequeue_queue}) : '0;
   assign block_select = block_set_valid ? (256'(1) << block_set_onu) : '0;
 
+  // Bank clocks, for the queues below QUEUES_PER_PORT
+  localparam int BANK_QUEUES = 16;
+  localparam int BANKS = (QUEUES_PER_PORT + BANK_QUEUES - 1) / BANK_QUEUES;
+
+  logic [3:0][BANKS-1:0] bank_clk;
+
+  for (genvar p = 0; p < 4; p++) begin : g_port_bank
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      logic enable;
+
+      assign enable = reset ||
+                      (stage_increment && stage_port == 2'(p) && stage_queue[6:4] == 3'(b)) ||
+                      (dequeue_valid && dequeue_port == 2'(p) && dequeue_queue[6:4] == 3'(b));
+
+      hqs_clock_gate u_gate (
+        .clk(clk),
+        .enable(enable),
+        .test_enable(scan_en),
+        .gated_clk(bank_clk[p][b])
+      );
+    end
+  end
+
   for (genvar p = 0; p < 4; p++) begin : g_port
     for (genvar q = 0; q < 128; q++) begin : g_queue
       localparam int ENTRY = 128 * p + q;
@@ -59,7 +85,7 @@ module hqs_slice_queue_state
         assign increment = increment_select[ENTRY] && count != 2'd3;
         assign dequeue = dequeue_select[ENTRY] && count != 2'd0;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge bank_clk[p][q/BANK_QUEUES]) begin
           if (reset) begin
             count <= '0;
             first <= '0;

@@ -1,4 +1,4 @@
-# Clock tree, with the SRAM clock pins on the register tree, then timing and hold repair
+# Clock tree, with the SRAM clock gates on the register tree, then timing and hold repair
 
 source flow/setup.tcl
 source flow/timing.tcl
@@ -7,22 +7,35 @@ read_stage $build_dir/3_place.odb
 # The platform's mean wire overstates clock wires, which run on M5.
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well apart from the
-# registers that they talk to. They are hung on the register tree once it stands.
+# SRAM clock gates off the tree
+# Each SRAM clock pin is driven by the clock gate of its wrapper. The tree builder would put the
+# gates on a tree of their own, clocked well apart from the registers that the SRAMs talk to, so the
+# gates are hung on the register tree once it stands.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $kit_srams} continue
-  set pins {}
+  set gates {}
+  set sram_pins {}
   foreach iterm [$inst getITerms] {
     if {![regexp {clk$} [[$iterm getMTerm] getName]]} continue
-    if {[[$iterm getNet] getName] ne "clk"} { error "cts: [$inst getName] is not clocked by clk" }
-    lappend pins $iterm
-    $iterm disconnect
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    if {[[[$gate findITerm CLK] getNet] getName] ne "clk"} { error "cts: [$gate getName] is not clocked by clk" }
+    if {$gate ni $gates} { lappend gates $gate }
+    lappend sram_pins $iterm
   }
-  lappend srams $inst $pins
+  set gate_pins {}
+  foreach gate $gates {
+    set pin [$gate findITerm CLK]
+    $pin disconnect
+    lappend gate_pins $pin
+  }
+  lappend srams $inst $sram_pins $gates $gate_pins
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -72,14 +85,14 @@ proc tree_taps {net} {
 }
 
 # SRAM clock pins ahead of the registers
-# Each SRAM gets a buffer of its own just outside its halo, fed from the input net of the leaf buffer
-# nearest to it or from a tree net further up that leaf's branch. The tap and the size that bring the
-# pins closest to their aim, sram_clock_lead ahead of the registers' mean arrival, are kept. The early
-# edge helps the setup of the read path and the hold at the SRAM inputs. The SRAM's own pin, hung on a
-# tree net directly, would slow every leaf below that net.
+# Each SRAM's gates get a buffer of their own just outside its halo, fed from the input net of the leaf
+# buffer nearest to it or from a tree net further up that leaf's branch, and the gates stand beside
+# the buffer. The tap and the size that bring the SRAM's pins closest to their aim, sram_clock_lead
+# ahead of the registers' mean arrival, are kept. The early edge helps the setup of the read path and
+# the hold at the SRAM inputs. The gates, hung on a tree net directly, would slow every leaf below it.
 set sram_buffers {}
-foreach {inst pins} $srams {
-  lassign [[lindex $pins 0] getAvgXY] found x y
+foreach {inst sram_pins gates gate_pins} $srams {
+  lassign [[lindex $sram_pins 0] getAvgXY] found x y
   set nearest ""
   foreach leaf $leaves {
     lassign [$leaf getLocation] leaf_x leaf_y
@@ -97,14 +110,19 @@ foreach {inst pins} $srams {
   set reach [expr {round(($macro_halo + 0.5) * $dbu)}]
   set buffer_x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - $reach : [$box xMax] + $reach}]
   set load_pins {}
-  foreach pin $pins {
+  foreach pin $gate_pins {
     $pin connect [lindex $taps 0]
-    lappend load_pins [$inst getName]/[[$pin getMTerm] getName]
+    lappend load_pins [[$pin getInst] getName]/CLK
   }
   set buffer [insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins $load_pins \
     -buffer_name sram_clock -net_name sram_clock -location [list [expr {double($buffer_x) / $dbu}] [expr {double($y) / $dbu}]]]
-  lappend sram_buffers [list [$inst getName] [get_full_name $buffer] [lindex $load_pins 0] $taps]
+  foreach gate $gates {
+    $gate setLocation $buffer_x $y
+  }
+  set sram_pin [$inst getName]/[[[lindex $sram_pins 0] getMTerm] getName]
+  lappend sram_buffers [list [$inst getName] [get_full_name $buffer] $sram_pin $taps]
 }
+detailed_placement
 
 # Each buffer loads the tree a little and so moves the registers' mean, so the choice is made twice.
 set aim_scene [lindex $modes 0]_SS

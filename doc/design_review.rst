@@ -6,8 +6,9 @@ it. Each row of the table below is a case that broke the plan, with its fix
 and the test or run that covers it. Rows R1 to R12 come from the first review
 and rows C1 to C6 from the second, and the plan now carries each fix. The run
 records hold the results. A third review, of the architecture changes made
-after these two, follows the table (rows D1 to D11), and a fourth, of the debt
-unit of release 1.1, ends the page (rows E1 to E9).
+after these two, follows the table (rows D1 to D11), a fourth, of the debt
+unit of release 1.1, comes next (rows E1 to E9), and a fifth, of the clock
+gating of release 1.2, ends the page (rows G1 to G7).
 
 .. list-table::
    :header-rows: 1
@@ -431,3 +432,99 @@ interface now states, and the others were faults of the documents.
      - document
      - Corrected in the plan.
      - none needed
+
+Review of the clock gating (release 1.2)
+----------------------------------------
+
+Release 1.2 clocks each SRAM port through a gate enabled by its access and
+the queue, ONU and group state in banks behind gates (plan, Power recovery and
+Clock gating in the tree). The change was reviewed independently of the
+design work, from the interface specification and the plan alone. The review
+worked through each gate's enable in and after each reset and in the SRAM
+sweep; an SRAM read captured in the cycle in which its gate closes, for every
+SRAM; a stage held by contention and the decision after it, with events of
+different banks in one cycle; scan shift through gated banks and the first
+cycle after it; a ring write meeting a functional update; the enable's setup
+at SS with the gate far from its bank; and hold at FF with one more stage in
+the tree. It found the reset, the read capture and the shift sound. Rows G1 to
+G7 are its findings. Each was then checked against the RTL and the routed
+layouts, and none needed a change of the RTL.
+
+To show that the bench covers each bank's events, one term at a time was
+taken out of a copy of a bank's enable and bench runs were simulated on it.
+The runs failed without the calendar release, the reopen or the ``MEM_CMD``
+write of the ONU banks (``+test=onu_block``, and ``+test=workload`` for the
+release), without the enqueue, the pop or the hold messages of the group banks
+(``+test=multicast``, ``+test=holds``, ``+test=lanes``), and without the enqueue
+or the decision of the queue banks (``+test=workload``, ``+test=bursts``). The
+quarter tick of the ONU banks is reached only by ``make check-age-wrap``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - G1
+     - The plan's events of an ONU bank left out the calendar scan's release.
+       A blocked ONU whose seven bank neighbours are idle would then be
+       released only when a quarter tick happened to meet its scan group,
+       and its queues would starve.
+     - serious (plan)
+     - The RTL opens the bank when the scan group holds a member and
+       releases one. The plan now lists every event of each bank.
+     - bench run ``+test=onu_block``; the term taken out fails it
+   * - G2
+     - The plan said the ring writes no register of the new banks, but a
+       write of ``ONU_TICK`` or a profile reopens every ONU, and a
+       ``MEM_CMD`` write of an ONU word unblocks that ONU.
+     - serious (plan)
+     - Both are events of the ONU banks in the RTL. The plan now says so, and
+       that an update in the same cycle opens the same gate.
+     - bench run ``+test=onu_block``; each term taken out fails it
+   * - G3
+     - The plan said the tree builder balances the gate's clock input as a
+       sink, which would put every gated register one gate later than the
+       free ones, beyond the 80 ps and 100 ps skew limits.
+     - serious (plan)
+     - The tree builder traces the clock through the gates and balances the
+       registers behind them. The routed slice's registers and SRAM pins
+       spread over 59 ps at SS, and the plan gives the figures.
+     - ``make check-clock-hqs_slice``, ``make check-clock-hqs_top``, the
+       sign-off ``clocks`` check
+   * - G4
+     - The plan did not show that an SRAM gate's enable, which has about 100
+       ps less than a path between registers, meets setup at SS.
+     - document
+     - The routed slice's SRAM gate enables have 252 ps of setup slack at SS
+       and the bank gates' 227 ps. The plan gives the figures.
+     - the sign-off ``slack`` check (gating checks)
+   * - G5
+     - The plan did not list a bank's enable terms exactly: four hold
+       messages a cycle in the multicast partition, releases as well as
+       holds, the counted enqueue rather than the input event, and the
+       status registers that load on events beside the gated configuration.
+     - document
+     - The plan now has a table of each bank's events. The status registers
+       keep their clocks.
+     - the term experiments above
+   * - G6
+     - Hold at FF inside a partition with the gate as one more stage had no
+       figures, and one delay cell on each of 2,176 bank inputs would break
+       the 10% limit on hold cells.
+     - document
+     - The routed slice meets hold at FF (+16.6 ps) with hold cells of 3.2%
+       of its cell area, and flat timing judges hold across the copies.
+     - ``make check-flat``, ``make check-cells-hqs_top``
+   * - G7
+     - The savings were slightly high. The multicast banks' 1,792 flops at
+       0.8 uW save 1.4 mW, not 1.6, and the registers' 4.1 mW over 4,883
+       flops are 0.84 uW a flop. The plan gave 181.6 mW for release 1.1 in
+       one place and 181.7 in another.
+     - minor
+     - Corrected. 181.6 mW is release 1.0's figure, and the plan says so.
+     - none needed
+

@@ -1189,6 +1189,160 @@ still count each SRAM at 2 mW on its typical view, so their figures are
 estimates as well. They are more than twice the plan, and the IR drop checks
 use them.
 
+Power recovery
+--------------
+
+Release 1.1 draws 181.7 mW on the workload run at TT (release 1.0 drew 181.6
+mW, the last column above), more than twice the plan. The breakdown (``runs/power.rst``, from the sign-off runs of release
+1.1) shows where. A level's groups and the consumers above 5% of it are:
+
+.. list-table:: Consumers above 5% of a level, release 1.1
+   :header-rows: 1
+
+   * - Consumer
+     - Slice (41.3 mW)
+     - Multicast (12.3 mW)
+     - Block (181.7 mW)
+   * - SRAM clock pins
+     - 21.5 mW, 52%
+     - 4.3 mW, 35%
+     - 90.4 mW, 50%
+   * - SRAM estimate (2 mW an SRAM)
+     - 12.0 mW, 29%
+     - 4.0 mW, 33%
+     - 52.0 mW, 29%
+   * - registers
+     - 4.1 mW, 10%
+     - 2.5 mW, 21%
+     - 21.4 mW, 12%
+   * - clock tree
+     - 2.2 mW, 5%
+     - 1.1 mW, 9%
+     - 10.9 mW, 6%
+
+Combinational logic and leakage stay under 2% at every level, and the top's
+own cells draw 4.3 mW, 2.4% of the block.
+
+**SRAM clock pins.** The kit's SRAM views charge 1.345 pJ for every rise and
+every fall of a clock pin, whether or not the memory is enabled, which is 2.15
+mW a pin at 800 MHz. A slice has ten pins (the four queue memories have a read
+and a write clock) and the multicast partition two. On the workload run the
+ports are accessed in these shares of the cycles: the debt SRAM 50.5%, the ONU
+SRAM 34.8%, each queue memory 4.2% for reads and 9.8% for writes, and the two
+multicast SRAMs 1.4%. Each SRAM wrapper therefore gets a clock gate per port,
+enabled by that port's access, so that a memory is clocked only in the cycles
+that read or write it. The pins of a slice then draw 2.15 mW x 1.41 = 3.0 mW
+instead of 21.5, and those of the multicast partition 0.06 mW, which saves
+about 78 mW over the block.
+
+**SRAM estimate.** The specification's 2 mW an SRAM is added to each memory
+whatever it does, 52 mW in all. No design change moves it.
+
+**Registers.** Only the configuration registers sat behind clock gates. Of a
+slice's 4,883 ``clk`` flops, 76% are in registers that load a new value in
+fewer than 10% of the cycles, and of the multicast partition's 2,642, 99%. The
+large event-loaded banks are the state of each queue (occupancy and head,
+1,024 flops), of each ONU (blocked bit, release stamp and age, 1,152 flops)
+and of each multicast group (occupancy, head pointer and hold bits, 1,792
+flops). They are clocked in banks through the project's clock gate: 16 banks
+of 16 queues (64 flops), 16 banks of 8 ONUs (72 flops) and 32 banks of 8
+groups (56 flops). A bank's gate opens in reset and in every cycle in which
+one of the events below can change a member of the bank.
+
+.. list-table:: Events that open a bank's gate
+   :header-rows: 1
+
+   * - Bank
+     - Events
+   * - 16 queues of one port
+     - the enqueue stage's counted event for one of them, a decision that
+       removes a frame from one of them
+   * - 8 ONUs
+     - a block set or a release stamp for one of them, a TAT written by a
+       decision or by a ``MEM_CMD`` write of the ONU word, the calendar scan
+       finding one of them due (the 16 ONUs of the scan group, in the cycle
+       that releases one), the reopen of every ONU after a write of
+       ``ONU_TICK`` or a profile, and the quarter tick of the age
+   * - 8 groups
+     - an enqueue taken into one of them, a decision's pop of one of them, a
+       hold or a release message from any of the four slices for one of them
+
+A gate that is shut holds registers whose next value equals their value, so
+the function does not change. At about 0.84 uW a flop (the registers' power
+over their count), the banks save up to 1.8 mW a slice and 1.4 mW in the
+multicast partition before the gates' own power and the cycles in which they
+open, and the leaf nets behind the gates save part of the tree's power. The
+other banks are small, or load on most cycles (the port shaper's tokens, the
+port select's vectors), or are recomputed each cycle from configuration (the
+debt thresholds), and keep their clocks, as do the status registers that
+load on events (``MEM_DATA``, the drop and stall counts).
+
+**Clock tree.** The tree's power falls with the gating, since the leaf nets
+behind a shut gate stop. Nothing else is changed in it.
+
+Not changed: the debt walk reads and writes the debt SRAM in half the cycles
+even where every debt is zero. Skipping those visits would need a flag per
+group in flops. Data gating of arithmetic has nothing to save, since
+combinational power is under 2% at every level.
+
+With both gatings the block is expected at about 95 mW on the same run
+(181.7 less 78 for the SRAM pins and about 8 for the banks), against the
+specification's target of 140 mW.
+
+Clock gating in the tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM port's gate is a large clock-gating cell (``ICGx5``) beside its
+macro, because the macro's clock pin takes 25 fF and the smallest cell took
+180 ps at SS to drive it. The gate replaces the SRAM pin as the sink that the
+flow hangs on the register tree. Its clock buffer and tap are chosen, as
+before, so that the SRAM pin itself lands 35 ps ahead of the mean of the
+registers, with the gate's 65 ps in the path. The registers that capture read
+data therefore see the same early SRAM edge as in release 1.1, and the gate's
+depth costs them nothing.
+
+A gate samples its enable while its clock input is low, and must have it
+before that input rises. The clock input of an SRAM's gate rises about 65 ps
+(SS) before the SRAM pin and 100 ps before the registers' mean, so an enable
+path has that much less than a path between registers. The enables are the
+SRAMs' chip and port enables and a bank's compares of the event's index with
+the bank number, ORed over its events. Every event is a register or one or two
+gates after one. In the routed slice the SRAM gates' enables have 252 ps of
+setup slack at SS and the bank gates' 227 ps, the multicast partition's bank
+gates 259 ps, and their hold at FF is 102 ps or more (the layouts of Release
+1.2, ``runs/power_gating.rst``).
+
+In the shift mode ``scan_en`` holds every bank gate open through the gate's
+test input, so that every chain shifts in every cycle. The SRAM gates' test
+inputs are tied low, since no chain passes through a memory. The first
+functional cycle after the shift finds the banks in the state that was shifted
+in, and their gates follow the enables of that cycle.
+
+The core reset of each partition is synchronous to ``clk`` (two-stage
+synchronizer). Every bank's enable includes the reset, so the bank is clocked
+in each cycle of reset and loads its reset value, and no gate depends on
+state that reset has not yet set. The SRAM gates follow their ports' enables
+in reset too, and open for every write of the sweep that clears the SRAMs
+after it. The four-state reset simulation checks that no control output is
+unknown after reset with the gates in place.
+
+The ring reaches the ONU banks through ``MEM_CMD`` (a write of an ONU word)
+and through the reopen of every ONU after a write of ``ONU_TICK`` or a
+profile, and both are events of those banks. An update in the same cycle
+opens the same gate, and the registers take the same value as without the
+gate. The configuration registers keep their own gates, which open on a write
+or in reset.
+
+The tree builder traces the clock through each bank gate and balances the
+registers behind it with the free ones, so a gated register sees its gate and
+its own subtree where a free register sees buffers. The partition's skew is
+judged over all registers and SRAM pins. In the routed slice the registers
+arrive between 203 and 249 ps at SS and the SRAM pins between 190 and 201 ps,
+59 ps in all against the 80 ps limit, and hold at FF needed repair cells of
+3.2% of the slice's cell area (the layouts of Release 1.2). The gates change
+nothing at the top, whose port budgets count from the partitions' mean
+arrivals as before.
+
 Cells
 -----
 

@@ -1,4 +1,5 @@
 // Simulation model of the kit cell ICGx5_ASAP7_75t_R, for our own testbenches
+// It differs from ICGx1_ASAP7_75t_R only in drive strength.
 module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
   output GCLK;
@@ -6,16 +7,6 @@ module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   input  SE;
   input  CLK;
 
-  reg enable_latched;
-
-  // Latch transparent while CLK is low
-  // verilator lint_off LATCH
-  always @(CLK or ENA or SE) begin
-    if (!CLK)
-      enable_latched = ENA | SE;
-  end
-  // verilator lint_on LATCH
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_R u_cell (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 
 endmodule

@@ -18,7 +18,7 @@ if {$level eq ""} {
 set def_file [input DEF build/$level/3_place.def]
 set settings_file [input SETTINGS flow/$level.cfg.tcl]
 set limits_file [input LIMITS signoff/$level.limits.toml]
-set pending_file [input PENDING signoff/pending]
+set pending_file [input PENDING tb/pending]
 set macro_lefs [input MACRO_LEFS ""]
 set platform [input PLATFORM_DIR [input FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 

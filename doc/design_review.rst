@@ -457,7 +457,9 @@ write of the ONU banks (``+test=onu_block``, and ``+test=workload`` for the
 release), without the enqueue, the pop or the hold messages of the group banks
 (``+test=multicast``, ``+test=holds``, ``+test=lanes``), and without the enqueue
 or the decision of the queue banks (``+test=workload``, ``+test=bursts``). The
-quarter tick of the ONU banks is reached only by ``make check-age-wrap``.
+quarter tick of the ONU banks is reached only by ``make check-age-wrap``, which
+fails without it (3 quarters and 2 cycles after a TAT write, an unshaped ONU
+stays blocked).
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,7 @@ specification (*Interface of PASTORALE-HQS*), and the reasons behind the
 floorplan, the clock tree and the budgets are given in the plan (*Plan of
 PASTORALE-HQS*).
 
-.. list-table:: The block, layouts of commit 9eb1334
+.. list-table:: The block, the layouts of release 1.2, built by ``make signoff`` from the sources of 7a61fb0
    :header-rows: 1
 
    * - Item
@@ -21,21 +21,21 @@ PASTORALE-HQS*).
      - Source
    * - die
      - 341.712 x 170.640 um (58,309.7 um\ :sup:`2`)
-     - *Layouts at the freeze outlines*
+     - *Layouts at the freeze outlines*, kept in release 1.2
    * - routing layers
      - signals on M1 to M7, supplies up to M9
      - the top's sign-off configuration
    * - cells after routing
-     - 153,169 cells and 26 SRAMs in release 1.1 (28,239 in each slice,
-       16,078 in the multicast partition, 24,135 in the top), 152,761 in
-       release 1.0 (28,137 in each slice)
-     - ``make check-cells-hqs_top``
+     - 155,797 cells and 26 SRAMs (28,747 in each slice, 16,731 in the
+       multicast partition, 24,078 in the top), against 153,169 in release
+       1.1
+     - ``make check-cells-hqs_top``, layouts of release 1.2
    * - clocks
      - ``clk`` 800 MHz, ``ring_clk`` 100 MHz, asynchronous to each other
      - interface specification, Pins
    * - power, workload run at TT
-     - 181.6 mW (see Power)
-     - whole sign-off run of the top on 90c2ec3
+     - 88.6 mW (see Power), against 181.7 mW in release 1.1
+     - whole sign-off run of the top, release 1.2
 
 The hand-off (``make handoff``, into ``build/handoff``) holds for every level
 the GDS, the abstract LEF, Liberty and SPEF at SS, TT and FF, the netlist, the
@@ -110,7 +110,7 @@ each instance, from the clock pin of the top. The latest arrival is the
 insertion delay. The limits on insertion delay and skew are those of the plan
 (Clock tree, Clock targets).
 
-.. list-table:: ``clk`` from the top's clock pin (ps), ``make check-clock-hqs_top`` on the layouts of 9eb1334
+.. list-table:: ``clk`` from the top's clock pin (ps), ``make check-clock-hqs_top`` on the layouts of release 1.2
    :header-rows: 1
 
    * - Instance
@@ -123,70 +123,74 @@ insertion delay. The limits on insertion delay and skew are those of the plan
      - FF skew
    * - ``u_slice0``
      - 4,899 (10)
-     - 410.0
-     - 458.8
-     - 48.7
-     - 221.1
-     - 258.7
-     - 37.6
+     - 388.3
+     - 447.4
+     - 59.2
+     - 212.2
+     - 247.9
+     - 35.7
    * - ``u_slice1``
      - 4,899 (10)
-     - 412.0
-     - 460.7
-     - 48.7
-     - 223.1
-     - 260.8
-     - 37.6
+     - 388.8
+     - 448.0
+     - 59.2
+     - 213.0
+     - 248.6
+     - 35.7
    * - ``u_slice2``
      - 4,899 (10)
-     - 410.0
-     - 458.8
-     - 48.7
-     - 221.0
-     - 258.7
-     - 37.6
+     - 388.0
+     - 447.2
+     - 59.2
+     - 211.9
+     - 247.6
+     - 35.7
    * - ``u_slice3``
      - 4,899 (10)
-     - 411.9
-     - 460.6
-     - 48.7
-     - 223.2
-     - 260.8
-     - 37.6
+     - 388.9
+     - 448.1
+     - 59.2
+     - 213.0
+     - 248.7
+     - 35.7
    * - ``u_mcast``
      - 2,646 (2)
-     - 399.9
-     - 443.0
-     - 43.1
-     - 221.8
-     - 250.9
-     - 29.1
+     - 404.1
+     - 437.0
+     - 32.9
+     - 223.4
+     - 243.9
+     - 20.5
    * - top's own registers
      - 2,657 (0)
-     - 423.1
-     - 436.2
-     - 13.1
-     - 242.2
-     - 251.6
-     - 9.3
+     - 392.7
+     - 409.9
+     - 17.2
+     - 223.7
+     - 235.4
+     - 11.7
    * - whole block
      - 24,899 (42)
-     - 399.9
-     - 460.7
-     - 60.8
-     - 221.0
-     - 260.8
-     - 39.8
+     - 388.0
+     - 448.1
+     - 60.1
+     - 211.9
+     - 248.7
+     - 36.8
 
 The functional and shift modes give the same trees, and the check runs both.
-The SRAM clock pins of each slice come first, about 35 ps ahead of the mean of
-its registers, and the configuration registers behind clock gates come last.
-The trunk reaches the clock pins of the slices at 239 to 241 ps and that of
-``u_mcast`` at about 267 ps at SS (*Flat timing, clock reports and the own
-checks*, Clock reports). Each partition, timed alone from its clock pin, shows
-the same skew.
+Each SRAM clock pin now sits behind the clock gate of its port. The gate is
+hung on the register tree where the pin lands about 35 ps ahead of the mean
+of its partition's registers, as in release 1.1 (plan, Clock gating in the
+tree), so the SRAM pins are still the earliest sinks, at 388 to 400 ps in the
+slices and 404 to 406 ps in ``u_mcast`` at SS. The tree builder traces the
+clock through the bank gates and balances the registers behind them with the
+free ones. The clock check reports no arrival at the partitions' clock pins,
+so the trunk's share of these arrivals is not given for release 1.2. Each
+partition, timed alone from its clock pin, shows the same skew, with its SRAM
+pins at 190 to 201 ps (slice) and 184 to 186 ps (multicast) at SS.
 
-.. list-table:: ``clk`` from the partition's own clock pin (ps), ``make check-clock-hqs_slice`` on the slice of 634b1cd and ``make check-clock-hqs_mcast`` on the multicast partition of 4fa27e9
+.. list-table:: ``clk`` from the partition's own clock pin (ps), ``make check-clock-hqs_slice`` and ``make check-clock-hqs_mcast`` on the layouts of release 1.2
    :header-rows: 1
 
    * - Partition
@@ -197,26 +201,65 @@ the same skew.
      - FF latest
      - FF skew
    * - ``hqs_slice``
-     - 170.8
-     - 219.5
-     - 48.7
-     - 89.2
-     - 126.8
-     - 37.6
+     - 189.7
+     - 248.9
+     - 59.2
+     - 103.7
+     - 139.4
+     - 35.7
    * - ``hqs_mcast``
-     - 133.2
-     - 176.3
-     - 43.1
-     - 70.9
-     - 99.9
-     - 29.1
+     - 184.0
+     - 216.9
+     - 32.9
+     - 97.0
+     - 117.5
+     - 20.5
+
+Release 1.2 adds clock gates to the trees below the clock pins (see Release
+1.2). Each SRAM port is clocked through an ``ICGx5`` beside its macro, enabled
+by that port's read or write. The queue, ONU and group state is clocked in
+banks, each behind an ``ICGx1`` that opens on its members' events and in
+reset, and the configuration registers keep the gates that they had before.
+
+.. list-table:: Clock gates of release 1.2 (synthesized netlists, *Clock gating of release 1.2*)
+   :header-rows: 1
+
+   * - Level
+     - Configuration
+     - SRAM ports
+     - Banks
+     - Total
+   * - ``hqs_slice``, each
+     - 50
+     - 10
+     - 32 (16 of 16 queues, 16 of 8 ONUs)
+     - 92
+   * - ``hqs_mcast``
+     - 1
+     - 2
+     - 32 (of 8 groups)
+     - 35
+   * - ``hqs_top``
+     - 1
+     - 0
+     - 0
+     - 1
+
+In the shift mode ``scan_en`` holds every bank and configuration gate open
+through its test input, so every chain shifts in every cycle. The test inputs
+of the SRAM gates are tied low, since no chain passes through a memory. A gate
+takes its enable while its clock input is low, and an SRAM gate's clock input
+rises about 100 ps ahead of the registers' mean at SS (plan, Clock gating in
+the tree). In the routed slice of release 1.2 the enables still have 252 ps
+(SRAM gates) and 227 ps (bank gates) of setup slack at SS (*Clock gating of
+release 1.2*, Layouts of release 1.2).
 
 ``ring_clk`` has a small tree of its own from the north edge to the six ring
 nodes. The ring crosses to ``clk`` in each node through a request toggle and
 a two-stage synchronizer, with address and data held stable, so the two
 clocks need no phase relation.
 
-.. list-table:: ``ring_clk`` from the top's ``ring_clk`` pin (ps), ``make check-clock-hqs_top`` on the layouts of 9eb1334
+.. list-table:: ``ring_clk`` from the top's ``ring_clk`` pin (ps), ``make check-clock-hqs_top`` on the layouts of release 1.2
    :header-rows: 1
 
    * - Instance
@@ -229,72 +272,73 @@ clocks need no phase relation.
      - FF skew
    * - ``u_slice0``
      - 107
-     - 250.9
-     - 255.3
-     - 4.4
-     - 145.3
-     - 148.6
-     - 3.3
+     - 251.6
+     - 253.3
+     - 1.6
+     - 150.3
+     - 151.7
+     - 1.4
    * - ``u_slice1``
      - 107
-     - 249.7
-     - 254.1
-     - 4.4
-     - 144.4
-     - 147.6
-     - 3.3
+     - 254.4
+     - 256.0
+     - 1.6
+     - 147.3
+     - 148.7
+     - 1.4
    * - ``u_slice2``
      - 107
-     - 251.2
-     - 255.6
-     - 4.4
-     - 145.6
-     - 148.9
-     - 3.3
+     - 251.7
+     - 253.3
+     - 1.6
+     - 150.4
+     - 151.8
+     - 1.4
    * - ``u_slice3``
      - 107
-     - 249.9
-     - 254.3
-     - 4.4
-     - 144.5
-     - 147.8
-     - 3.3
+     - 254.7
+     - 256.4
+     - 1.6
+     - 147.7
+     - 149.0
+     - 1.4
    * - ``u_mcast``
      - 107
-     - 253.1
-     - 255.3
-     - 2.2
-     - 154.3
-     - 156.1
-     - 1.8
+     - 258.0
+     - 259.1
+     - 1.1
+     - 159.0
+     - 160.5
+     - 1.5
    * - top's own registers
      - 116
-     - 251.8
-     - 258.3
-     - 6.5
-     - 144.5
-     - 150.7
-     - 6.1
+     - 253.1
+     - 258.7
+     - 5.7
+     - 148.4
+     - 150.8
+     - 2.5
    * - whole block
      - 651
-     - 249.7
-     - 258.3
-     - 8.6
-     - 144.4
-     - 156.1
-     - 11.7
+     - 251.6
+     - 259.1
+     - 7.5
+     - 147.3
+     - 160.5
+     - 13.2
 
-Inside a partition alone, ``ring_clk`` takes 104.3 to 108.8 ps at SS and
-55.7 to 58.9 ps at FF in the slice (634b1cd), and 110.4 to 112.7 ps and 58.9
-to 60.6 ps in the multicast partition (4fa27e9).
+Inside a partition alone, ``ring_clk`` takes 105.0 to 106.7 ps at SS and
+55.7 to 57.1 ps at FF in the slice, and 117.5 to 118.6 ps and 63.1 to 64.6 ps
+in the multicast partition (``make check-clock-hqs_slice`` and ``make
+check-clock-hqs_mcast``, layouts of release 1.2).
 
 Every external budget is counted from the mean clock arrival at the registers
 of the block, as the constraints and the sign-off command both do. The
 constraints take the register that ``at_mean_arrival`` picks as the reference
 pin of every input and output delay. The table below gives that arrival for
 ``clk``. The budgets on ``ring_clk`` count in the same way from the mean
-arrival at the registers of the ring nodes, which lies within the 249.7 to
-258.3 ps (SS) of the table above. The clock tree of the chip must bring the
+arrival at the registers of the ring nodes, which lies within the 251.6 to
+259.1 ps (SS) of the table above. The clock tree of the chip must bring the
 registers of the neighbours to that arrival, or their budgets shrink by the
 difference. The registers of the top at the external pins are balanced with
 its other registers.
@@ -311,12 +355,19 @@ its other registers.
        alone, every register of the block in the flat run)
      - 429.4 alone, about 449 flat
      - 247.7 alone, about 251 flat
-     - the plan (External ports)
+     - the plan (External ports), from the layouts of 9eb1334 (release 1.0),
+       not measured again for release 1.2
    * - top registers, those at the external pins (lanes, ``enq*_ready``,
        ``credit_ret``, decision lanes) among them
-     - 423.1 to 436.2
-     - 242.2 to 251.6
-     - ``make check-clock-hqs_top``, layouts of 9eb1334
+     - 392.7 to 409.9
+     - 223.7 to 235.4
+     - ``make check-clock-hqs_top``, layouts of release 1.2
+
+The top's registers of release 1.2 arrive 26 to 30 ps earlier at SS, and 16
+to 19 ps earlier at FF, than those of releases 1.0 and 1.1 (423.1 to 436.2 ps
+and 242.2 to 251.6 ps on the layouts of 9eb1334), so the mean that the
+budgets count from has moved with them. The clock check reports no mean, and
+the reference figures in the table are therefore release 1.0's.
 
 The Liberty views of the hand-off are written with the routed tree
 propagated, so they carry the block's insertion delay at its clock pins, and
@@ -359,7 +410,7 @@ net every 5.4 um, a pad therefore covers two or three straps of its net
 wherever the bump map of the chip falls. The limits in the table are the split
 of the specification's 3% static drop that the plan derives (Power).
 
-.. list-table:: Power and static IR drop of the final layouts (estimates, resting on the SRAMs' typical views)
+.. list-table:: Power and static IR drop of the layouts of release 1.2 (estimates, resting on the SRAMs' typical views)
    :header-rows: 1
 
    * - Level
@@ -369,30 +420,36 @@ of the specification's 3% static drop that the plan derives (Power).
      - Supplies fed at
      - Run
    * - ``hqs_slice``, each
-     - 41.3 mW
-     - 0.58%
+     - 19.6 mW
+     - 0.23%
      - 1%
      - the partition's M6 pins
-     - whole sign-off run of the slice on 1e8f938
+     - whole sign-off run of the slice, release 1.2
    * - ``hqs_mcast``
-     - 12.3 mW
-     - 0.19%
+     - 5.7 mW
+     - 0.13%
      - 1%
      - the partition's M6 pins
-     - whole sign-off run of the multicast partition on 3fa6e12
+     - whole sign-off run of the multicast partition, release 1.2
    * - ``hqs_top``, whole block
-     - 181.6 mW
-     - 1.00% ``VDD``, 1.16% ``VSS``
+     - 88.6 mW
+     - 0.47% ``VDD``, 0.55% ``VSS``
      - 2%
      - 36 ``VDD`` and 32 ``VSS`` bumps, on the M9 straps under each pad
-     - whole sign-off run of the top on 90c2ec3
+     - whole sign-off run of the top, release 1.2
 
 The top counts each partition at the power of the whole run of that partition.
 Each SRAM is counted at 2 mW, an estimate, because the kit has typical views
-only. On the earlier grid (M8 and M9 straps every 21.6 um) the top read 1.78%
-and 1.86% with every M9 pin an ideal supply, and 6.41% and 8.95% from the
-bumps, since a third of the pads covered no strap of their net (*Static IR drop
-of the top from its bumps*).
+only. Release 1.1 drew 181.7 mW on the same run (41.3 mW a slice, 12.3 mW in
+the multicast partition), and half of it went into the SRAM clock pins, which
+the kit's views charge on every edge whether or not the memory is enabled
+(*Power breakdown*). The SRAM gates of release 1.2 clock each pin only in the
+cycles that use it. The specification's 2 mW an SRAM is now 52 mW of the
+block's power, 61% of a slice's and 70% of the multicast partition's, and no
+design change moves it. On the earlier grid (M8 and M9 straps every 21.6 um)
+the top read 1.78% and 1.86% with every M9 pin an ideal supply, and 6.41% and
+8.95% from the bumps, since a third of the pads covered no strap of their net
+(*Static IR drop of the top from its bumps*).
 
 Port budgets
 ------------
@@ -403,9 +460,12 @@ from the mean clock arrival at the registers of the block (see Clocking). The
 constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every
 output with 10 fF, in both modes, and the sign-off configuration of the top
 uses the same drive and load. The chip must stay within them or time the block
-again with the drive and load that it has. The slack column gives the flat
-timing of the layouts of 9eb1334, setup at SS and hold at FF, as the plan
-(External ports) records it for each port group.
+again with the drive and load that it has. The slack column is release 1.0's,
+the flat timing of the layouts of 9eb1334, setup at SS and hold at FF, as the
+plan (External ports) records it for each port group. The flat run of release
+1.2 gives the ports only as a whole: +28.4 ps setup at SS and +16.8 ps hold
+at FF from the input ports, and +76.5 ps and +23.8 ps to the output ports
+(``make check-flat``, layouts of release 1.2).
 
 .. list-table:: Budgets outside the pins, functional mode
    :header-rows: 1
@@ -415,7 +475,7 @@ timing of the layouts of 9eb1334, setup at SS and hold at FF, as the plan
      - Clock
      - Budget (max)
      - Hold (min)
-     - Slack, setup and hold (ps)
+     - Slack, setup and hold (ps), layouts of 9eb1334
    * - ``enq*_valid``, ``enq*_data``
      - in
      - ``clk``
@@ -461,14 +521,15 @@ timing of the layouts of 9eb1334, setup at SS and hold at FF, as the plan
      - within the port totals below
 
 ``enqN_ready`` goes back to the buffer manager, so it has the same 500 ps as
-the lanes. The credit inputs have the least setup slack, because each bit
-enters the adder of its port's outstanding count in the same cycle.
+the lanes. On the layouts of 9eb1334 the credit inputs had the least setup
+slack, because each bit enters the adder of its port's outstanding count in
+the same cycle.
 
 ``make check-flat`` times the whole block, each copy of the slice where it
 stands, with the top's constraints in both modes at SS and FF. Every group
 passes with no failing endpoint.
 
-.. list-table:: Flat timing, functional mode, ``make check-flat`` on the layouts of 9eb1334 (slack in ps)
+.. list-table:: Flat timing, functional mode, ``make check-flat`` on the layouts of release 1.2 (slack in ps)
    :header-rows: 1
 
    * - Paths
@@ -477,58 +538,60 @@ passes with no failing endpoint.
      - Setup at FF
      - Hold at FF
    * - from input ports
-     - +15.8
-     - +60.8
-     - +330.6
-     - +15.5
+     - +28.4
+     - +62.0
+     - +337.8
+     - +16.8
    * - to output ports
-     - +49.2
-     - +47.8
-     - +292.4
-     - +20.1
+     - +76.5
+     - +50.3
+     - +318.7
+     - +23.8
    * - ending in ``u_slice0``
-     - +35.2
-     - +49.4
-     - +476.0
-     - +11.1
+     - +112.7
+     - +48.8
+     - +490.2
+     - +16.6
    * - ending in ``u_slice1``
-     - +35.2
-     - +49.4
-     - +497.2
-     - +17.6
+     - +112.7
+     - +48.8
+     - +519.2
+     - +16.6
    * - ending in ``u_slice2``
-     - +35.2
-     - +44.1
-     - +460.5
-     - +8.8
+     - +112.7
+     - +48.8
+     - +479.2
+     - +16.6
    * - ending in ``u_slice3``
-     - +35.2
-     - +49.4
-     - +479.3
-     - +17.6
+     - +112.7
+     - +48.8
+     - +527.2
+     - +16.6
    * - ending in ``u_mcast``
-     - +138.9
-     - +47.2
-     - +424.6
-     - +13.9
+     - +152.5
+     - +48.3
+     - +448.2
+     - +14.2
    * - ending in the top's own registers
-     - +15.8
-     - +42.4
-     - +292.4
-     - +12.5
+     - +23.9
+     - +43.0
+     - +318.7
+     - +12.7
    * - all paths
-     - +15.8
-     - +42.4
-     - +292.4
-     - +8.8
+     - +23.9
+     - +43.0
+     - +318.7
+     - +12.7
 
-The worst output at SS (+49.2 ps) is also the worst path out of ``u_mcast``.
-The decision, ready and ring outputs keep +189.4 ps or more, and that path
-therefore ends on one of the ``scan_out`` bits of the partition. The closest
-hold (+8.8 ps at FF) is inside ``u_slice2``, on a path from a configuration
-register behind a clock gate. In the shift mode the worst setup slack is
-+726.3 ps at SS and +983.8 ps at FF, and the worst hold +42.4 ps at SS and
-+12.5 ps at FF.
+The worst setup (+23.9 ps at SS) and the closest hold (+12.7 ps at FF) are
+both between registers of the top, since the paths from the input ports and
+out of the partitions keep more. The worst output at SS (+76.5 ps) is also the
+worst path out of ``u_mcast``, as on the layouts of 9eb1334, where the
+decision, ready and ring outputs kept +189.4 ps or more and that path
+therefore ended on one of the partition's ``scan_out`` bits. The flat run of
+release 1.2 does not split the outputs by group. In the shift mode the worst
+setup slack is +649.4 ps at SS and +945.7 ps at FF, and the worst hold +43.0
+ps at SS and +12.7 ps at FF.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Each partition takes them
 through two-stage synchronizers of its own, and the pins are timed to reach
@@ -655,7 +718,7 @@ all chains run at 100 MHz (10 ns period).
      - ``u_mcast``
      - ``clk``, ``clk``, ``ring_clk``
 
-.. list-table:: Chain lengths, layouts of 9eb1334
+.. list-table:: Chain lengths, layouts of release 1.2
    :header-rows: 1
 
    * - Chains
@@ -672,8 +735,9 @@ all chains run at 100 MHz (10 ns period).
      - the multicast partition's chain report
        (``build/hqs_mcast/scan_chains.txt``)
    * - all 18 chains
-     - 25,482, every chain shifting with no wrong or unknown bit
-     - ``make check-scan-hqs_top``
+     - 25,482, every chain shifting with no wrong or unknown bit, through
+       the gated banks
+     - ``make check-scan-hqs_top``, layouts of release 1.2
 
 The longest chains, 2,442 flops in each slice, set the shift time of a
 pattern, about 24.4 us at 100 MHz.
@@ -685,7 +749,7 @@ Limits of this release
    :header-rows: 1
 
    * - Item
-     - This release
+     - Release 1.2
      - Consequence
    * - queues per port
      - 64 built of the architecture's 128 (``QUEUES_PER_PORT = 64``)
@@ -698,17 +762,18 @@ Limits of this release
      - typical Liberty only, used at every corner with 10% derate
      - power, IR drop and the timing of SRAM paths are estimates
    * - size
-     - 152,761 cells after routing against the 118,000 estimated
-     - 29% above the estimate, mostly in the slice's per-queue and per-ONU
+     - 155,797 cells after routing against the 118,000 estimated
+     - 32% above the estimate, mostly in the slice's per-queue and per-ONU
        flops (*First synthesis and placement, and the choice of queues per
-       port*, and the counts per level in *Layouts at the freeze outlines*)
+       port*, and the counts per level in *Clock gating of release 1.2*)
 
-The figures of the top and of the whole block on this page come from the
-layouts of commit 9eb1334, in which the top was built again on the final views
-of the partitions, with each level at its freeze outline. The block holds the
-slice of 634b1cd and the multicast partition of 4fa27e9, and the figures of
-each partition timed alone come from those layouts. Power and IR drop come
-from the whole sign-off runs of the same layouts.
+The figures on this page come from the layouts of release 1.2, built by
+``make signoff`` from the sources of 7a61fb0, in which every level was implemented
+again from synthesis at release 1.1's outlines, pins and floorplan. The
+figures of each partition timed alone come from the same layouts, and power
+and IR drop from the whole sign-off runs of each level on them. A figure that
+no run of release 1.2 measured again is marked as release 1.0's, from the
+layouts of commit 9eb1334.
 
 Release 1.1
 -----------
@@ -733,6 +798,25 @@ rounded up to a multiple of 4, ``DEBT_REPAY`` is repaid in whole units of 4
 bytes (1 to 3 repay nothing), and ``DEBT_LIMIT`` values that differ only in
 their two lowest bits hold at the same debt.
 
+Release 1.2
+-----------
+
+Release 1.2 recovers power with clock gating and changes no function (plan,
+Power recovery). Each SRAM port is clocked through a gate enabled by that
+port's access, and the queue, ONU and multicast group state is clocked in
+banks behind gates that open on their members' events or in reset. Every
+level was implemented again from synthesis at release 1.1's outlines, pins
+and floorplan (*Clock gating of release 1.2*).
+
+For the chip the pins, the outline and the budgets are unchanged, and software
+sees no difference. The clock tree contains 202 more gates, 42 in each slice
+and 34 in the multicast partition (see Clocking). The block's insertion delay
+at SS is 448.1 ps, against 460.7 ps in release 1.1, and the top's registers
+arrive 26 to 30 ps earlier at SS, which moves the mean arrival that the
+budgets count from. The block draws 88.6 mW on the workload run at TT,
+against 181.7 mW in release 1.1 (see Power). The hand-off views are those of
+the layouts of release 1.2.
+
 Open items
 ----------
 
@@ -742,16 +826,20 @@ of 9eb1334, and a first run of the same kind, on c66b94d, rebuilt those
 layouts bit for bit (*make signoff from a fresh clone*). Release 1.1 is the
 ECO on those layouts, and ``make signoff`` from a fresh clone of b171adc
 rebuilt its layouts bit for bit with the same verdicts and figures (*make
-signoff from a fresh clone*, Release 1.1). These items remain open in it.
+signoff from a fresh clone*, Release 1.1). Release 1.2 is built by ``make
+signoff`` from the sources of 7a61fb0. Its release runs and a ``make signoff``
+from a fresh clone have not been run yet. These items remain open in release 1.2.
 
 * The power and IR figures rest on the SRAMs' typical views at 2 mW each and
   on the plan's bump grid (40 um, VDD and VSS staggered), not on a package's
   bump map. They are estimates.
-* The tightest margins are the credit inputs' setup (+16.4 ps at SS, flat)
-  and the hold inside ``u_slice0`` and ``u_slice2`` (+8.9 ps at FF, flat), in
-  the ECO layouts.
-* The clock gates of the slice keep their late subtrees (about 7 ps after the
-  mean of the registers), and the skew of the slice is 48.7 ps of its 80 ps.
+* The tightest margins are the setup between registers of the top (+23.9 ps
+  at SS, flat) and the hold between them (+12.7 ps at FF, flat), in the
+  layouts of release 1.2.
+* The skew of the slice is 59.2 ps of its 80 ps at SS (48.7 ps in release
+  1.1). The clock check gives only the earliest and latest arrival of each
+  partition, so it does not show where the registers behind the slice's clock
+  gates fall within that spread.
 * The testbench's twelve runs take about as long as the 40 s that the
   sign-off command asks for, and more on a shared machine (*Release runs*).
   On the idle machine, three rounds of each gave 38.1 to 45.3 s of processor
@@ -765,6 +853,7 @@ signoff from a fresh clone*, Release 1.1). These items remain open in it.
   only by ``make check-age-wrap``, which the mutant check does not run. Three
   quarters of the time wrap take about 325 s of simulation, eight times the
   bench's limit (``tb/plan.rst``, Surviving mutants).
-* The ECO's cone comparison calls an endpoint unchanged where both netlists
-  agree on 16,384 biased random values. The sign-off command's equivalence
-  check, against the synthesized patched RTL, is what proves the result.
+* The multicast partition's mutant 13, which holds the enable of the length
+  SRAM's clock gate at 1, survives. The memory is then clocked in its idle
+  cycles as well, which changes no result, and the locked bench has no test
+  of clock activity.

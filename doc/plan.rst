@@ -1287,7 +1287,8 @@ combinational power is under 2% at every level.
 
 With both gatings the block is expected at about 95 mW on the same run
 (181.7 less 78 for the SRAM pins and about 8 for the banks), against the
-specification's target of 140 mW.
+specification's target of 140 mW The layouts of release 1.2 gave 88.6 mW
+(*Clock gating of release 1.2*).
 
 Clock gating in the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1412,7 +1413,8 @@ Estimates and their sources
    * - power
      - 77 mW
      - 181.6 mW from the activity of bench run ``+test=workload`` (Power),
-       itself an estimate because of the SRAMs
+       itself an estimate because of the SRAMs, and 88.6 mW with the clock
+       gating of release 1.2 (Power recovery)
    * - spine nets
      - 220 at the busiest cut
      - global routing of the top

@@ -397,3 +397,36 @@ in the last column.
      - 3,085 cells only
      - 24,135
      - :doc:`fresh_clone`
+   * - 7a61fb0 (release 1.2, clock gating), ``make signoff``
+     - ``hqs_slice``
+     - SIGNOFF PASS
+     - +116.4
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 4,140 cells only
+     - 28,747
+     - :doc:`power_gating`
+   * - 7a61fb0 (release 1.2, clock gating), ``make signoff``
+     - ``hqs_mcast``
+     - SIGNOFF PASS
+     - +123.5
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 2,350 cells only
+     - 16,731
+     - :doc:`power_gating`
+   * - 7a61fb0 (release 1.2, clock gating), ``make signoff``
+     - ``hqs_top``
+     - SIGNOFF PASS
+     - +31.5
+     - 0
+     - +12.2
+     - 1
+     - 0 (126 of 630 windows)
+     - 3,079 cells only
+     - 24,078
+     - :doc:`power_gating`

@@ -16,70 +16,82 @@ What is seen at the pins and in the registers is specified in
 
 ## State
 
-The RTL and testbench of release 1.1 are in `rtl/` and `tb/`, with the change
-that release 1.1 made as an ECO folded in, and `make signoff` builds them with
-the flow into `build/LEVEL/`. Release 1.2, which recovers power without a
-change of function, is in progress (`doc/plan.rst`, Power, and
-`runs/power.rst`). The last release signed off is release 1.1; its state, its
-targets and the history of release 1.0 are in `runs/releases.rst`.
+**Release 1.2** recovers power without a change of function: each SRAM port
+is clocked only in the cycles that use it, and the queue, ONU and multicast
+group state is clocked in banks behind gates that open on their events
+(`doc/plan.rst`, Power recovery; `runs/power.rst` for the breakdown that chose
+them; `runs/power_gating.rst` for the implementation). The block draws
+88.6 mW on the workload run at TT, against 181.7 mW in release 1.1 and the
+specification's target of 140 mW. The RTL and testbench of release 1.1 are
+folded into `rtl/` and `tb/`, the testbench is the locked one, and
+`make signoff` builds every level from `rtl/` into `build/LEVEL/`.
+
+**Signed off.** Whole sign-off runs with `--record` on the layouts of
+7a61fb0 gave SIGNOFF PASS at `hqs_slice` (28 checks), `hqs_mcast` (28
+checks) and `hqs_top` (29 checks, with the levels check and the die area
+goal), and every own check passed (`make checks`). The review of the clock
+gating is in `doc/design_review.rst` (rows G1 to G7).
+
+**Not yet run** for release 1.2: the release runs (`--release`) and
+`make signoff` from a fresh clone with an empty build folder.
 
 Releases 1.0 (commit 6f5b0ff) and 1.1 (commit 46148ed) are built from their
 own commits in a clone of their own, as `git checkout 46148ed && make
 signoff`. Their lock check now reports the testbench as changed, since both
 commits hold release 1.0's `tb/` and release 1.1 applied its patch to a copy.
-The stage that made release 1.1 is kept for the next functional ECO
-(`eco/README.rst`).
+Their state and history are in `runs/releases.rst`. The stage that made
+release 1.1 as an ECO is kept for the next functional ECO (`eco/README.rst`).
 
-**Open.** `signoff/pending` is empty. These items stay open:
+**Open.** `tb/pending` lists one item, a surviving mutant in the new logic
+(below). These items stay open:
 
 - The testbench's twelve runs take about the 40 s of processor time that the
-  sign-off command asks for: on the idle machine 38.1 to 45.3 s for release
-  1.0 and 42.9 to 49.5 s for release 1.1 over three rounds each, a difference
-  within the spread, with instruction counts equal to 0.005%
-  (`tb/plan.rst`, Run time). In the sign-off runs of release 1.1 from a fresh
-  clone they took 31.5, 42.4 and 40.8 s at the slice, the multicast partition
-  and the top. The bench has no margin.
-- The DRC check of the top samples some of its windows (126 of 630 in
-  release 1.0 and in release 1.1).
-- Mutant survivors are answered in `tb/plan.rst`. One of them (the reset value
-  of the quarter pulse of slice 2) is caught only by `make check-age-wrap`,
-  which the mutant check does not run. Three quarters of the time wrap take
-  about 325 s of simulation, eight times the bench's limit.
+  sign-off command asks for, and the testbench is locked in this release
+  (`tb/plan.rst`, Run time). The bench has no margin.
+- The DRC check of the top samples some of its windows.
+- Mutant survivors are answered in `tb/plan.rst`. One is in the logic that
+  release 1.2 added: the enable of the multicast length SRAM's clock gate
+  stuck at 1 clocks the memory in idle cycles and changes no pin or register.
+  It needs a test of clock activity, which the locked bench lacks
+  (`tb/pending`). Another (the reset value of the quarter pulse of slice 2) is
+  caught only by `make check-age-wrap`, which the mutant check does not run.
 - A write of `DEBT_REPAY` that meets a walk visit can release the group one
   visit early or late (review row E1, stated in the interface).
-- Power and IR drop rest on typical-only SRAM views and are estimates.
+- Power and IR drop rest on typical-only SRAM views and are estimates. The
+  specification's 2 mW an SRAM is 52 mW of the block's power, which no design
+  change moves.
 
 ## Targets
 
-These are the figures of release 1.1, the last release signed off, from its
-ECO layouts of b827230 (`make eco`, the sign-off runs and `make checks` on
-`build/eco` of that commit). `make signoff` from a fresh clone of b171adc
-rebuilt those layouts bit for bit and gave the same figures. Release 1.2 will
-replace them.
+Figures of release 1.2 come from the layouts that `make signoff` built from
+the sources of 7a61fb0, the whole sign-off runs on them and `make checks`
+(`runs/power_gating.rst`). Later commits change no input of the flow or of
+the sign-off runs.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns | flat setup slack +16.4 ps, on the credit inputs (slice +48.2, multicast +143.5, top +26.0 ps alone) | `make check-flat`, whole sign-off runs, ECO layouts of b827230 | met |
-| Hold at SS and FF, flat | met | flat +8.9 ps at FF, inside `u_slice0` and `u_slice2` (the slice alone +14.4 ps) | `make check-flat`, ECO layouts of b827230 | met |
-| Port budgets, from the mean clock arrival at the registers | 500 ps enqueue, 560 ps credits, 625 ps decisions, 4 ns ring | setup at SS +72.9 enqueue, +15.8 credits, +189.4 decisions, +4,981.5 ring; hold at FF +15.5 ps or more. The top is unchanged in release 1.1, and flat timing from its input ports gives +16.4 ps setup and +17.0 ps hold at FF | flat timing on 9eb1334, `doc/plan.rst` (External ports); `make check-flat` on the ECO layouts of b827230 | met |
-| Decisions per slice | at least 400 M/s | 400 M/s | bench `+test=workload`, release 1.1 | met |
-| Enqueue at the west pins to decision at the east pins | at most 15 cycles | 12 cycles, unicast and multicast | bench `+test=latency`, release 1.1 | met |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns | flat setup slack +23.9 ps, in the top (slice +116.4, multicast +123.5, top +31.5 ps alone) | `make check-flat`, whole sign-off runs | met |
+| Hold at SS and FF, flat | met | flat +12.7 ps at FF (the slice alone +15.2 ps) | `make check-flat`, whole sign-off runs | met |
+| Port budgets, from the mean clock arrival at the registers | 500 ps enqueue, 560 ps credits, 625 ps decisions, 4 ns ring | flat timing from the input ports +28.4 ps setup at SS and +16.8 ps hold at FF, to the output ports +76.5 ps and +23.8 ps; each port group within its budget in the top's run | `make check-flat`, the top's whole sign-off run | met |
+| Decisions per slice | at least 400 M/s | 400 M/s | bench `+test=workload` | met |
+| Enqueue at the west pins to decision at the east pins | at most 15 cycles | 12 cycles, unicast and multicast | bench `+test=latency` | met |
 | Multicast decisions while groups are backlogged | one per four cycles | 500 in 500 slots | bench `+test=multicast` | met |
-| Size | about 118,000 cells and 26 SRAMs | 153,169 cells after routing (28,239 a slice, 102 more than release 1.0), 26 SRAMs | `make check-cells-hqs_top`, ECO layouts of b827230 | 30% over the estimate, `doc/plan.rst` |
-| Outline at RTL freeze | goal of the limits, within 1% | slice 123.552 x 78.84 um, multicast 70.416 x 78.84 um, top 341.712 x 170.64 um | whole sign-off runs | met |
-| Utilization at RTL freeze | 54% slice, 52% multicast | 53.9%, 51.7% placed, the placement that the ECO keeps | `make check-util-LEVEL` on release 1.0's placement | met, within 0.7 and 0.9 points |
-| Channels between partitions | at most 12 um | 11.664 um | `make check-channels`, ECO layouts of b827230 | met |
-| Insertion delay, top clock pin to every flop and SRAM of each slice | at most 600 ps | 460.7 ps at SS | `make check-clock-hqs_top`, ECO layouts of b827230 | met |
-| Skew | 80 ps in a partition, 100 ps across the hierarchy | 48.7 ps in a slice, 43.1 ps in the multicast partition, 60.8 ps across the hierarchy at SS; `ring_clk` 8.6 ps | `make check-clock-LEVEL`, ECO layouts of b827230 | met |
-| Hold-repair cells | under 10% of cell area | 1.91% slice, 0.66% multicast, 1.63% top | `make check-cells-hqs_top`, ECO layouts of b827230 | met |
-| SLVT cells | at most 32% | 3.5% of the design (13.5% top, 1.8% slice, 0.0% multicast) | `make check-cells-hqs_top`, ECO layouts of b827230 | met |
-| Static IR drop | 1% partition, 2% top | top 1.00% VDD and 1.16% VSS from its 68 bumps; slice 0.58%, multicast 0.19% (estimates: SRAMs at 2 mW) | whole sign-off runs, ECO layouts of b827230, `runs/ir_bumps.rst` | met |
-| Scan | every chain shifts | 18 chains, 25,482 flops | `make check-scan-hqs_top`, ECO layouts of b827230 | met |
-| Reset | no unknown control output | 14 outputs known after reset | `make check-xreset`, release 1.1 sources | met |
-| ONU time wrap | no unshaped ONU blocked at a quarter boundary | 32 ONUs written at the boundary, all decided | `make check-age-wrap`, release 1.1 sources | met |
-| Coverage | 90% of lines and branches | lines and branches: top (the whole RTL) 99.1% and 98.3%, slice 98.8% and 98.3%, multicast 99.6% and 99.5% | whole sign-off runs, release 1.1 | met |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 27 and 20, slice 27 and 15, multicast 28 and 16 | whole sign-off runs, release 1.1, `runs/mutants.rst` | met |
-| Bench run time | the twelve runs under 40 s of processor time together (the sign-off command's rule) | 42.9 to 49.5 s for release 1.1 and 38.1 to 45.3 s for release 1.0 on the idle machine, three rounds each | `tb/plan.rst` (Run time) | open: no margin, and over 40 s in most rounds |
+| Power, workload run at TT | at most 140 mW | 88.6 mW for the block (slice 19.6 mW each, multicast 5.7 mW), 181.7 mW in release 1.1 (estimates: SRAMs at 2 mW) | whole sign-off runs, `runs/power_gating.rst` | met |
+| Size | about 118,000 cells and 26 SRAMs | 155,797 cells after routing (28,747 a slice), 26 SRAMs | `make check-cells-hqs_top` | 32% over the estimate, `doc/plan.rst` |
+| Outline at RTL freeze | goal of the limits, within 1% | slice 123.552 x 78.84 um, multicast 70.416 x 78.84 um, top 341.712 x 170.64 um, as in release 1.1 | whole sign-off runs | met |
+| Utilization | 54% slice, 52% multicast at RTL freeze | 53.7% and 52.0% placed (53.9% and 51.7% at RTL freeze) | `make check-util-LEVEL` | met, within 0.7 and 0.9 points |
+| Channels between partitions | at most 12 um | 11.664 um | `make check-channels` | met |
+| Insertion delay, top clock pin to every flop and SRAM of each slice | at most 600 ps | 448.1 ps at SS | `make check-clock-hqs_top` | met |
+| Skew, with the SRAM pins | 80 ps in a partition, 100 ps across the hierarchy | 59.2 ps in a slice, 32.9 ps in the multicast partition, 60.1 ps across the hierarchy at SS; `ring_clk` 7.5 ps | `make check-clock-LEVEL` | met |
+| Hold-repair cells | under 10% of cell area | 3.20% slice, 2.29% multicast, 1.42% top | `make check-cells-hqs_top` | met |
+| SLVT cells | at most 32% | 4.6% of the design (12.8% top, 3.5% slice, 0.1% multicast) | `make check-cells-hqs_top` | met |
+| Static IR drop | 1% partition, 2% top | top 0.47% VDD and 0.55% VSS from its 68 bumps; slice 0.23%, multicast 0.13% (estimates) | whole sign-off runs, `runs/ir_bumps.rst` | met |
+| Scan | every chain shifts | 18 chains, 25,482 flops, through every gated bank | `make check-scan-hqs_top` | met |
+| Reset | no unknown control output | 14 outputs known after reset | `make check-xreset` | met |
+| ONU time wrap | no unshaped ONU blocked at a quarter boundary | 32 ONUs written at the boundary, all decided | `make check-age-wrap` | met |
+| Coverage | 90% of lines and branches | lines and branches: top (the whole RTL) 99.1% and 98.3%, slice 98.8% and 98.3%, multicast 99.6% and 99.5% | whole sign-off runs | met |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 27 and 20, slice 28 and 15, multicast 27 and 16 | whole sign-off runs, `runs/mutants.rst` | met |
+| Bench run time | the twelve runs under 40 s of processor time together (the sign-off command's rule) | 28.2 s (slice), 32.1 s (multicast) and 32.7 s (top) in the bench checks of the whole sign-off runs, against 31.5, 42.4 and 40.8 s in release 1.1's runs from a fresh clone; the machine's load differed between them | `tb/plan.rst` (Run time) | open: no margin, bench locked |
 
 The specification accepts 64 to 128 queues per port. At 128 the design placed
 205,524 cells, at 64 it placed 137,806, so 64 is built (`runs/sizing.rst`),

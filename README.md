@@ -26,8 +26,8 @@ specification's target of 140 mW. The RTL and testbench of release 1.1 are
 folded into `rtl/` and `tb/`, the testbench is the locked one, and
 `make signoff` builds every level from `rtl/` into `build/LEVEL/`.
 
-**Signed off.** Whole sign-off runs with `--record` on the layouts of
-7a61fb0 gave SIGNOFF PASS at `hqs_slice` (28 checks), `hqs_mcast` (28
+**Signed off.** Whole sign-off runs with `--record` on the layouts built
+from the sources of 7a61fb0 gave SIGNOFF PASS at `hqs_slice` (28 checks), `hqs_mcast` (28
 checks) and `hqs_top` (29 checks, with the levels check and the die area
 goal), and every own check passed (`make checks`). The review of the clock
 gating is in `doc/design_review.rst` (rows G1 to G7).
@@ -45,9 +45,10 @@ release 1.1 as an ECO is kept for the next functional ECO (`eco/README.rst`).
 **Open.** `tb/pending` lists one item, a surviving mutant in the new logic
 (below). These items stay open:
 
-- The testbench's twelve runs take about the 40 s of processor time that the
-  sign-off command asks for, and the testbench is locked in this release
-  (`tb/plan.rst`, Run time). The bench has no margin.
+- The testbench's twelve runs should take under 40 s of processor time, as
+  the sign-off command asks. They took 28.2 to 32.7 s in the sign-off runs of
+  release 1.2, but went over 40 s in earlier rounds on a loaded machine
+  (`tb/plan.rst`, Run time), and the testbench is locked in this release.
 - The DRC check of the top samples some of its windows.
 - Mutant survivors are answered in `tb/plan.rst`. One is in the logic that
   release 1.2 added: the enable of the multicast length SRAM's clock gate

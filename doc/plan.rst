@@ -1193,8 +1193,9 @@ Power recovery
 --------------
 
 Release 1.1 draws 181.7 mW on the workload run at TT (release 1.0 drew 181.6
-mW, the last column above), more than twice the plan. The breakdown (``runs/power.rst``, from the sign-off runs of release
-1.1) shows where. A level's groups and the consumers above 5% of it are:
+mW, the last column above), more than twice the plan. The breakdown (*Power
+breakdown*, from the sign-off runs of release 1.1) shows where. A level's
+groups and the consumers above 5% of it are:
 
 .. list-table:: Consumers above 5% of a level, release 1.1
    :header-rows: 1
@@ -1310,8 +1311,8 @@ SRAMs' chip and port enables and a bank's compares of the event's index with
 the bank number, ORed over its events. Every event is a register or one or two
 gates after one. In the routed slice the SRAM gates' enables have 252 ps of
 setup slack at SS and the bank gates' 227 ps, the multicast partition's bank
-gates 259 ps, and their hold at FF is 102 ps or more (the layouts of Release
-1.2, ``runs/power_gating.rst``).
+gates 259 ps, and their hold at FF is 102 ps or more (the layouts of release
+1.2, *Clock gating of release 1.2*).
 
 In the shift mode ``scan_en`` holds every bank gate open through the gate's
 test input, so that every chain shifts in every cycle. The SRAM gates' test
@@ -1340,7 +1341,7 @@ its own subtree where a free register sees buffers. The partition's skew is
 judged over all registers and SRAM pins. In the routed slice the registers
 arrive between 203 and 249 ps at SS and the SRAM pins between 190 and 201 ps,
 59 ps in all against the 80 ps limit, and hold at FF needed repair cells of
-3.2% of the slice's cell area (the layouts of Release 1.2). The gates change
+3.2% of the slice's cell area (the layouts of release 1.2). The gates change
 nothing at the top, whose port budgets count from the partitions' mean
 arrivals as before.
 

@@ -84,7 +84,7 @@ $(B)/%/1_synth.v: $(B)/%/stamps/synth.sum
 
 # Floorplan, power grid and scan flops
 $(B)/%/stamps/floorplan.sum: $(B)/%/1_synth.v $$(VIEWS_$$*) FORCE
-	@$(call hash,$< $(VIEWS_$*) $(FLOORPLAN_$*) $(FLOW_COMMON),$(PNR_VERSION))
+	@$(call hash,$< $(VIEWS_$*) $(FLOORPLAN_$*) $(wildcard flow/pins/$*.tcl) $(FLOW_COMMON),$(PNR_VERSION))
 
 $(B)/%/2_1_floorplan.odb: $(B)/%/stamps/floorplan.sum
 	$(call layout,2_1_floorplan,$(FLOORPLAN_$*))

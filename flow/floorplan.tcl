@@ -146,24 +146,30 @@ foreach inst $ordered width $widths index [lsearch -all $ordered *] {
 }
 
 # Pins on the edge that faces the spine
-# The clock pin sits at the middle of the edge, so that the trunk of the top reaches every copy alike.
-set pin_y [expr {$pin_edge eq "top" ? $die_height : 0}]
-place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_width / 2}] $pin_y] -force_to_die_boundary
-set shares {west {0.02 0.30} middle {0.30 0.50} east {0.50 0.98}}
-foreach {group patterns} $pin_groups {
-  set names {}
-  foreach pattern $patterns {
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {$name ne "clk" && [string match $pattern $name]} { lappend names $name }
+# A level that has a list of pin positions keeps them, so that a new implementation fits the top and
+# the chip as the last release did. Otherwise the clock pin sits at the middle of the edge, so that
+# the trunk of the top reaches every copy alike, and the pin placer spreads the groups.
+if {[info exists pin_positions]} {
+  source $pin_positions
+} else {
+  set pin_y [expr {$pin_edge eq "top" ? $die_height : 0}]
+  place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_width / 2}] $pin_y] -force_to_die_boundary
+  set shares {west {0.02 0.30} middle {0.30 0.50} east {0.50 0.98}}
+  foreach {group patterns} $pin_groups {
+    set names {}
+    foreach pattern $patterns {
+      foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {$name ne "clk" && [string match $pattern $name]} { lappend names $name }
+      }
     }
+    lassign [dict get $shares $group] from to
+    set_io_pin_constraint -pin_names $names \
+      -region $pin_edge:[format %.3f [expr {$from * $die_width}]]-[format %.3f [expr {$to * $die_width}]]
   }
-  lassign [dict get $shares $group] from to
-  set_io_pin_constraint -pin_names $names \
-    -region $pin_edge:[format %.3f [expr {$from * $die_width}]]-[format %.3f [expr {$to * $die_width}]]
+  set closed [lsearch -all -inline -not -exact {top bottom left right} $pin_edge]
+  place_pins -hor_layers M4 -ver_layers $pin_layer {*}[concat {*}[lmap edge $closed { list -exclude $edge:* }]]
 }
-set closed [lsearch -all -inline -not -exact {top bottom left right} $pin_edge]
-place_pins -hor_layers M4 -ver_layers $pin_layer {*}[concat {*}[lmap edge $closed { list -exclude $edge:* }]]
 
 # Taps, with rows kept clear around every SRAM
 tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \

@@ -77,13 +77,19 @@ proc span {edge from to} { format "%s:%.3f-%.3f" $edge $from $to }
 set north_channel [list [lindex [dict get $places u_slice0] 1] [lindex [dict get $places u_slice1] 0]]
 set south_channel [list [lindex [dict get $places u_slice2] 1] [lindex [dict get $places u_slice3] 0]]
 set clock_x [expr {([lindex $south_channel 0] + [lindex $south_channel 1]) / 2}]
-place_pin -pin_name clk -layer [dict get $pin_layers bottom] -location [list $clock_x 0] -force_to_die_boundary
 
-set_io_pin_constraint -pin_names [ports_matching {enq*}] -region [span left $spine_low $spine_high]
-set_io_pin_constraint -pin_names [ports_matching {dec_* credit_ret*}] -region [span right $core_margin_y $spine_high]
-set_io_pin_constraint -pin_names [ports_matching {ring_*}] -region [span top {*}$north_channel]
-set_io_pin_constraint -pin_names [ports_matching {rst_n scan_*}] -region [span bottom {*}$south_channel]
-place_pins -hor_layers [dict get $pin_layers left] -ver_layers [dict get $pin_layers top]
+# A list of pin positions keeps the pins where the last release had them.
+if {[info exists pin_positions]} {
+  source $pin_positions
+} else {
+  place_pin -pin_name clk -layer [dict get $pin_layers bottom] -location [list $clock_x 0] -force_to_die_boundary
+
+  set_io_pin_constraint -pin_names [ports_matching {enq*}] -region [span left $spine_low $spine_high]
+  set_io_pin_constraint -pin_names [ports_matching {dec_* credit_ret*}] -region [span right $core_margin_y $spine_high]
+  set_io_pin_constraint -pin_names [ports_matching {ring_*}] -region [span top {*}$north_channel]
+  set_io_pin_constraint -pin_names [ports_matching {rst_n scan_*}] -region [span bottom {*}$south_channel]
+  place_pins -hor_layers [dict get $pin_layers left] -ver_layers [dict get $pin_layers top]
+}
 
 # Spine kept half empty
 # Every net between the west half and the top east region crosses the spine's east end, and the

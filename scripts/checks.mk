@@ -13,10 +13,11 @@ CHECK_MODES := func shift
 CHECK_SRAM_MODELS := $(sort $(wildcard models/fake*.v))
 
 .PHONY: checks check-xreset check-xreset-netlist check-age-wrap check-channels check-flat check-cases power-shares power-breakdown \
-  $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-cells-$(level) check-clock-$(level)) \
+  $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-cells-$(level) check-clock-$(level) check-pins-$(level)) \
   $(addprefix check-util-,$(CHECK_PARTITIONS))
 
 checks: check-xreset check-age-wrap check-scan-hqs_top check-util-hqs_slice check-util-hqs_mcast check-channels \
+  check-pins-hqs_slice check-pins-hqs_mcast check-pins-hqs_top \
   check-cells-hqs_top check-clock-hqs_slice check-clock-hqs_mcast check-clock-hqs_top check-flat
 
 # check_log LOG COMMAND: runs a check into its log, shows the log and keeps the check's status
@@ -122,6 +123,10 @@ $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%: $(CHECK_CELLS)
 $(addprefix check-util-,$(CHECK_PARTITIONS)): check-util-%:
 	@$(call check_log,$(CHECKS)/util/$*.log,env LEVEL=$* $(CHECK_OPENROAD) scripts/check_utilization.tcl)
 
+# Pins of each level where its list in flow/pins/ puts them
+$(addprefix check-pins-,$(CHECK_LEVELS)): check-pins-%:
+	@$(call check_log,$(CHECKS)/pins/$*.log,python3 scripts/pin_positions.py $(CHECK_ROOT)/$*/6_final.def --check flow/pins/$*.tcl)
+
 # Plain channels between the top's partitions
 check-channels:
 	@$(call check_log,$(CHECKS)/channels.log,$(CHECK_OPENROAD) scripts/check_channels.tcl)
@@ -174,6 +179,8 @@ case_channels = env DEF=$(CASES)/channels/$(1).def MACRO_LEFS="$(CASES)/channels
   $(CHECK_OPENROAD) scripts/check_channels.tcl
 
 check-cases: $(CHECK_CELLS)
+	$(call expect,pins_other_level,PINS FAIL,python3 scripts/pin_positions.py $(CHECK_ROOT)/hqs_mcast/6_final.def \
+	  --check flow/pins/hqs_slice.tcl)
 	$(call expect,xreset_x_source,XRESET FAIL,$(case_make) check-xreset XRESET_RTL=$(CASES)/xreset/x_source_top.sv)
 	$(call expect,scan_good,SCAN PASS,$(case_make) check-scan-hqs_mcast \
 	  SCAN_NETLISTS=$(CASES)/scan/good.v SCAN_CHAINS=--chains=hqs_mcast=$(CASES)/scan/chains.txt)

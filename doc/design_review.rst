@@ -494,15 +494,15 @@ stays blocked).
      - serious (plan)
      - The tree builder traces the clock through the gates and balances the
        registers behind them. The routed slice's registers and SRAM pins
-       spread over 59 ps at SS, and the plan gives the figures.
+       spread over 34 ps at SS, and the plan gives the figures.
      - ``make check-clock-hqs_slice``, ``make check-clock-hqs_top``, the
        sign-off ``clocks`` check
    * - G4
      - The plan did not show that an SRAM gate's enable, which has about 100
        ps less than a path between registers, meets setup at SS.
      - document
-     - The routed slice's SRAM gate enables have 252 ps of setup slack at SS
-       and the bank gates' 227 ps. The plan gives the figures.
+     - The routed slice's SRAM gate enables have 285 ps of setup slack at SS
+       and the bank gates' 170 ps. The plan gives the figures.
      - the sign-off ``slack`` check (gating checks)
    * - G5
      - The plan did not list a bank's enable terms exactly: four hold

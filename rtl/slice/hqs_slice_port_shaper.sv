@@ -19,7 +19,7 @@ module hqs_slice_port_shaper
   output logic [3:0]       shaper_ok
 );
 
-  localparam logic [26:0] FLOOR = 27'h7E00000;
+  localparam logic [25:0] FLOOR = 26'h2000000;
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     logic [25:0] tokens;
@@ -53,7 +53,7 @@ module hqs_slice_port_shaper
       end else begin
         // saturate at -2^25
         if (next_tokens[26] && !next_tokens[25]) begin
-          tokens <= FLOOR[25:0];
+          tokens <= FLOOR;
         end else begin
           tokens <= next_tokens[25:0];
         end

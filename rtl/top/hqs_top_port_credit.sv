@@ -56,7 +56,7 @@ module hqs_top_port_credit (
   logic [15:0] stall_count;
   logic        stall_reached;
 
-  assign stall_reached = stall_count == stall_limit;
+  assign stall_reached = stall_count >= stall_limit;
   assign stall_detect = (outstanding != 4'd0) & stall_reached;
 
   always_ff @(posedge clk) begin

@@ -67,12 +67,19 @@ module hqs_top_lane
   assign head_length = head_entry[LEN_BITS-1:0];
 
   // Ready and drop
+  // The synchronized reset is 1 in the cycle before the edge at which the
+  // buffer takes its reset value, so the pin is gated with it and no event is
+  // taken at that edge.
+  logic ready_q;
+
+  assign enq_ready = ready_q & ~reset;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      enq_ready <= 1'b0;
+      ready_q <= 1'b0;
       drop <= 1'b0;
     end else begin
-      enq_ready <= enable & ~full_next;
+      ready_q <= enable & ~full_next;
       drop <= discard;
     end
   end

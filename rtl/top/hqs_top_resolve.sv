@@ -1,9 +1,11 @@
 // Candidate buffers, unicast/multicast resolution and the decision lanes.
-// Every cycle the multicast head goes out when every port of its effective mask has a
-// free framer entry and multicast wins each conflict there, and each slice lane then
-// takes one unicast head round-robin among the ports that can still issue. The per-port
-// terms are computed side by side, and the lane picks are made for both outcomes of the
-// multicast test so that its AND over the sixteen ports only selects at the end.
+// At a port that has a unicast head candidate and is in the multicast head's effective
+// mask, the class with the larger deficit holds the port, unicast on a tie, and only that
+// class issues there. The multicast head goes out when it holds every such port of its
+// mask and each port of the mask has a free framer entry. Each slice lane takes one
+// unicast head round-robin among the ports that can issue. A class that issues at a port
+// that both classes want is charged its length there, so a held port cannot be taken by
+// the other class until the deficits turn.
 module hqs_top_resolve
   import hqs_pkg::*;
 (
@@ -48,7 +50,6 @@ module hqs_top_resolve
   logic [PORTS-1:0][QUEUE_INDEX_BITS-1:0] unicast_head_index;
   logic [PORTS-1:0][LEN_BITS-1:0]         unicast_head_length;
   logic [PORTS-1:0]                       has_free;
-  logic [PORTS-1:0]                       one_free;
   logic [PORTS-1:0]                       unicast_wins;
   logic [PORTS-1:0]                       unicast_issue;
   logic [PORTS-1:0]                       multicast_issue;
@@ -113,7 +114,6 @@ module hqs_top_resolve
       .unicast_issue(unicast_issue[p]),
       .multicast_issue(multicast_issue[p]),
       .has_free(has_free[p]),
-      .one_free(one_free[p]),
       .stall_detect(stall_detect[p])
     );
 
@@ -131,20 +131,23 @@ module hqs_top_resolve
   end
 
   // Per-port terms
+  // A port is contested when both classes want it. The deficits of a contested
+  // port give it to one class: the other class does not issue there in this
+  // cycle, whatever the free entries.
   logic [PORTS-1:0] effective;
   logic [PORTS-1:0] contested;
+  logic [PORTS-1:0] multicast_holds;
   logic [PORTS-1:0] multicast_port_ok;
   logic [PORTS-1:0] unicast_ready;
-  logic [PORTS-1:0] unicast_ready_shared;
   logic [1:0]       spacing;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       effective[p] = multicast_head_valid & multicast_head_mask[p] & ~port_disable[p];
       contested[p] = unicast_head_valid[p] & effective[p];
-      multicast_port_ok[p] = ~effective[p] | (has_free[p] & ~(contested[p] & one_free[p] & unicast_wins[p]));
-      unicast_ready[p] = enable & unicast_head_valid[p] & has_free[p] & ~port_disable[p];
-      unicast_ready_shared[p] = unicast_ready[p] & ~(effective[p] & one_free[p]);
+      multicast_holds[p] = contested[p] & ~unicast_wins[p];
+      multicast_port_ok[p] = ~effective[p] | (has_free[p] & ~(contested[p] & unicast_wins[p]));
+      unicast_ready[p] = enable & unicast_head_valid[p] & has_free[p] & ~port_disable[p] & ~multicast_holds[p];
     end
   end
 
@@ -154,7 +157,11 @@ module hqs_top_resolve
   // schedule of one access every four cycles needs.
   assign multicast_go = enable & multicast_head_valid & (spacing == 2'd0) & (&multicast_port_ok);
 
-  // Lane picks, for both outcomes of the multicast decision
+  // Lane picks
+  // The multicast decision never takes a port that a unicast pick may take:
+  // it goes only where unicast does not hold a contested port, and a port
+  // without a unicast head has nothing to pick. The picks therefore do not
+  // wait for it.
   function automatic logic [PORTS_PER_SLICE-1:0] round_robin(
     input logic [PORTS_PER_SLICE-1:0] request,
     input logic [1:0]                 last
@@ -173,36 +180,27 @@ module hqs_top_resolve
   endfunction
 
   logic [SLICES-1:0][1:0]                 last_port;
-  logic [SLICES-1:0][PORTS_PER_SLICE-1:0] pick_alone;
-  logic [SLICES-1:0][PORTS_PER_SLICE-1:0] pick_shared;
   logic [SLICES-1:0][PORTS_PER_SLICE-1:0] grant;
   logic [SLICES-1:0]                      lane_go;
   logic [SLICES-1:0][1:0]                 grant_port;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      pick_alone[s] = round_robin(unicast_ready[4*s +: 4], last_port[s]);
-      pick_shared[s] = round_robin(unicast_ready_shared[4*s +: 4], last_port[s]);
-      grant[s] = multicast_go ? pick_shared[s] : pick_alone[s];
+      grant[s] = round_robin(unicast_ready[4*s +: 4], last_port[s]);
       lane_go[s] = |grant[s];
       grant_port[s] = {grant[s][3] | grant[s][2], grant[s][3] | grant[s][1]};
     end
   end
 
   // Issues and charges
-  // Only the winner of a conflict is charged. A unicast issue that comes only
-  // because the multicast head waits on another port takes nothing from
-  // multicast, so charging it would let its deficit run down to saturation.
-  logic [PORTS-1:0] conflict;
-
-  assign conflict = contested & one_free;
-
+  // A class that issues at a contested port held it, and is charged there.
+  // At most one class issues at a port in a cycle.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       unicast_issue[p] = grant[p / PORTS_PER_SLICE][p % PORTS_PER_SLICE];
       multicast_issue[p] = multicast_go & effective[p];
-      unicast_charge[p] = unicast_issue[p] & conflict[p] & unicast_wins[p];
-      multicast_charge[p] = multicast_go & conflict[p];
+      unicast_charge[p] = unicast_issue[p] & contested[p];
+      multicast_charge[p] = multicast_go & contested[p];
     end
   end
 

@@ -51,8 +51,9 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Resets
 # rst_n and ring_rst_n are the raw reset pins of the top and meet only the first stage of this
-# partition's two-stage reset synchronizers. They are bounded to one core period so that every copy
-# sees a release within the same cycle, and they have no hold check.
+# partition's two-stage reset synchronizers. The bound keeps the path from the pin to the first stage
+# within one core period. It does not make the copies sample a change at the same edge, and they have
+# no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

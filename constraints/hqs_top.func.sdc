@@ -13,6 +13,14 @@ set_case_analysis 0 [get_ports scan_en]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The SRAMs inside the partitions have typical views only, so their delays get 10%. They are cells of
+# this design only where the partitions' netlists are linked in, as in the flat timing run; with the
+# partitions as abstracts nothing matches and no derate is set.
+set sram_cells [get_lib_cells -quiet {*/fakeram* */fakeregfile*}]
+if {[llength $sram_cells] > 0} {
+  set_timing_derate -cell_delay -early 0.90 $sram_cells
+  set_timing_derate -cell_delay -late 1.10 $sram_cells
+}
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -59,8 +67,8 @@ set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 
 # Resets
 # rst_n and ring_rst_n meet only the first stages of the reset synchronizers of the top and of every
-# partition. They are bounded to one core period so that every copy sees a release within the same
-# cycle, and they have no hold check.
+# partition. The bound keeps each path from the pin to a first stage within one core period. It does
+# not make the copies sample a change at the same edge, and they have no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -14,6 +14,14 @@ set_case_analysis 1 [get_ports scan_en]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The SRAMs inside the partitions have typical views only, so their delays get 10%. They are cells of
+# this design only where the partitions' netlists are linked in, as in the flat timing run; with the
+# partitions as abstracts nothing matches and no derate is set.
+set sram_cells [get_lib_cells -quiet {*/fakeram* */fakeregfile*}]
+if {[llength $sram_cells] > 0} {
+  set_timing_derate -cell_delay -early 0.90 $sram_cells
+  set_timing_derate -cell_delay -late 1.10 $sram_cells
+}
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,7 +1,7 @@
 // Unicast and multicast class deficits of one port
 // A charge subtracts the head length of its class, and when both deficits are
 // then negative each gains its class quantum. Only the class that holds the
-// port issues there, so at most one charge comes in a cycle. Both outcomes are computed
+// port is charged, so at most one charge comes in a cycle. Both outcomes are computed
 // from the registers, so the late charge only picks one.
 module hqs_top_deficit
   import hqs_pkg::*;

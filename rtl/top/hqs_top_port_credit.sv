@@ -9,6 +9,7 @@ module hqs_top_port_credit (
   input  logic        unicast_issue,
   input  logic        multicast_issue,
   output logic        has_free,
+  output logic        two_free,
   output logic        stall_detect
 );
 
@@ -19,20 +20,29 @@ module hqs_top_port_credit (
 
   assign free_entries = {1'b0, framer_depth} - {1'b0, outstanding};
   assign has_free = ~free_entries[4] & (|free_entries[3:0]);
+  assign two_free = ~free_entries[4] & (|free_entries[3:1]);
 
   // Count update
   // The returned credits come from the pins late in the cycle, so they only
-  // pass the subtraction, and the issue selects between precomputed sums. The
-  // resolution lets one class at most issue at a port in a cycle.
+  // pass the subtraction, and the issue count selects among precomputed sums.
   logic [4:0] after_return_wide;
   logic [3:0] after_return;
   logic [3:0] after_one;
+  logic [3:0] after_two;
   logic [3:0] outstanding_next;
 
   assign after_return_wide = {1'b0, outstanding} - {1'b0, credit_return};
   assign after_return = after_return_wide[4] ? 4'd0 : after_return_wide[3:0];
   assign after_one = after_return + 4'd1;
-  assign outstanding_next = (unicast_issue | multicast_issue) ? after_one : after_return;
+  assign after_two = after_return + 4'd2;
+
+  always_comb begin
+    case ({unicast_issue, multicast_issue})
+      2'b00: outstanding_next = after_return;
+      2'b11: outstanding_next = after_two;
+      default: outstanding_next = after_one;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset || disabled) begin

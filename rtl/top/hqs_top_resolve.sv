@@ -1,11 +1,12 @@
 // Candidate buffers, unicast/multicast resolution and the decision lanes.
 // At a port that has a unicast head candidate and is in the multicast head's effective
-// mask, the class with the larger deficit holds the port, unicast on a tie, and only that
-// class issues there. The multicast head goes out when it holds every such port of its
-// mask and each port of the mask has a free framer entry. Each slice lane takes one
-// unicast head round-robin among the ports that can issue. A class that issues at a port
-// that both classes want is charged its length there, so a held port cannot be taken by
-// the other class until the deficits turn.
+// mask, the class with the larger deficit holds the port, unicast on a tie. Unicast issues
+// at a port that multicast holds only while two or more entries are free, so the head's
+// entry stays, and such an issue is not charged. The multicast head goes out when it holds
+// every such port of its mask and each port of the mask has a free framer entry. Each
+// slice lane takes one unicast head round-robin among the ports that can issue. Unicast
+// issues at a port that it holds are charged, so every port of the mask turns to
+// multicast after a bounded run.
 module hqs_top_resolve
   import hqs_pkg::*;
 (
@@ -50,6 +51,7 @@ module hqs_top_resolve
   logic [PORTS-1:0][QUEUE_INDEX_BITS-1:0] unicast_head_index;
   logic [PORTS-1:0][LEN_BITS-1:0]         unicast_head_length;
   logic [PORTS-1:0]                       has_free;
+  logic [PORTS-1:0]                       two_free;
   logic [PORTS-1:0]                       unicast_wins;
   logic [PORTS-1:0]                       unicast_issue;
   logic [PORTS-1:0]                       multicast_issue;
@@ -114,6 +116,7 @@ module hqs_top_resolve
       .unicast_issue(unicast_issue[p]),
       .multicast_issue(multicast_issue[p]),
       .has_free(has_free[p]),
+      .two_free(two_free[p]),
       .stall_detect(stall_detect[p])
     );
 
@@ -131,9 +134,9 @@ module hqs_top_resolve
   end
 
   // Per-port terms
-  // A port is contested when both classes want it. The deficits of a contested
-  // port give it to one class: the other class does not issue there in this
-  // cycle, whatever the free entries.
+  // A port is contested when both classes want it, and its deficits give it to
+  // one class. Unicast at a port that multicast holds leaves the last free
+  // entry to the multicast head.
   logic [PORTS-1:0] effective;
   logic [PORTS-1:0] contested;
   logic [PORTS-1:0] multicast_holds;
@@ -147,7 +150,7 @@ module hqs_top_resolve
       contested[p] = unicast_head_valid[p] & effective[p];
       multicast_holds[p] = contested[p] & ~unicast_wins[p];
       multicast_port_ok[p] = ~effective[p] | (has_free[p] & ~(contested[p] & unicast_wins[p]));
-      unicast_ready[p] = enable & unicast_head_valid[p] & has_free[p] & ~port_disable[p] & ~multicast_holds[p];
+      unicast_ready[p] = enable & unicast_head_valid[p] & ~port_disable[p] & (multicast_holds[p] ? two_free[p] : has_free[p]);
     end
   end
 
@@ -158,10 +161,8 @@ module hqs_top_resolve
   assign multicast_go = enable & multicast_head_valid & (spacing == 2'd0) & (&multicast_port_ok);
 
   // Lane picks
-  // The multicast decision never takes a port that a unicast pick may take:
-  // it goes only where unicast does not hold a contested port, and a port
-  // without a unicast head has nothing to pick. The picks therefore do not
-  // wait for it.
+  // A unicast pick at a port of the multicast mask leaves an entry for the
+  // multicast decision, so the picks do not wait for it.
   function automatic logic [PORTS_PER_SLICE-1:0] round_robin(
     input logic [PORTS_PER_SLICE-1:0] request,
     input logic [1:0]                 last
@@ -193,13 +194,13 @@ module hqs_top_resolve
   end
 
   // Issues and charges
-  // A class that issues at a contested port held it, and is charged there.
-  // At most one class issues at a port in a cycle.
+  // Only the class that holds a contested port is charged there, so one charge
+  // at most comes in a cycle.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       unicast_issue[p] = grant[p / PORTS_PER_SLICE][p % PORTS_PER_SLICE];
       multicast_issue[p] = multicast_go & effective[p];
-      unicast_charge[p] = unicast_issue[p] & contested[p];
+      unicast_charge[p] = unicast_issue[p] & contested[p] & unicast_wins[p];
       multicast_charge[p] = multicast_go & contested[p];
     end
   end

@@ -4,7 +4,7 @@
 // shaper and holds the group when a debt passes DEBT_LIMIT. The walk repays
 // DEBT_REPAY on one group a frame and releases it once every debt is back at or
 // below the limit. Debts count 4-byte units, so that the largest limit and the
-// three frames that can pass it fit in 15 bits.
+// frames decided before its hold takes effect fit in 15 bits.
 module hqs_slice_debt
   import hqs_pkg::*;
 (

@@ -38,7 +38,10 @@ set scan_chains {0 clk 1 clk 2 ring_clk}
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_cluster_size 24
-set clock_max_skew 30
+# The tree builder's skew limit covers the tree's own skew and a reserve of 45 to 50 ps that it keeps
+# for legalizing and routing, so it must stand above that reserve. At 30 ps the slice's registers
+# spread over 59 ps at SS after the tree, and at 62 ps over 36 ps.
+set clock_max_skew 62
 set clock_max_slew 50
 set sram_clock_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 # SRAM clock pins aim this far ahead of the mean arrival of the registers (ps).

@@ -200,7 +200,7 @@ concrete cases through them. Rows D1 to D11 are its findings, and each was then
 checked against the RTL. Two were faults of the RTL, which was changed (commit
 a5a9229), and nine were faults of the documents, which now state the rule. The
 third change, charging only the class that wins a conflict, was not reviewed
-again and stays covered by bench run ``+test=conflict``.
+then. Release 1.3 replaced it, and its review is the last section below.
 
 .. list-table::
    :header-rows: 1
@@ -530,3 +530,163 @@ stays blocked).
      - Corrected. 181.6 mW is release 1.0's figure, and the plan says so.
      - none needed
 
+
+Review of the resolution and reset corrections (release 1.3)
+--------------------------------------------------------------
+
+Release 1.3 changes the resolution between unicast and multicast at the top
+and states the reset timing edge by edge (interface, Resolution and Resets;
+plan, Resolution in the top and Resets). A draft of the resolution rule was
+reviewed independently of the design work, from the interface specification
+and the plan alone. In that draft a class that held a contested port was the
+only one to issue there, whatever the free entries. The review modelled the
+deficits of one port, searched every state exhaustively for frames of 5 to 7
+bytes against several pairs of quanta, and worked cases at full size: runs of
+16,383-byte and 60-byte frames with equal and unequal quanta, a head with
+eight ports and every framer full, an empty mask, a port disabled and
+``CTRL.ENABLE`` cleared while the head waits, overlapping heads, a stuck and a
+slow framer, and resets at several phases with events held at the west pins.
+It found the deficit range and the run bound sound, the largest run one byte
+under the stated bound (32,765 bytes at the reset quanta, 81,917 with a
+unicast quantum of 65,535 against 16,383). Rows R1 to R18 are its findings.
+R1 changed the rule to the one that the RTL now has, in which unicast at a
+port that multicast holds keeps every entry but the last. The other rows were
+faults or gaps of the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1
+     - In the draft, a slow framer at one port of a mask held back unicast at
+       every other port that multicast held, with free entries unused, for as
+       long as the head waited (about 65,000 cycles a frame with a credit
+       every 65,000 cycles, which ``STALL_STATUS`` never flags).
+     - serious
+     - Unicast at a port that multicast holds issues while the port has two
+       or more free entries, uncharged, so the head's entry stays and the
+       other ports are not held back. The bound for multicast counts charged
+       unicast, and the head then waits only for one entry at each port.
+       With ``FRAMER_DEPTH`` at 1 a held port still waits.
+     - bench run ``+test=conflict``
+   * - R2
+     - The interface said that ``enqN_ready`` falls after edge ``n + 2``,
+       while the plan said that every register resets from the synchronizer,
+       which gives ``n + 3``.
+     - minor
+     - The plan now says that the top gates ``enqN_ready`` with its
+       synchronized reset, and that the ring node takes no frame while its
+       reset is asserted.
+     - bench run ``+test=resets``
+   * - R3
+     - Quanta below 16,383 have no defined outcome, and with quanta of 0
+       unicast holds every contested port for ever.
+     - minor
+     - The interface states that each quantum must be at least 16,383 and
+       that smaller values are not supported.
+     - none (not supported)
+   * - R4
+     - A reset pulse shorter than a clock period can reset the top and not a
+       slice, which then keeps candidate credits that never return.
+     - minor
+     - The interface and the integration notes give the minimum low time of
+       each pin and say that a shorter pulse needs a reset that meets it.
+     - none (a rule for the chip)
+   * - R5
+     - A multicast decision with an empty mask is never fetched, so the
+       buffer manager would stop the group.
+     - minor
+     - The window contract counts such a frame as fetched when its decision
+       is driven.
+     - none (a rule for the buffer manager)
+   * - R6
+     - The steps after a core reset were not stated as an order.
+     - minor
+     - They are now to be done in the order given.
+     - none (a rule for software)
+   * - R7
+     - An event held at the west pins across a core reset could be taken
+       after the release, ahead of frames announced again.
+     - minor
+     - An event counts as announced only once it is taken, and the buffer
+       manager withdraws one that is untaken when the core reset is
+       asserted.
+     - none (a rule for the buffer manager)
+   * - R8
+     - The stuck-framer procedure leaves open whether the stall bit comes
+       back after a clear, what a ``STALL_LIMIT`` of 0 does, and what
+       becomes of frames in a framer that is reset.
+     - minor
+     - The interface states that the bit is set in every cycle of the stall
+       and that a limit of 0 flags every port with entries outstanding. The
+       frames of a reset framer are left to the system (not stated).
+     - bench run ``+test=stuck_framer``
+   * - R9
+     - The unicast bound read "between two unicast decisions", which heads
+       without a unicast candidate at the port can pass.
+     - document
+     - It now counts the charged multicast bytes while a unicast candidate
+       is the head at the port.
+     - none needed
+   * - R10
+     - A held port also waited for the unicast runs at the other ports of
+       the mask.
+     - document
+     - Moot under the rule of R1, since unicast at a held port keeps its
+       entries but one.
+     - none needed
+   * - R11
+     - "From then on multicast holds every contested port" missed a port
+       whose candidate arrives later, and ``CTRL.ENABLE``.
+     - document
+     - The bound now starts once each port has used its allowance and names
+       ``CTRL.ENABLE``.
+     - none needed
+   * - R12
+     - The reset bullets mixed the two pins.
+     - document
+     - Split by pin.
+     - none needed
+   * - R13
+     - The edges did not say which synchronizer they count from.
+     - document
+     - They count from the top's, and partitions may act one edge apart.
+     - none needed
+   * - R14
+     - "Asserted together" was not defined.
+     - document
+     - Both pins low at the same time, for at least three ``ring_clk``
+       cycles.
+     - none needed
+   * - R15
+     - The edges from a ``CTRL.ENABLE`` write to the first event taken are
+       not given.
+     - document
+     - Not stated in this release.
+     - none
+   * - R16
+     - The plan said that a stuck framer stops no other port, which holds
+       only once its port is disabled, and left ``CTRL.ENABLE`` out of the
+       resolution.
+     - document
+     - Corrected.
+     - none needed
+   * - R17
+     - A ``CLASS_QUANTUM`` write during a run breaks the bounds stated for
+       the new quanta.
+     - document
+     - The interface states that the bounds hold with the larger of the old
+       and new quanta until both deficits have been refilled.
+     - none needed
+   * - R18
+     - The credit row of Requests that meet read as if a return could take
+       back a decision of the same cycle.
+     - document
+     - The row now says that the return saturates at zero first and the
+       decision then adds one.
+     - none needed

@@ -155,9 +155,12 @@ Window contract
 
 The buffer manager keeps at most three frames of one queue, and at most two of
 one group, announced and not yet fetched by the framers. It announces the next
-frame of a queue or group only after a fetch. A frame leaves the window of the
-scheduler when its decision is taken inside the partition, which is always
-before it appears at the pins. A manager that keeps the contract therefore
+frame of a queue or group only after a fetch. The frame of a multicast
+decision whose mask is empty takes no framer entry and is never fetched. It
+counts as fetched when the decision is driven, and whatever receives the
+multicast lane releases it. A frame leaves the window of the scheduler when
+its decision is taken inside the partition, which is always before it appears
+at the pins. A manager that keeps the contract therefore
 never finds a window full. An event beyond the window breaks the contract, and
 it is dropped and counted in the ``DROP_COUNT`` of the partition.
 
@@ -228,7 +231,10 @@ decision driven at edge ``t+1``. While ``PORT_DISABLE[p]`` is 1 the count of
 port ``p`` is held at zero.
 
 A port whose count stays above zero with no credit returned for
-``STALL_LIMIT`` cycles sets its bit in ``STALL_STATUS``. Software then sets
+``STALL_LIMIT`` cycles sets its bit in ``STALL_STATUS``. The bit is set in
+every cycle in which that holds, so a clear during the stall does not last. A
+``STALL_LIMIT`` of 0 sets the bit in every cycle in which the port has
+entries outstanding. Software then sets
 the port's bit in ``PORT_DISABLE``. It clears the bit again only after that
 port's framer has been reset or drained.
 
@@ -268,10 +274,11 @@ at or above 64 is dropped, as given under Enqueue lanes.
   length. A visit to a queue adds the quantum when the deficit is below the
   head length, and then always sends the head frame. The pointer stays on the
   queue while its next frame was in the window at the visit and the deficit
-  covers it, and otherwise moves to the next eligible queue. The deficit of a
-  queue that empties is cleared. Over any interval in which two queues of one
-  port stay backlogged and eligible, their bytes differ from their quantum
-  shares by less than one quantum plus one maximum frame each.
+  covers it, and otherwise moves to the next eligible queue in ascending queue
+  index, wrapping to 0. The deficit of a queue that empties is cleared. Over
+  any interval in which two queues of one port stay backlogged and eligible,
+  their bytes differ from their quantum shares by less than one quantum plus
+  one maximum frame each.
 * ONU shaper. Each ONU has a profile (four bits in its ONU word) that selects
   ``PROFILE_INCR`` and ``PROFILE_TOL``. Time counts in 1/256 of a cycle. A
   frame of length ``L`` is sent only when the ONU conforms, that is when its
@@ -291,10 +298,11 @@ at or above 64 is dropped, as given under Enqueue lanes.
   ``TOL = 0``). A profile beyond the limit is not enforced. A frame that takes
   the TAT ``2^28`` or more ahead of ``now`` makes the ONU look conforming at
   some later visits, and its next frame may then be sent at once.
-* Port shaper. Each port has a token count in 1/256 byte. Every cycle it
-  gains ``PORT_RATE``, up to ``256 x PORT_BURST``. Every unicast decision of
-  the port and every multicast accounting event that names it subtracts
-  ``256 x L``. The port is eligible while the count is not negative.
+* Port shaper. Each port has a token count in 1/256 byte, 26 bits signed.
+  Every cycle it gains ``PORT_RATE``, up to ``256 x PORT_BURST``. Every
+  unicast decision of the port and every multicast accounting event that names
+  it subtracts ``256 x L``, and the count stops at -2^25 (-131,072 bytes)
+  instead of wrapping. The port is eligible while the count is not negative.
 
 Multicast
 ~~~~~~~~~
@@ -312,9 +320,16 @@ Multicast
   it. ``u_mcast`` takes no decision of a group from the second edge after the
   one at which it samples a hold message for the group, and drops the group
   from a slot that had already picked it, so its ``dec_valid`` carries no
-  decision of the group from the third edge on. The hold reaches ``u_mcast``
-  some cycles after the decision that passed ``DEBT_LIMIT``, and frames of the
-  group decided in between still go out and are charged.
+  decision of the group from the third edge on. Counting from the edge ``t``
+  at which the decision that passes ``DEBT_LIMIT`` is driven at the pins,
+  ``u_mcast`` samples the hold at edge ``t + 7`` to ``t + 10``, depending on
+  the phase of the slice's four-cycle frame. At most three decisions of the
+  group follow it at the pins, or four when that slice and ``u_mcast`` left
+  reset one cycle apart, and they go out and are charged. Without a wait for
+  framer entries at the top the last of them is driven by edge ``t + 12``
+  (``t + 16`` with the partitions one cycle apart). A multicast head that
+  waits at the top delays it without a bound in cycles, but not beyond that
+  count.
 
 Resolution
 ~~~~~~~~~~
@@ -325,30 +340,45 @@ resolves them in one cycle.
 * The multicast head's effective mask ``E`` is its mask without the ports set
   in ``PORT_DISABLE``.
 * A port is contested when it has a unicast head candidate and is in ``E``.
-  A contested port with exactly one free entry has a conflict. Unicast wins a
-  conflict when its class deficit at that port is greater than or equal to
-  the multicast one.
-* The multicast head issues when every port of ``E`` has a free entry,
-  multicast wins every conflict in ``E``, ``CTRL.ENABLE`` is 1, and at least
-  four cycles have passed since the last multicast decision. An empty ``E``
-  needs no entry.
-* A unicast head candidate of port ``p`` can issue when ``p`` has a free entry,
-  is not disabled, ``CTRL.ENABLE`` is 1, and the multicast head does not take
-  the last entry of ``p`` in this cycle. Of the ports of one slice that can
-  issue, one is chosen round-robin for the slice's lane.
-* A port with two free entries can take a unicast and a multicast decision in
-  the same cycle.
+  Each contested port is held by one class: by unicast when its unicast class
+  deficit at that port is greater than or equal to the multicast one, and
+  otherwise by multicast.
+* The multicast head issues when ``CTRL.ENABLE`` is 1, at least four cycles
+  have passed since the last multicast decision, every port of ``E`` has a
+  free entry, and multicast holds every contested port of ``E``. An empty
+  ``E`` needs no entry.
+* A unicast head candidate of port ``p`` can issue when ``CTRL.ENABLE`` is 1,
+  ``p`` is not disabled, and ``p`` has a free entry, or two free entries when
+  multicast holds ``p``. Of the ports of one slice that can issue, one is
+  chosen round-robin for the slice's lane. A port that multicast holds can
+  therefore take a unicast and a multicast decision in the same cycle, and the
+  multicast decision always finds its entry.
 * Class deficits. Each port has a unicast and a multicast deficit, 18-bit
-  signed, 0 after reset. Only a conflict changes them. The class that wins
-  it and issues has the frame length subtracted from its deficit at that
-  port. When both deficits of a port are then negative, ``CLASS_QUANTUM``
-  adds its unicast and multicast quanta to them. Deficits saturate. With
-  quanta of at least 16,383 bytes both stay between minus one maximum frame
-  and one quantum. In conflicts at one port, a class then waits for at most
-  one quantum of the other class plus one maximum frame of the other class's
-  bytes before it wins again (32,766 bytes at the reset values). A multicast
-  head that wins a conflict but cannot issue, because another port of ``E``
-  has no free entry, is not charged.
+  signed, 0 after reset. A decision of the class that holds a contested port
+  has its frame length subtracted from that class's deficit at the port. No
+  other decision changes them. When both deficits of a port are then negative,
+  ``CLASS_QUANTUM`` adds its unicast and multicast quanta to them. Deficits
+  saturate. Both quanta must be at least 16,383 bytes, and both deficits then
+  stay between minus one maximum frame and one quantum.
+* Bound for multicast. While a multicast decision is the multicast head, the
+  unicast decisions charged at each port of its ``E`` carry at most two maximum
+  frames plus the amount by which the unicast quantum exceeds the multicast
+  one (32,766 bytes at the reset values, and never more than one unicast
+  quantum plus one maximum frame). Once a port has used that allowance,
+  multicast holds it, and unicast there takes only entries beyond the one
+  that the head needs, so a port of ``E`` that has a free entry keeps one. The
+  head is then decided at the first edge, with ``CTRL.ENABLE`` at 1 and at
+  least four cycles after the previous multicast decision, at which every
+  port of ``E`` has a free entry. A credit returned at edge ``t`` counts for a
+  decision at edge ``t + 1``.
+* Bound for unicast. While a unicast candidate is the head at a port of
+  ``E``, the multicast decisions charged at that port carry at most two
+  maximum frames plus the amount by which the multicast quantum exceeds the
+  unicast one (32,766 bytes at the reset values). A port that multicast holds
+  still takes unicast decisions while it has two or more free entries.
+* A write of ``CLASS_QUANTUM`` changes the quanta at the next refill. Until
+  both deficits of a port have been refilled with the new quanta, the bounds
+  at that port hold with the larger of the old and the new quanta.
 
 Accounting and holds
 ~~~~~~~~~~~~~~~~~~~~
@@ -381,7 +411,11 @@ reset: the accounting read and write of the oldest event come first, then the
 read and write of the group at the walk pointer. The walk starts at group 0
 and visits the groups in ascending order, each once per 1,024 cycles. A hold
 leaves the slice 4 to 7 cycles after its accounting event arrives, depending
-on the frame's phase, and a release 2 cycles after its visit's read. An
+on the frame's phase, and a release 2 cycles after its visit's read. A
+multicast decision driven at the pins at edge ``t`` is charged to the token
+count of each member port at edge ``t + 6`` to ``t + 9``, depending on the
+same phase, or one edge later when that port's own unicast decision is
+charged at that edge. An
 accounting event that arrives while the sweep runs is dropped, with neither
 the debt nor the port shaper charged. Since ``u_mcast`` decides nothing before
 the sweeps end, no event can arrive then.
@@ -465,10 +499,11 @@ returns with status 0 reached no node.
      - as write, for a read of the address
    * - 3
      - fetch
-     - replaces bytes 3 to 6 with the last result (read data, zero after a
-       write) and byte 7 with ``DONE_OK`` (0x10), ``DONE_ERR`` (0x11),
-       ``PENDING`` (0x04) while the access is in flight, or ``IDLE`` (0x08)
-       when no access was accepted since the ring reset
+     - replaces bytes 3 to 6 with the last result and byte 7 with
+       ``DONE_OK`` (0x10), ``DONE_ERR`` (0x11), ``PENDING`` (0x04) while the
+       access is in flight, or ``IDLE`` (0x08) when no access was accepted
+       since the ring reset. Bytes 3 to 6 carry the read data when the fetch
+       answers ``DONE_OK`` to a read, and are zero otherwise
 
 Other commands pass unchanged. An access ends with ``DONE_ERR`` when its
 address is not in the map, when it writes a read-only register, when the
@@ -478,8 +513,9 @@ fetches until the next access is accepted.
 
 An access is carried to ``clk`` by a request toggle and a two-stage
 synchronizer, with the address and data held stable, and its answer returns
-the same way. A fetch sent 40 ring cycles after an accepted request finds it
-done, unless the access waits for an SRAM slot.
+the same way. A fetch sent 40 ring cycles after an accepted request, counted
+at ``ring_in`` from byte 0 of the request to byte 0 of the fetch, finds every
+access done, ``MEM_CMD`` included.
 
 Registers
 ~~~~~~~~~
@@ -527,7 +563,8 @@ apply at every core reset.
      - ``CLASS_QUANTUM``
      - RW
      - 0x3FFF3FFF
-     - 15:0 unicast, 31:16 multicast, bytes
+     - 15:0 unicast, 31:16 multicast, bytes. Each quantum must be at least
+       16,383, and smaller values are not supported
    * - 0x018
      - ``DROP_COUNT``
      - WC
@@ -597,7 +634,7 @@ apply at every core reset.
      - RW
      - 0
      - 7:0 index, 10:8 memory: 0 to 3 queue words of local port 0 to 3,
-       4 ONU words
+       4 ONU words. ``MEM_CMD`` with memory 5 to 7 ends with ``DONE_ERR``
    * - 0x104
      - ``MEM_DATA_LO``
      - RW
@@ -659,13 +696,18 @@ apply at every core reset.
      - 0: 1 writes, 0 reads
 
 A ``MEM_CMD`` write ends when the SRAM access is done. It takes one slot from
-the schedule of the partition, which shows as one missing decision. A read
+the schedule of the partition, which shows as one missing decision. Whatever
+the traffic, it waits at most one cycle for its slot in a slice and three in
+the multicast partition, and it ends at most 9 ``clk`` cycles after the
+request reaches the partition's core domain. A read
 fills ``MEM_DATA_LO`` and ``MEM_DATA_HI`` with the word. A write changes only
 the configured field of the word, which is one of these:
 
 * the quantum class (bits 60:59 of a queue word, 18:17 of a group word),
 * the profile (bits 33:30 of an ONU word), after which the ``TAT`` of the ONU
-  is set to the present time and the ONU is no longer blocked,
+  is set to the present time and the ONU is no longer blocked. The present
+  time counts the ``clk`` edges since edge 0 of the last core reset, in 1/256
+  of a cycle, modulo 2^30,
 * the member mask (bits 15:0 of a member word).
 
 ``MEM_CMD`` with an index at or above 128 for a queue word ends with
@@ -703,10 +745,28 @@ first frame announced goes there, and the next ones to bits 27:14, 41:28 and
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each partition takes them
-through two-stage synchronizers of its own, and a reset therefore acts on the
-second rising edge of its clock after the pin falls and ends on the second edge
-after the pin rises.
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each stays low for at
+least three cycles of its clock, and when both are asserted together they are
+low together for at least three ``ring_clk`` cycles. A shorter pulse can reset
+some partitions and not others, and the block then needs a reset that meets
+these times. Each partition takes the pins through two-stage synchronizers of
+its own. In edges of the pin's clock, with the pin falling between edges ``n``
+and ``n + 1`` as the top's synchronizer samples it:
+
+* the synchronized reset is asserted at edge ``n + 2``;
+* edge ``n + 3`` is the first edge at which registers take their reset values;
+* for ``rst_n``, ``enqN_ready`` is 0 from edge ``n + 2`` on (it falls after
+  that edge), so no event is taken at edge ``n + 3`` or later, and no decision
+  is driven from edge ``n + 3`` on, one driven at edge ``n + 2`` being the
+  last;
+* for ``ring_rst_n``, no frame whose byte 0 reaches ``ring_in`` at edge
+  ``n + 3`` or later is taken.
+
+With the pin rising between edges ``m`` and ``m + 1``, the synchronized reset
+ends at edge ``m + 2``, which is edge 0 of the release. Registers still take
+their reset values at edge 0 and run from edge 1. A pin that changes close to an
+edge can be sampled one edge later by one synchronizer than by another, so the
+partitions can enter and leave a reset one cycle apart.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -718,7 +778,9 @@ reset values, and each partition clears its SRAMs with an address sweep of
 reset ends as edge 0, each partition sets ``STATUS.SWEEP_DONE`` at edge 257 and
 takes events and starts its slots from edge 258. Events taken at the west pins
 before then wait in the partition's input FIFO, and the partition decides the
-first of them within 15 cycles of edge 257. The ring keeps forwarding bytes. A
+first of them at the east pins by edge 272. Without contention a slice's
+first decision is driven at edge 267 and the multicast partition's at edge
+264. The ring keeps forwarding bytes. A
 ring access to a partition in reset or in its sweep ends with ``DONE_ERR``,
 and so does one that was in flight when the reset was asserted. After the
 sweep, ``STATUS.SWEEP_DONE`` of each slice and of the multicast partition
@@ -730,8 +792,11 @@ meanwhile wait in the input FIFO of their partition and are decided with their
 lengths after its sweep. Once that FIFO is full, the top holds further events
 for the partition, and a lane whose buffer fills drops ``enqN_ready``.
 
-The framers and the buffer manager are not reset with the core. Before
-software sets ``CTRL.ENABLE`` again, the following must be done.
+The framers and the buffer manager are not reset with the core. An event
+counts as announced only once it is taken, with ``valid`` and ``ready`` both 1
+at an edge, and the buffer manager withdraws an event that it holds at the
+west pins untaken when the core reset is asserted. Before software sets
+``CTRL.ENABLE`` again, the following must be done, in this order.
 
 #. The framers are reset or drained, because the outstanding counts restart
    at zero.
@@ -780,11 +845,13 @@ The table gives the outcome wherever requests meet on one address or resource.
      - dropped and counted (a breach of the window contract)
    * - two queues of one ONU in consecutive turns of their port
      - the second sees the ONU state after the first decision
-   * - a unicast and a multicast decision wanting the last entry of a port
-     - the class with the larger deficit wins, and unicast wins a tie
+   * - a unicast head candidate at a port of the multicast head's ``E``
+     - the class with the larger deficit at the port holds it, unicast on a
+       tie. Multicast does not issue while unicast holds a port of ``E``, and
+       unicast at a port that multicast holds leaves the last free entry
    * - a credit return and a decision on one port in one cycle
-     - both count, the decision adding one and the return subtracting its
-       value
+     - both count: the return is subtracted first, stopping at zero, and the
+       decision then adds one
    * - ring write to a configuration register while traffic runs
      - takes effect at the next decision that reads it, and no decision is
        lost

@@ -473,42 +473,51 @@ When an entry leaves, the top returns a ``dec_credit`` pulse to the partition
 that filled it.
 
 **One-cycle resolution.** Every cycle the top looks at the head candidate, the
-outstanding count and both class deficits of each port, the multicast head and
-the disable mask, and decides what issues, as the interface specification
-states (Resolution). The multicast head issues as a whole or not at all. It is
-held back at least four cycles after the previous multicast decision. Each
-slice lane then takes one of its ports that can still issue, round-robin. All
-terms come from registers, and the per-port terms are computed side by side for
-both outcomes of the multicast test, so the 16-port AND of that test only
-selects at the end. The credit loop (return at the pins, count, resolution,
-lane register) is two cycles and must not grow, because the framers' credit
-loop fixes it.
+outstanding count and both class deficits of each port, the multicast head,
+``CTRL.ENABLE`` and the disable mask, and decides what issues, as the
+interface specification states (Resolution). A port that both classes want is
+held by the class with the larger deficit. The multicast head issues as a
+whole or not at all, once it holds every such port of its effective mask and
+each port of that mask has a free entry. It is held back at least four cycles
+after the previous multicast decision. Each slice lane takes one of its ports
+that can issue, round-robin, and at a port that multicast holds unicast needs
+two free entries. A unicast pick therefore never takes the entry that the
+multicast decision needs, and the lane picks do not wait for the 16-port AND
+of the multicast test. All terms come from registers. The credit loop (return
+at the pins, count, resolution, lane register) is two cycles and must not
+grow, because the framers' credit loop fixes it.
 
 **Class deficits.** Each port keeps a unicast and a multicast deficit, 18 bits
-signed. Only a conflict (a contested port with one free entry) changes them.
-It goes to the class with the larger deficit, and to unicast on a tie. When
-the winner issues, its frame length is subtracted from its deficit at that
-port, and when both deficits of the port are then negative each gains its
-quantum from ``CLASS_QUANTUM``. Both saturate, as a guard only.
+signed. Only a decision of the class that holds a contested port changes them,
+by its frame length. When both deficits of the port are then negative each
+gains its quantum from ``CLASS_QUANTUM``. Both saturate, as a guard only.
 
-Neither class starves. A deficit falls only when its class wins a conflict,
-and a class wins only while its deficit is at least that of the other. A
-refill comes as soon as both are negative, and with quanta of at least one
-maximum frame it leaves neither negative. A winner therefore never starts
-below zero, and both deficits stay between minus one maximum frame and one
-quantum. Call the winner's deficit less the other's its lead. A run of wins of
-one class starts with a lead of at most one maximum frame, the frame that the
-other class won last with, and it ends once the lead is spent, the last frame
-going at most one maximum frame past it. A refill changes the lead by the
-difference of the two quanta, and at most one refill falls in a run, because
-it leaves the deficit of the waiting class not negative. A run therefore
-takes at most two maximum frames plus that difference, which is never more
-than one quantum of the winning class plus one maximum frame. That is the
-bound that the interface specification states (Resolution). With equal quanta
-a run takes less than two maximum frames, whatever the quanta.
-Issues without a conflict, at a port with two free entries or where the other
-class has no candidate, change nothing, because they take nothing from the
-other class.
+Neither class starves. A deficit falls only when its class issues at a port
+that it holds, and a class holds a port only while its deficit is at least
+that of the other. A refill comes as soon as both are negative, and with quanta
+of at least one maximum frame it leaves neither negative. A holder therefore
+never starts below zero, and both deficits stay between minus one maximum
+frame and one quantum. Call the holder's deficit less the other's its lead. A
+run of charged decisions of one class at a port starts with a lead of at most
+one maximum frame, the frame that the other class was charged last, and it ends
+once the lead is spent, the last frame going at most one maximum frame past
+it. A refill changes the lead by the difference of the two quanta, and at most
+one refill falls in a run, because it leaves the deficit of the waiting class
+not negative. A run therefore takes at most two maximum frames plus that
+difference, which is never more than one quantum of the running class plus
+one maximum frame. That is the bound that the interface specification states
+(Resolution), 32,766 bytes at the reset quanta.
+
+The bound holds for multicast because every unicast decision at a port that
+unicast holds is charged. While the multicast head waits, the unicast run at
+each port of its mask therefore ends, and multicast then holds the port until
+the head is decided, since nothing else changes its deficits there. Unicast
+at a held port still uses the entries beyond one, uncharged, so a slow framer
+at one port of a mask does not stop unicast at the others, and a held port
+that has a free entry keeps it for the head. The head then waits only for the
+next credit at each port of its mask that has none. With ``FRAMER_DEPTH`` at 1
+a held port has no second entry, and unicast there waits for the multicast
+decision.
 
 **Credits.** The top counts the outstanding entries of each port, which
 saturate at zero. A port has a free entry while its count is below
@@ -522,8 +531,9 @@ rest.
 **Stall status and port disable.** A port whose count stays above zero with no
 credit returned for ``STALL_LIMIT`` cycles sets its bit in ``STALL_STATUS``.
 Software then sets its bit in ``PORT_DISABLE``. A disabled port is removed from
-every multicast mask at the resolution, the buffered decision included, and a
-stuck framer therefore stops no other port. Its outstanding count is held at
+every multicast mask at the resolution, the buffered decision included. Until
+then a stuck framer holds back multicast to every mask that has its port, and
+once the port is disabled it stops no other port. Its outstanding count is held at
 zero while it is disabled, because the entries in its framer will never be
 returned if the framer is reset. Software clears the bit only after that framer
 has been reset or drained, so that the count and the framer agree again.
@@ -550,9 +560,15 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous pins. Each partition takes them
 through two-stage synchronizers of its own, and every register has a
 synchronous reset from the synchronizer of its domain, since the kit has no
-scan flop with an asynchronous reset. The synchronizers resolve independently,
-and partitions may leave reset one cycle apart. That is harmless, because
-nothing moves between them until software sets ``CTRL.ENABLE``.
+scan flop with an asynchronous reset. Registers therefore take their reset
+values one edge after the synchronizer asserts. A port that takes transfers
+must refuse them in that cycle. The top gates ``enqN_ready`` with its
+synchronized core reset, and the ring node takes no frame while its
+synchronized ring reset is asserted. The synchronizers resolve independently,
+and partitions may enter and leave reset one cycle apart. That is harmless,
+because nothing moves between them until software sets ``CTRL.ENABLE``. Each
+reset pin must stay low for at least three cycles of its clock, so that every
+synchronizer samples it.
 
 After the core reset ends, each partition clears its SRAMs with an address
 sweep that writes zero words (128 cycles for the queue SRAMs, 256 for the

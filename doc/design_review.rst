@@ -553,6 +553,13 @@ R1 changed the rule to the one that the RTL now has, in which unicast at a
 port that multicast holds keeps every entry but the last. The other rows were
 faults or gaps of the documents.
 
+The final rule was then reviewed again in the same way, and modelled from the
+text over four ports, three pairs of quanta, ``FRAMER_DEPTH`` 1, 2 and 8, and
+frames of 60 and 16,383 bytes. No framer took more entries than its depth, no
+deficit left its range, and the largest charged unicast that one head saw at
+one port was 66,852 bytes against a bound of 81,918 for those quanta. Rows F1
+to F11 are its findings, all of the documents.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 34 18
@@ -690,3 +697,70 @@ faults or gaps of the documents.
      - The row now says that the return saturates at zero first and the
        decision then adds one.
      - none needed
+   * - F1
+     - The head waits also for a port of ``E`` that becomes contested late
+       and still has unicast allowance, and the allowance read as if unicast
+       always used it whole.
+     - document
+     - The decision edge now names the holding of every contested port, and
+       the allowance is an upper limit.
+     - none needed
+   * - F2
+     - After a ``CLASS_QUANTUM`` write that reverses unequal quanta, 81,915
+       bytes of unicast can pass one head, more than one reading of the
+       stated clause allowed.
+     - minor
+     - The clause now takes the larger of the two bounds until the port's
+       next refill.
+     - none needed
+   * - F3
+     - ``FRAMER_DEPTH`` lowered below the outstanding count takes away a held
+       port's free entry.
+     - minor
+     - Free entries are defined by comparison, and the depth is lowered only
+       with the port disabled or ``CTRL.ENABLE`` at 0.
+     - none (a rule for software)
+   * - F4
+     - ``FRAMER_DEPTH`` 0 stops every port, and no stall is flagged.
+     - minor
+     - 0 is not supported.
+     - none (not supported)
+   * - F5
+     - With fewer than two free entries, or a depth of 1, unicast at a held
+       port waits on the framers of the whole mask.
+     - document
+     - Stated under the bound for unicast.
+     - none needed
+   * - F6
+     - Which port is contested depends on candidate entries that the pins do
+       not show.
+     - document
+     - Stated.
+     - none needed
+   * - F7
+     - The slice lane's round robin had no pointer rule.
+     - document
+     - The search starts after the port chosen last, and after local port 0
+       following a reset.
+     - bench run ``+test=workload``
+   * - F8
+     - The credit row of Requests that meet said one decision where two can
+       name a port at one edge.
+     - document
+     - Each decision naming the port adds one.
+     - none needed
+   * - F9
+     - The plan left out the tie rule.
+     - document
+     - Added.
+     - none needed
+   * - F10
+     - The four-cycle spacing could be read as edge ``t + 4`` or ``t + 5``.
+     - document
+     - Edge ``t + 4`` or later.
+     - bench run ``+test=multicast``
+   * - F11
+     - The edge from which a ``PORT_DISABLE`` write acts is not given.
+     - document
+     - Not stated in this release.
+     - none

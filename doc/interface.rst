@@ -225,9 +225,11 @@ Credits
 The top counts the outstanding entries of each port (``outstanding[p]``, 0 to
 15). At each edge the count becomes ``max(0, outstanding[p] - credit_ret[p])``
 plus the decisions naming port ``p`` that are driven at that edge, so a return
-and a decision in one cycle both count. Port ``p`` has ``FRAMER_DEPTH -
-outstanding[p]`` free entries. A credit sampled at edge ``t`` can be used by a
-decision driven at edge ``t+1``. While ``PORT_DISABLE[p]`` is 1 the count of
+and a decision in one cycle both count. Port ``p`` has a free entry while
+``outstanding[p]`` is below ``FRAMER_DEPTH``, and two while it is at most
+``FRAMER_DEPTH - 2``. A credit sampled at edge ``t`` can be used by a
+decision driven at edge ``t+1``. ``FRAMER_DEPTH`` is 1 to 15, and it is
+lowered only while the port is disabled or ``CTRL.ENABLE`` is 0. While ``PORT_DISABLE[p]`` is 1 the count of
 port ``p`` is held at zero.
 
 A port whose count stays above zero with no credit returned for
@@ -344,13 +346,16 @@ resolves them in one cycle.
   deficit at that port is greater than or equal to the multicast one, and
   otherwise by multicast.
 * The multicast head issues when ``CTRL.ENABLE`` is 1, at least four cycles
-  have passed since the last multicast decision, every port of ``E`` has a
-  free entry, and multicast holds every contested port of ``E``. An empty
-  ``E`` needs no entry.
+  have passed since the last multicast decision (at edge ``t + 4`` or later
+  after one at edge ``t``), every port of ``E`` has a free entry, and
+  multicast holds every contested port of ``E``. An empty ``E`` needs no
+  entry.
 * A unicast head candidate of port ``p`` can issue when ``CTRL.ENABLE`` is 1,
   ``p`` is not disabled, and ``p`` has a free entry, or two free entries when
   multicast holds ``p``. Of the ports of one slice that can issue, one is
-  chosen round-robin for the slice's lane. A port that multicast holds can
+  chosen round-robin for the slice's lane, the search starting after the port
+  chosen last, and after local port 0 following a reset. A port that
+  multicast holds can
   therefore take a unicast and a multicast decision in the same cycle, and the
   multicast decision always finds its entry.
 * Class deficits. Each port has a unicast and a multicast deficit, 18-bit
@@ -364,21 +369,29 @@ resolves them in one cycle.
   unicast decisions charged at each port of its ``E`` carry at most two maximum
   frames plus the amount by which the unicast quantum exceeds the multicast
   one (32,766 bytes at the reset values, and never more than one unicast
-  quantum plus one maximum frame). Once a port has used that allowance,
-  multicast holds it, and unicast there takes only entries beyond the one
-  that the head needs, so a port of ``E`` that has a free entry keeps one. The
-  head is then decided at the first edge, with ``CTRL.ENABLE`` at 1 and at
-  least four cycles after the previous multicast decision, at which every
-  port of ``E`` has a free entry. A credit returned at edge ``t`` counts for a
-  decision at edge ``t + 1``.
+  quantum plus one maximum frame). That is an upper limit, and multicast
+  holds a port as soon as its deficit is the larger. A port of ``E`` that
+  becomes contested later can still use what remains of its allowance. Once
+  multicast holds a port, only its own decision changes the port's deficits,
+  and unicast there takes only entries beyond the one that the head needs, so
+  a port of ``E`` that has a free entry keeps one. The head is decided at the
+  first edge, with ``CTRL.ENABLE`` at 1 and at least four cycles after the
+  previous multicast decision, at which multicast holds every contested port
+  of ``E`` and every port of ``E`` has a free entry. A credit returned at edge
+  ``t`` counts for a decision at edge ``t + 1``.
 * Bound for unicast. While a unicast candidate is the head at a port of
   ``E``, the multicast decisions charged at that port carry at most two
   maximum frames plus the amount by which the multicast quantum exceeds the
   unicast one (32,766 bytes at the reset values). A port that multicast holds
-  still takes unicast decisions while it has two or more free entries.
-* A write of ``CLASS_QUANTUM`` changes the quanta at the next refill. Until
-  both deficits of a port have been refilled with the new quanta, the bounds
-  at that port hold with the larger of the old and the new quanta.
+  still takes unicast decisions while it has two or more free entries. With
+  fewer, its unicast candidate waits for the multicast decision, which waits
+  on the framers of every port of ``E``. With ``FRAMER_DEPTH`` at 1 every such
+  wait is of this kind.
+* Which port is contested depends on the top's candidate entries, which the
+  pins do not show. The bounds hold whatever their timing.
+* A write of ``CLASS_QUANTUM`` changes the quanta that the next refill adds.
+  Until the port's next refill after the write, each bound at that port is
+  the larger of the bounds for the old and for the new quanta.
 
 Accounting and holds
 ~~~~~~~~~~~~~~~~~~~~
@@ -548,7 +561,7 @@ apply at every core reset.
      - ``FRAMER_DEPTH``
      - RW
      - 8
-     - 3:0, entries of each framer
+     - 3:0, entries of each framer, 1 to 15 (0 is not supported)
    * - 0x00C
      - ``STALL_LIMIT``
      - RW
@@ -850,8 +863,8 @@ The table gives the outcome wherever requests meet on one address or resource.
        tie. Multicast does not issue while unicast holds a port of ``E``, and
        unicast at a port that multicast holds leaves the last free entry
    * - a credit return and a decision on one port in one cycle
-     - both count: the return is subtracted first, stopping at zero, and the
-       decision then adds one
+     - both count: the return is subtracted first, stopping at zero, and each
+       decision naming the port then adds one
    * - ring write to a configuration register while traffic runs
      - takes effect at the next decision that reads it, and no decision is
        lost

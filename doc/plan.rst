@@ -476,7 +476,7 @@ that filled it.
 outstanding count and both class deficits of each port, the multicast head,
 ``CTRL.ENABLE`` and the disable mask, and decides what issues, as the
 interface specification states (Resolution). A port that both classes want is
-held by the class with the larger deficit. The multicast head issues as a
+held by the class with the larger deficit, and by unicast on a tie. The multicast head issues as a
 whole or not at all, once it holds every such port of its effective mask and
 each port of that mask has a free entry. It is held back at least four cycles
 after the previous multicast decision. Each slice lane takes one of its ports

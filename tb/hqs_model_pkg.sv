@@ -168,6 +168,7 @@ package hqs_model_pkg;
     // Outstanding entries as the top counts them
     int occ[16];
     int dec_now[16];
+    int dec_mc_now[16];
 
     // Pacing
     longint last_mc;
@@ -236,6 +237,7 @@ package hqs_model_pkg;
       for (int p = 0; p < 16; p++) begin
         occ[p] = 0;
         dec_now[p] = 0;
+        dec_mc_now[p] = 0;
         n_port[p] = 0;
         bytes_uc_port[p] = 0;
         port_cum[p] = 0.0;
@@ -600,6 +602,7 @@ package hqs_model_pkg;
       for (int p = 0; p < 16; p++) begin
         if (!mask[p]) continue;
         dec_now[p]++;
+        dec_mc_now[p]++;
         port_track(p, len);
       end
       if (take_head(id, len, f, what)) begin
@@ -619,6 +622,14 @@ package hqs_model_pkg;
       for (int p = 0; p < 16; p++) begin
         int r = int'(ret[4*p +: 4]);
         int next;
+        // Two decisions at one edge only as a unicast and a multicast one at a
+        // port that multicast holds, which takes two free entries
+        if (dec_now[p] > 1 && (dec_now[p] != 2 || dec_mc_now[p] != 1))
+          fail($sformatf("port %0d: %0d decisions at one edge, %0d of them multicast, where the resolution allows one of each class",
+                         p, dec_now[p], dec_mc_now[p]));
+        if (dec_now[p] == 2 && occ[p] + 2 > framer_depth)
+          fail($sformatf("port %0d: a unicast and a multicast decision at one edge with %0d of %0d entries outstanding, where unicast at a port that multicast holds needs two free entries",
+                         p, occ[p], framer_depth));
         if (dec_now[p] > 0 && occ[p] + dec_now[p] > framer_depth)
           fail($sformatf("port %0d: %0d decisions with %0d of %0d entries outstanding",
                          p, dec_now[p], occ[p], framer_depth));
@@ -630,6 +641,7 @@ package hqs_model_pkg;
           occ[p] = next + dec_now[p];
         end
         dec_now[p] = 0;
+        dec_mc_now[p] = 0;
       end
     endfunction
 

@@ -159,6 +159,17 @@ module hqs_tb;
     if (watch_left.exists(id)) watch_left.delete(id);
   endfunction
 
+  // Multicast head watch, judged by the monitor at each edge
+  bit mc_head_on = 0;
+  int mc_head_id;
+  bit [15:0] mc_head_mask;
+  longint mc_head_bound;
+  longint mc_head_charged[16];
+  longint mc_head_seen[16];
+  longint mc_head_peak;
+  longint mc_head_count;
+  longint mc_head_uncharged;
+
   // Per-cycle monitor and drivers, on the falling edge of clk
   always @(negedge clk) begin
     bit [63:0] next_credit;
@@ -168,6 +179,8 @@ module hqs_tb;
       for (int lane = 0; lane < 2; lane++) begin
         if (!lane_took[lane]) continue;
         if (model.in_reset) fail($sformatf("lane %0d took an event while the core is in reset", lane));
+        else if (cycle == core_act_edge)
+          fail($sformatf("lane %0d took an event at the edge at which the core reset takes the registers (edge n + 3)", lane));
         if (!manager.lane_valid[lane] || manager.lane_data[lane] != lane_took_data[lane]) begin
           fail($sformatf("bench: lane %0d took %08h at the pins, the buffer manager holds %08h (valid %0b)",
                          lane, lane_took_data[lane], manager.lane_data[lane], manager.lane_valid[lane]));
@@ -205,6 +218,7 @@ module hqs_tb;
           fail("dec_mc_valid is unknown after reset");
         end
       end
+      if (mc_head_on) mc_head_edge();
       model.credit_edge(credit_driven);
 
       // Ready must be low in reset and while CTRL.ENABLE is 0
@@ -212,6 +226,12 @@ module hqs_tb;
       if (enq1_ready !== 1'b0 && enq1_ready !== 1'b1) fail("enq1_ready is unknown after reset");
       if ((model.in_reset || (!model.enable && !model.enable_trans)) && (enq0_ready === 1'b1 || enq1_ready === 1'b1))
         fail($sformatf("enqueue lane ready while %s", model.in_reset ? "the core is in reset" : "CTRL.ENABLE is 0"));
+
+      // Ready falls after the edge at which the synchronized reset asserts,
+      // one edge before the registers take their reset values
+      if (cycle >= core_act_edge - 1 && cycle <= core_act_edge && (enq0_ready === 1'b1 || enq1_ready === 1'b1))
+        fail($sformatf("enqueue ready %0b%0b for edge n + %0d of a core reset, expected 0 from the synchronized reset at edge n + 2",
+                       enq1_ready, enq0_ready, cycle - core_act_edge + 4));
 
       if (cycle == core_act_edge) model.core_reset_act();
       if (cycle == core_end_edge) model.in_reset = 0;
@@ -662,6 +682,82 @@ module hqs_tb;
     review_release_after_tolerance();
   endtask
 
+  // Port shaper of port 14 under multicast accounting alone. Thirteen frames
+  // of 16,383 bytes in two groups take its count from the burst to the floor
+  // of -2^25, and a unicast frame announced after the last of them must wait
+  // for the refill at PORT_RATE 0x2000 (32 bytes a cycle).
+  task automatic shaper_floor();
+    int p = 14;
+    int s = p / 4;
+    int even = MC_BASE + 202;
+    int odd = MC_BASE + 203;
+    int q = p * 128 + 20;
+    longint rate = 'h2000;
+    longint cap;
+    longint floor_fine = -(longint'(1) << 25);
+    longint tokens;
+    longint earliest = -1;
+    longint decided;
+    longint prior_even = model.id_count(even);
+    longint prior_odd = model.id_count(odd);
+    longint prior_q = model.id_count(q);
+    longint edges[$];
+    manager.stop_all_backlog();
+    drain(20000, "before the port shaper floor");
+
+    // Port 14 alone in two groups, its framer prompt
+    wr(HOP_TOP, A_FRAMER_DEPTH, 15);
+    wr(slice_hop(s), A_DEBT_LIMIT, 'h7FFF);
+    wr(slice_hop(s), A_PORT_RATE + 4 * (p % 4), rate);
+    set_member(202, 16'(1 << p));
+    set_member(203, 16'(1 << p));
+    framers.set_prompt(p, 1);
+
+    // Thirteen charges, then one unicast frame
+    model.log_q.delete();
+    model.log_on = 1;
+    manager.add_frames(even, '{16383, 16383, 16383, 16383, 16383, 16383, 16383});
+    manager.add_frames(odd, '{16383, 16383, 16383, 16383, 16383, 16383});
+    wait_decided(even, prior_even + 7, 3000, "16,383-byte frames of group 202");
+    wait_decided(odd, prior_odd + 6, 3000, "16,383-byte frames of group 203");
+    model.log_on = 0;
+    foreach (model.log_q[i])
+      if (model.log_q[i].lane == 4 && model.log_q[i].mask[p]) edges.push_back(model.log_q[i].cyc);
+    model.log_q.delete();
+
+    manager.add_frame(q, 64);
+    wait_decided(q, prior_q + 1, 8000, "unicast frame of a port below its shaper floor");
+    decided = model.last_dec[q];
+
+    // Earliest edge at which the count can be non-negative again. It starts
+    // at the burst and takes each charge at its decision edge, and both make
+    // that edge early. The gain comes before the charge, as in a cycle that
+    // takes both.
+    cap = 256 * longint'(model.port_burst[p]);
+    tokens = cap;
+    for (longint t = edges[0]; earliest < 0; t++) begin
+      tokens = tokens >= cap - rate ? cap : tokens + rate;
+      foreach (edges[i]) if (edges[i] == t) tokens -= 256 * longint'(MAX_LEN);
+      if (tokens < floor_fine) tokens = floor_fine;
+      if (t >= edges[edges.size() - 1] && tokens >= 0) earliest = t;
+    end
+    $display("multicast: port %0d charged %0d frames of 16,383 bytes in %0d cycles, unicast decided %0d cycles after the last, count non-negative after %0d",
+             p, edges.size(), edges[edges.size() - 1] - edges[0], decided - edges[edges.size() - 1],
+             earliest - edges[edges.size() - 1]);
+
+    if (edges.size() != 13) fail($sformatf("bench: %0d multicast decisions on port %0d, expected 13", edges.size(), p));
+    if (decided <= earliest)
+      fail($sformatf("port %0d: unicast decided %0d cycles after the last multicast charge, before its count of 1/256 bytes, floored at -2^25, is non-negative again (%0d cycles)",
+                     p, decided - edges[edges.size() - 1], earliest - edges[edges.size() - 1]));
+    if (decided > earliest + 64)
+      fail($sformatf("port %0d: unicast decided %0d cycles after its count is non-negative again", p, decided - earliest));
+
+    drain(2000, "port shaper floor");
+    wr(slice_hop(s), A_PORT_RATE + 4 * (p % 4), 'hFFFF);
+    wr(HOP_TOP, A_FRAMER_DEPTH, 8);
+    framers.set_prompt(p);
+  endtask
+
   // Multicast: held groups, lane ready behind a multicast burst, DRR stay
   task automatic test_multicast();
     longint t0;
@@ -809,6 +905,7 @@ module hqs_tb;
     tick(500);
     drain(5000, "one group alone");
     review_held_group();
+    shaper_floor();
     check_drop_counters("multicast");
   endtask
 
@@ -1074,6 +1171,61 @@ module hqs_tb;
     if (ring.status_of(r) != RING_ST_IDLE)
       fail($sformatf("hop %0d: fetch after a ring reset that cut a write frame answered %02h, expected IDLE", h, ring.status_of(r)));
     rd_check(h, addr, kept, $sformatf("hop %0d register after a ring reset cut its write frame", h));
+  endtask
+
+  // Core resets with an event held on both lanes and both lanes ready. The
+  // pin falls at a different point of the clock period and of the four-cycle
+  // slot each time, and the lane monitor judges ready and the transfers
+  // around the edge at which the registers take their reset values. Only
+  // scripted events run, with prompt framers, so that each recovery is short.
+  task automatic core_reset_ready_phases();
+    real offsets[4] = '{0.05, 0.2, 0.35, 0.45};
+    manager.stop_all_backlog();
+    for (int p = 0; p < 16; p++) framers.set_prompt(p);
+    drain(20000, "traffic before the core resets with events held");
+
+    for (int k = 0; k < 4; k++) begin
+      longint start;
+      longint fell;
+      enable(1);
+      start = cycle;
+      for (int lane = 0; lane < 2; lane++)
+        for (int p = 0; p < 16; p++)
+          manager.add_script(lane, manager.event_word((p + 8 * lane) % 16 * 128 + 46 + 2 * (k % 2) + lane, 200 + 10 * k + p), 0);
+      @(negedge clk);
+      while (!(enq0_valid && enq1_valid && enq0_ready === 1'b1 && enq1_ready === 1'b1 && cycle % 4 == k) &&
+             cycle - start < 100)
+        @(negedge clk);
+      if (cycle - start >= 100) begin
+        fail("bench: both lanes never valid and ready together before a core reset");
+        return;
+      end
+
+      // Pin low within the period, events still held at edge n + 3
+      #(offsets[k] * period_ns);
+      core_pin(0);
+      fell = cycle;
+      tick(3);
+      if (!enq0_valid || !enq1_valid)
+        fail($sformatf("bench: a lane had no event held at edge n + 3 of core reset %0d", k));
+      tick(20 + k);
+      @(negedge clk);
+      core_pin(1);
+      note($sformatf("core reset %0d: pin fell %0.2f periods after edge %0d (slot phase %0d), events held on both lanes",
+                     k, 0.5 + offsets[k], fell, fell % 4));
+
+      // Recovery: framers drained, windows announced again, ENABLE
+      start = cycle;
+      while (!framers.empty() && cycle - start < 5000) tick(4);
+      if (!framers.empty()) fail($sformatf("core reset %0d with events held: framers did not drain", k));
+      wait_sweep();
+      void'(manager.restart());
+    end
+
+    enable(1);
+    drain(5000, "core resets with events held");
+    reset_traffic_on();
+    tick(500);
   endtask
 
   // Core reset while a write of CTRL.ENABLE is in flight: the access ends
@@ -1357,6 +1509,7 @@ module hqs_tb;
     ring_reset_mid_access(0);
     ring_reset_mid_access(1);
     for (int h = 0; h < 6; h++) ring_reset_cut_frame(h);
+    core_reset_ready_phases();
     core_reset_mid_access();
     core_reset_idle(1);
     both_resets(1);
@@ -1366,6 +1519,55 @@ module hqs_tb;
     for (int p = 0; p < 16; p++) framers.set_prompt(p);
     drain(20000, "resets");
     check_drop_counters("resets");
+  endtask
+
+  // STALL_LIMIT written below the age of a stall in progress. The stall has
+  // then lasted the new limit already when the write takes effect, so the
+  // first read after the write must find the bit set. The limit is above the
+  // cycles that the write and the read take together, so a count that
+  // started again at the write would still read 0.
+  task automatic stall_limit_lowered(int p);
+    int stall = random.range(1000, 3000);
+    int limit = random.range(450, 500);
+    longint stuck;
+    longint sent;
+    longint written;
+    longint read_end;
+    bit [31:0] status;
+    wr(HOP_TOP, A_STALL_LIMIT, 'hFFFF);
+
+    // Stall of 1,000 to 3,000 cycles
+    framers.mode[p] = STUCK;
+    stuck = cycle;
+    while (model.occ[p] == 0 && cycle - stuck < 100) tick(1);
+    if (model.occ[p] == 0) fail($sformatf("bench: port %0d has no entry outstanding for its stall", p));
+    while (cycle - stuck < stall) tick(1);
+    rd_check(HOP_TOP, A_STALL_STATUS, 0, $sformatf("STALL_STATUS after a stall of %0d cycles on port %0d, STALL_LIMIT 0xFFFF", stall, p));
+
+    // Lower limit, then the first read
+    sent = cycle;
+    wr(HOP_TOP, A_STALL_LIMIT, limit);
+    written = cycle;
+    rd(HOP_TOP, A_STALL_STATUS, status);
+    read_end = cycle;
+
+    note($sformatf("STALL_LIMIT %0d written %0d cycles into a stall of port %0d, STALL_STATUS read %04h within %0d cycles of the write's end",
+                   limit, written - stuck, p, status, read_end - written));
+    if (read_end - sent >= limit)
+      fail($sformatf("bench: the write of STALL_LIMIT and the read of STALL_STATUS took %0d cycles, not below the limit %0d",
+                     read_end - sent, limit));
+    if (status != 32'(1 << p))
+      fail($sformatf("STALL_STATUS %04h after STALL_LIMIT %0d was written %0d cycles into a stall of port %0d, expected %04h",
+                     status, limit, written - stuck, p, 32'(1 << p)));
+
+    // Back to service
+    wr(HOP_TOP, A_PORT_DISABLE, 32'(1 << p));
+    wr(HOP_TOP, A_STALL_STATUS, 32'(1 << p));
+    rd_check(HOP_TOP, A_STALL_STATUS, 0, $sformatf("STALL_STATUS cleared with port %0d disabled", p));
+    framers.reset_port(p);
+    framers.set_prompt(p);
+    wr(HOP_TOP, A_PORT_DISABLE, 0);
+    wr(HOP_TOP, A_STALL_LIMIT, 'hFFFF);
   endtask
 
   // Stuck framer: stall status, port disable, and the port back after its framer reset
@@ -1423,6 +1625,7 @@ module hqs_tb;
     if (real'(model.n_port[3]) < 0.5 * real'(base_port[3]))
       fail($sformatf("port 3 after its framer reset and enable: %0d decisions, against %0d before the stall", model.n_port[3], base_port[3]));
     rd_check(HOP_TOP, A_STALL_STATUS, 0, "STALL_STATUS after port 3 came back");
+    stall_limit_lowered(5);
     drain(20000, "stuck_framer");
     check_drop_counters("stuck_framer");
   endtask
@@ -1556,9 +1759,9 @@ module hqs_tb;
     check_drop_counters("lanes");
   endtask
 
-  // Class deficits at a port, as the bench expects them
-  int def_uc = 0;
-  int def_mc = 0;
+  // Class deficits per port, as the bench expects them
+  int def_uc[16];
+  int def_mc[16];
 
   function automatic int sat18(int v);
     if (v < -131072) return -131072;
@@ -1566,28 +1769,52 @@ module hqs_tb;
     return v;
   endfunction
 
-  function automatic void def_issue(bit uc, int len);
-    if (uc) def_uc = sat18(def_uc - len);
-    else def_mc = sat18(def_mc - len);
-    if (def_uc < 0 && def_mc < 0) begin
-      def_uc = sat18(def_uc + int'(model.class_quantum[15:0]));
-      def_mc = sat18(def_mc + int'(model.class_quantum[31:16]));
+  function automatic void def_clear(int p);
+    def_uc[p] = 0;
+    def_mc[p] = 0;
+  endfunction
+
+  // Holder of a contested port, unicast on a tie
+  function automatic bit def_unicast_holds(int p);
+    return def_uc[p] >= def_mc[p];
+  endfunction
+
+  function automatic void def_issue(int p, bit uc, int len);
+    if (uc) def_uc[p] = sat18(def_uc[p] - len);
+    else def_mc[p] = sat18(def_mc[p] - len);
+    if (def_uc[p] < 0 && def_mc[p] < 0) begin
+      def_uc[p] = sat18(def_uc[p] + int'(model.class_quantum[15:0]));
+      def_mc[p] = sat18(def_mc[p] + int'(model.class_quantum[31:16]));
     end
   endfunction
 
-  // A decision on port p's last free entry while both classes want p was a
-  // conflict. Only the winner is charged, and only if it issued: when the
-  // multicast head wins but another port of E is full, unicast takes the
-  // entry uncharged.
-  function automatic void def_account(decision_t d, int p);
-    bit uc = d.lane != 4;
-    if (!d.mask[p] || d.free != 1) return;
-    if (uc == (def_uc >= def_mc)) def_issue(uc, d.len);
+  // A decision at contested port p that found the given free entries,
+  // judged by the bench's deficits before the charges of its edge. Multicast
+  // issues only where it holds the port and is charged there. Unicast is
+  // charged where it holds the port, and where multicast holds it unicast is
+  // not charged and must have found two free entries. Returns 1 when the
+  // decision is charged.
+  function automatic bit def_judge(int p, bit uc, int len, int free, longint at, string what);
+    bit holds = uc == def_unicast_holds(p);
+    if (!holds && !uc)
+      fail($sformatf("%s: multicast decision at edge %0d at contested port %0d, which its deficits (unicast %0d, multicast %0d) give to unicast",
+                     what, at, p, def_uc[p], def_mc[p]));
+    if (!holds && uc && free < 2)
+      fail($sformatf("%s: unicast decision at edge %0d at port %0d with %0d free entry, which its deficits (unicast %0d, multicast %0d) give to multicast, so that the last entry is the multicast head's",
+                     what, at, p, free, def_uc[p], def_mc[p]));
+    if (holds || !uc) def_issue(p, uc, len);
+    return holds || !uc;
+  endfunction
+
+  // A logged decision at contested port p, the watched port of the log
+  function automatic bit def_account(decision_t d, int p, string what);
+    if (!d.mask[p]) return 0;
+    return def_judge(p, d.lane != 4, d.len, d.free, d.cyc, what);
   endfunction
 
   // One credit at a time to port p with a unicast candidate and the
-  // multicast head both waiting and both able to issue: each credit goes to
-  // the predicted class, at most two edges after its return
+  // multicast head both waiting: each credit goes to the predicted class, at
+  // most two edges after its return
   task automatic conflicts(int p, int group, int n, string what);
     model.watch_port = p;
     for (int k = 0; k < n; k++) begin
@@ -1595,7 +1822,7 @@ module hqs_tb;
       longint uc_prior = model.n_port[p];
       longint mc_prior = model.id_count(group);
       bit uc_won;
-      bit want_uc = def_uc >= def_mc;
+      bit want_uc = def_unicast_holds(p);
       model.log_q.delete();
       model.log_on = 1;
       c = cycle;
@@ -1616,17 +1843,160 @@ module hqs_tb;
       uc_won = model.n_port[p] != uc_prior;
       if (uc_won != want_uc)
         fail($sformatf("%s: conflict %0d at port %0d went to %s with deficits unicast %0d and multicast %0d",
-                       what, k, p, uc_won ? "unicast" : "multicast", def_uc, def_mc));
+                       what, k, p, uc_won ? "unicast" : "multicast", def_uc[p], def_mc[p]));
       foreach (model.log_q[i]) begin
         if (!model.log_q[i].mask[p]) continue;
         if (model.log_q[i].cyc != c + 2 && model.log_q[i].cyc != c + 3)
           fail($sformatf("%s: credit returned at edge %0d used at edge %0d, expected within two edges", what, c + 1, model.log_q[i].cyc));
         if (model.log_q[i].free != 1)
           fail($sformatf("bench: conflict %0d decided with %0d free entries", k, model.log_q[i].free));
-        if (uc_won == want_uc) def_account(model.log_q[i], p);
+        if (uc_won == want_uc) void'(def_account(model.log_q[i], p, what));
       end
       tick(14);
     end
+  endtask
+
+  // Multicast head watch over the ports of one group's mask, for a run in
+  // which unicast is backlogged at every port of the mask and nowhere else
+  // and the group stays backlogged. Every port of the mask is then taken as
+  // contested whenever the group's head is in the top, which it is once its
+  // event is 15 cycles old, and the bench's deficits give each port to one
+  // class. The unicast bytes charged at each port while one frame is the head
+  // are held to the bound for multicast. At an edge with ENABLE, four cycles
+  // since the last multicast decision and a free entry at every port of the
+  // mask, the head must be decided when multicast holds every port, and a
+  // port of the mask must take a decision in any case.
+  function automatic void mc_head_start(int id, bit [15:0] mask);
+    mc_head_id = id;
+    mc_head_mask = mask;
+    mc_head_bound = 2 * MAX_LEN;
+    if (model.class_quantum[15:0] > model.class_quantum[31:16])
+      mc_head_bound += longint'(model.class_quantum[15:0]) - longint'(model.class_quantum[31:16]);
+    mc_head_count = 0;
+    mc_head_uncharged = 0;
+    mc_head_peak = 0;
+    for (int p = 0; p < 16; p++) begin
+      mc_head_charged[p] = 0;
+      mc_head_seen[p] = model.bytes_uc_port[p];
+    end
+    mc_head_on = 1;
+  endfunction
+
+  // Runs on the decisions of an edge, before the credit count takes them, so
+  // model.occ still gives the entries free for that edge
+  function automatic void mc_head_edge();
+    string what = $sformatf("group %0d head watch", mc_head_id - MC_BASE);
+    bit mc_now = model.last_dec.exists(mc_head_id) && model.last_dec[mc_head_id] == cycle;
+    bit head_in = model.pending_count(mc_head_id) > 0;
+    bit may_go;
+    bit all_free = 1;
+    bit multicast_holds_all = 1;
+    bit any = mc_now;
+    int unicast_port = -1;
+    int free[16];
+    if (head_in) head_in = model.pending[mc_head_id][0].accepted + 15 <= cycle;
+    may_go = !mc_now && model.enable && cycle - model.last_mc >= 4 && head_in;
+
+    // Holders and free entries before the charges of this edge
+    for (int p = 0; p < 16; p++) begin
+      if (!mc_head_mask[p]) continue;
+      free[p] = model.framer_depth - model.occ[p];
+      if (free[p] < 1) all_free = 0;
+      if (def_unicast_holds(p)) begin
+        multicast_holds_all = 0;
+        if (unicast_port < 0) unicast_port = p;
+      end
+    end
+    if (mc_now && !multicast_holds_all)
+      fail($sformatf("%s: multicast decision at edge %0d while its deficits give port %0d to unicast (unicast %0d, multicast %0d)",
+                     what, cycle, unicast_port, def_uc[unicast_port], def_mc[unicast_port]));
+
+    // Unicast decisions, then the multicast one
+    for (int p = 0; p < 16; p++) begin
+      int len = int'(model.bytes_uc_port[p] - mc_head_seen[p]);
+      if (!mc_head_mask[p]) continue;
+      mc_head_seen[p] = model.bytes_uc_port[p];
+      if (len == 0) continue;
+      any = 1;
+      if (!head_in && !mc_now)
+        fail($sformatf("bench: unicast decision at port %0d of the mask of group %0d while its head is not known to be in the top",
+                       p, mc_head_id - MC_BASE));
+      if (def_judge(p, 1, len, free[p], cycle, what)) begin
+        mc_head_charged[p] += len;
+        if (mc_head_charged[p] > mc_head_peak) mc_head_peak = mc_head_charged[p];
+        if (mc_head_charged[p] > mc_head_bound)
+          fail($sformatf("port %0d: %0d unicast bytes charged while one frame of group %0d was the multicast head, above the bound of %0d",
+                         p, mc_head_charged[p], mc_head_id - MC_BASE, mc_head_bound));
+      end else begin
+        mc_head_uncharged++;
+      end
+    end
+    if (mc_now) begin
+      mc_head_count++;
+      for (int p = 0; p < 16; p++) begin
+        if (!mc_head_mask[p]) continue;
+        def_issue(p, 0, int'(dec_mc_data[13:0]));
+        mc_head_charged[p] = 0;
+      end
+    end
+
+    // Edges at which the head may go
+    if (may_go && all_free && multicast_holds_all) begin
+      fail($sformatf("%s: every port of mask %04h had a free entry and multicast held each by its deficits %0d cycles after the last multicast decision, and the head was not decided",
+                     what, mc_head_mask, cycle - model.last_mc));
+    end else if (may_go && all_free && !any) begin
+      fail($sformatf("%s: every port of mask %04h had a free entry %0d cycles after the last multicast decision, and none took a decision",
+                     what, mc_head_mask, cycle - model.last_mc));
+    end
+  endfunction
+
+  function automatic bit mask_full(bit [15:0] mask);
+    for (int p = 0; p < 16; p++)
+      if (mask[p] && model.occ[p] < model.framer_depth) return 0;
+    return 1;
+  endfunction
+
+  // Group 70 on six ports against eight backlogged unicast queues at each,
+  // at the reset FRAMER_DEPTH and CLASS_QUANTUM. The ports fill with unicast
+  // before the group's first frame, so that no decision falls before its
+  // head is known to be in the top, and then framers free one entry every
+  // 90 to 220 cycles, which keeps the ports nearly full. The deficits are
+  // those of the core reset, since no port of the mask was contested before.
+  task automatic head_bound_run();
+    int id = MC_BASE + 70;
+    bit [15:0] mask = 16'h4929;
+    int window = 3000;
+    longint start;
+    set_member(70, mask);
+    enable(1);
+
+    // Ports full of unicast
+    for (int p = 0; p < 16; p++) begin
+      if (!mask[p]) continue;
+      framers.mode[p] = MANUAL;
+      for (int k = 0; k < 8; k++) manager.set_backlog(p * 128 + k, 1, 60, 1500);
+    end
+    start = cycle;
+    while (!mask_full(mask) && cycle - start < 2000) tick(10);
+    if (!mask_full(mask)) fail($sformatf("bench: ports of mask %04h not full of unicast after %0d cycles", mask, cycle - start));
+    tick(50);
+
+    // Head in the top, then line-rate credits
+    for (int p = 0; p < 16; p++) if (mask[p]) def_clear(p);
+    mc_head_start(id, mask);
+    manager.set_backlog(id, 1, 60, 1500);
+    tick(100);
+    for (int p = 0; p < 16; p++) if (mask[p]) framers.set_line(p, 90, 220);
+    tick(window);
+    mc_head_on = 0;
+    $display("conflict: group 70 took %0d multicast decisions in %0d cycles, at most %0d unicast bytes charged at one port of its mask per head (bound %0d), %0d unicast decisions uncharged",
+             mc_head_count, window, mc_head_peak, mc_head_bound, mc_head_uncharged);
+    if (mc_head_count == 0)
+      fail($sformatf("group 70: no multicast decision in %0d cycles with unicast backlogged at every port of its mask", window));
+
+    manager.stop_all_backlog();
+    for (int p = 0; p < 16; p++) if (mask[p]) framers.set_prompt(p);
+    drain(20000, "multicast head against backlogged unicast");
   endtask
 
   task automatic test_conflict();
@@ -1640,9 +2010,13 @@ module hqs_tb;
     real quantum_a;
     real quantum_b;
     longint visits[$];
+    longint charged;
+    longint uncharged;
+    int bound;
     bit drr_failed = 0;
     max_cycles = 150000;
     bring_up();
+    head_bound_run();
     wr(HOP_TOP, A_FRAMER_DEPTH, 4);
     wr(HOP_TOP, A_CLASS_QUANTUM, 32'h4000_4E20);
     set_member(60, 16'h0004);
@@ -1658,40 +2032,85 @@ module hqs_tb;
     tick(100);
     manager.set_backlog(ga, 1, 5000, 5000);
     tick(200);
-    def_uc = 0;
-    def_mc = 0;
+    def_clear(2);
     conflicts(2, ga, 14, "fresh port 2");
     manager.stop_all_backlog();
     framers.set_prompt(2);
     drain(5000, "port 2 conflicts");
 
-    // Port 6 serves unicast while the multicast head waits for port 13. The
-    // head wins conflicts at port 6 that it cannot use, and is not charged
-    // for them, so the deficits stay put however long it waits.
+    // Port 6 while the multicast head waits for port 13. Unicast holds port
+    // 6 for a charged run, after which multicast holds it. Unicast then takes
+    // only the entries beyond one, uncharged, and with one entry freed every
+    // 20 cycles port 6 often has a single free entry.
     framers.mode[13] = MANUAL;
     manager.add_frames(13 * 128 + 8, '{300, 300, 300, 300});
     wait_decided(13 * 128 + 8, 4, 3000, "filling port 13");
     tick(50);
     manager.set_backlog(gb, 1, 1500, 1500);
     tick(200);
-    def_uc = 0;
-    def_mc = 0;
+    def_clear(6);
     model.watch_port = 6;
     model.log_q.delete();
     model.log_on = 1;
-    framers.set_prompt(6, 12);
+    framers.set_rate(6, 20);
     manager.set_backlog(6 * 128 + 10, 1, 1500, 1500);
     manager.set_backlog(6 * 128 + 12, 1, 1500, 1500);
-    while (model.bytes_uc_port[6] < 60000) tick(20);
+    tick(2000);
+
+    // Then its credits stop, and it keeps its last entry for the head
     framers.mode[6] = MANUAL;
-    tick(200);
+    tick(20);
     model.log_on = 0;
-    foreach (model.log_q[i]) def_account(model.log_q[i], 6);
+    charged = 0;
+    uncharged = 0;
+    foreach (model.log_q[i]) begin
+      if (!model.log_q[i].mask[6]) continue;
+      if (model.log_q[i].lane == 4) fail("group 62 decided with port 13 full");
+      else if (def_account(model.log_q[i], 6, "port 6 while the multicast head waits for port 13")) charged += model.log_q[i].len;
+      else uncharged += model.log_q[i].len;
+    end
     model.log_q.delete();
-    $display("conflict: port 6 deficits after %0d unicast bytes with the multicast head waiting: unicast %0d, multicast %0d",
-             model.bytes_uc_port[6], def_uc, def_mc);
-    framers.manual[13] = 4;
-    tick(2);
+    $display("conflict: port 6 took %0d unicast bytes charged and %0d uncharged with the multicast head waiting, deficits then unicast %0d, multicast %0d",
+             charged, uncharged, def_uc[6], def_mc[6]);
+    if (charged == 0) fail("port 6 took no charged unicast decision while unicast held it against a waiting multicast head");
+    if (uncharged == 0)
+      fail("port 6 took no unicast decision on its entries beyond one while multicast held it for a head waiting for port 13");
+    if (def_unicast_holds(6))
+      fail($sformatf("port 6 deficits unicast %0d and multicast %0d after 2,000 cycles of a waiting multicast head, which still give it to unicast",
+                     def_uc[6], def_mc[6]));
+    bound = 2 * MAX_LEN + int'(model.class_quantum[15:0]) - int'(model.class_quantum[31:16]);
+    if (charged > bound)
+      fail($sformatf("port 6: %0d unicast bytes charged while one frame was the multicast head, above the bound of %0d", charged, bound));
+    if (model.occ[6] != model.framer_depth - 1)
+      fail($sformatf("port 6 holds %0d of %0d entries with unicast backlogged and multicast holding it, expected all but the last",
+                     model.occ[6], model.framer_depth));
+
+    // One credit at port 13: the head goes within two edges and takes the
+    // last entry of port 6, charged
+    begin
+      longint c = cycle;
+      longint mc_prior = model.id_count(gb);
+      model.log_q.delete();
+      model.log_on = 1;
+      framers.manual[13] = 1;
+      tick(1);
+      while (model.id_count(gb) == mc_prior && cycle - c < 60) tick(1);
+      tick(200);
+      model.log_on = 0;
+      if (model.id_count(gb) != mc_prior + 1)
+        fail($sformatf("group 62 took %0d decisions after one credit at port 13", model.id_count(gb) - mc_prior));
+      foreach (model.log_q[i]) begin
+        if (!model.log_q[i].mask[6]) continue;
+        if (model.log_q[i].lane == 4 && model.log_q[i].cyc != c + 2 && model.log_q[i].cyc != c + 3)
+          fail($sformatf("port 13 credit returned at edge %0d used by the multicast head at edge %0d, expected within two edges",
+                         c + 1, model.log_q[i].cyc));
+        void'(def_account(model.log_q[i], 6, "port 6 after the multicast head went"));
+      end
+      model.log_q.delete();
+    end
+    if (model.occ[6] != model.framer_depth)
+      fail($sformatf("bench: port 6 holds %0d of %0d entries before its conflicts", model.occ[6], model.framer_depth));
+    $display("conflict: port 6 deficits before its conflicts: unicast %0d, multicast %0d", def_uc[6], def_mc[6]);
     framers.set_prompt(13);
     tick(100);
     conflicts(6, gb, 24, "port 6 after the multicast head waited");

@@ -428,6 +428,7 @@
   function automatic void drr_decision(decision_t d);
     int p = d.id / 128;
     int other = d.id == drr_queue[p][0] ? drr_queue[p][1] : drr_queue[p][0];
+    bit other_in = drr_seen[other];
     if (d.id != drr_queue[p][0] && d.id != drr_queue[p][1]) begin
       fail($sformatf("DRR sweep: queue %0d of port %0d decided, which has no frames in this phase", d.id % 128, p));
       return;
@@ -448,8 +449,11 @@
         else if (next.accepted < d.cyc) drr_expect[p] = -1;
       end
     end
-    // Until both queues have been decided once, the other one may not be backlogged yet
-    if (!drr_seen[other]) drr_expect[p] = -1;
+    // Until the other queue has been decided once, it may not be backlogged
+    // yet, unless its oldest frame was announced 40 cycles before
+    if (!other_in && model.pending.exists(other) && model.pending[other].size() > 0)
+      other_in = model.pending[other][0].accepted <= d.cyc - 40;
+    if (!other_in) drr_expect[p] = -1;
     if (drr_expect[p] < 0) drr_open++;
     else drr_judged++;
   endfunction

@@ -290,6 +290,7 @@ package hqs_traffic_pkg;
   localparam int RATE = 1;
   localparam int STUCK = 2;
   localparam int MANUAL = 3;
+  localparam int LINE = 4;
 
   // One framer per port: a FIFO of FRAMER_DEPTH decision entries. Frames are
   // fetched from the buffer manager a few cycles after their entry arrives,
@@ -303,6 +304,8 @@ package hqs_traffic_pkg;
     int interval[16];
     longint next_free[16];
     int manual[16];
+    int line_min[16];
+    int line_max[16];
     int fetch_delay;
     int group_left[int];
     int group_id[int];
@@ -331,6 +334,14 @@ package hqs_traffic_pkg;
       mode[p] = RATE;
       interval[p] = every;
       next_free[p] = cycle + every;
+    endfunction
+
+    // Line rate: one entry freed every line_min to line_max cycles
+    function void set_line(int p, int lo, int hi);
+      mode[p] = LINE;
+      line_min[p] = lo;
+      line_max[p] = hi;
+      next_free[p] = cycle + manager.random.range(lo, hi);
     endfunction
 
     function int size(int p);
@@ -427,6 +438,13 @@ package hqs_traffic_pkg;
               void'(fifo[p].pop_front());
               n = 1;
               next_free[p] = cycle + interval[p];
+            end
+          end
+          LINE: begin
+            if (cycle >= next_free[p] && fifo[p].size() > 0 && fifo[p][0].fetched) begin
+              void'(fifo[p].pop_front());
+              n = 1;
+              next_free[p] = cycle + manager.random.range(line_min[p], line_max[p]);
             end
           end
           MANUAL: begin

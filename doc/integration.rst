@@ -13,7 +13,7 @@ specification (*Interface of PASTORALE-HQS*), and the reasons behind the
 floorplan, the clock tree and the budgets are given in the plan (*Plan of
 PASTORALE-HQS*).
 
-.. list-table:: The block, the layouts of release 1.2, built by ``make signoff`` from the sources of 7a61fb0
+.. list-table:: The block, the layouts of release 1.3, built from the sources of 21f0444
    :header-rows: 1
 
    * - Item
@@ -21,21 +21,21 @@ PASTORALE-HQS*).
      - Source
    * - die
      - 341.712 x 170.640 um (58,309.7 um\ :sup:`2`)
-     - *Layouts at the freeze outlines*, kept in release 1.2
+     - *Layouts at the freeze outlines*, kept in release 1.3
    * - routing layers
      - signals on M1 to M7, supplies up to M9
      - the top's sign-off configuration
    * - cells after routing
-     - 155,797 cells and 26 SRAMs (28,747 in each slice, 16,731 in the
-       multicast partition, 24,078 in the top), against 153,169 in release
-       1.1
-     - ``make check-cells-hqs_top``, layouts of release 1.2
+     - 155,441 cells and 26 SRAMs (28,747 in each slice, 16,674 in the
+       multicast partition, 23,779 in the top), against 155,668 in release
+       1.2 and 153,169 in release 1.1
+     - ``make check-cells-hqs_top``, layouts of release 1.3
    * - clocks
      - ``clk`` 800 MHz, ``ring_clk`` 100 MHz, asynchronous to each other
      - interface specification, Pins
    * - power, workload run at TT
-     - 88.6 mW (see Power), against 181.7 mW in release 1.1
-     - whole sign-off run of the top, release 1.2
+     - 88.5 mW (see Power), against 181.7 mW in release 1.1
+     - whole sign-off run of the top, release 1.3
 
 The hand-off (``make handoff``, into ``build/handoff``) holds for every level
 the GDS, the abstract LEF, Liberty and SPEF at SS, TT and FF, the netlist, the
@@ -110,7 +110,7 @@ each instance, from the clock pin of the top. The latest arrival is the
 insertion delay. The limits on insertion delay and skew are those of the plan
 (Clock tree, Clock targets).
 
-.. list-table:: ``clk`` from the top's clock pin (ps), ``make check-clock-hqs_top`` on the layouts of release 1.2
+.. list-table:: ``clk`` from the top's clock pin (ps), ``make check-clock-hqs_top`` on the layouts of release 1.3
    :header-rows: 1
 
    * - Instance
@@ -123,74 +123,78 @@ insertion delay. The limits on insertion delay and skew are those of the plan
      - FF skew
    * - ``u_slice0``
      - 4,899 (10)
-     - 388.3
-     - 447.4
-     - 59.2
-     - 212.2
-     - 247.9
-     - 35.7
+     - 390.5
+     - 452.8
+     - 62.3
+     - 211.0
+     - 250.8
+     - 39.7
    * - ``u_slice1``
      - 4,899 (10)
-     - 388.8
-     - 448.0
-     - 59.2
-     - 213.0
-     - 248.6
-     - 35.7
+     - 391.8
+     - 454.2
+     - 62.3
+     - 212.6
+     - 252.3
+     - 39.7
    * - ``u_slice2``
      - 4,899 (10)
-     - 388.0
-     - 447.2
-     - 59.2
-     - 211.9
-     - 247.6
-     - 35.7
+     - 390.2
+     - 452.6
+     - 62.3
+     - 210.8
+     - 250.5
+     - 39.7
    * - ``u_slice3``
      - 4,899 (10)
-     - 388.9
-     - 448.1
-     - 59.2
-     - 213.0
-     - 248.7
-     - 35.7
+     - 391.7
+     - 454.1
+     - 62.3
+     - 212.5
+     - 252.2
+     - 39.7
    * - ``u_mcast``
      - 2,646 (2)
-     - 404.1
-     - 437.0
-     - 32.9
-     - 223.4
-     - 243.9
-     - 20.5
+     - 402.5
+     - 439.5
+     - 37.0
+     - 225.9
+     - 243.3
+     - 17.5
    * - top's own registers
      - 2,657 (0)
-     - 392.7
-     - 409.9
-     - 17.2
-     - 223.7
-     - 235.4
-     - 11.7
+     - 421.7
+     - 439.1
+     - 17.4
+     - 240.1
+     - 250.3
+     - 10.2
    * - whole block
      - 24,899 (42)
-     - 388.0
-     - 448.1
-     - 60.1
-     - 211.9
-     - 248.7
-     - 36.8
+     - 390.2
+     - 454.2
+     - 63.9
+     - 210.8
+     - 252.3
+     - 41.5
 
 The functional and shift modes give the same trees, and the check runs both.
 Each SRAM clock pin now sits behind the clock gate of its port. The gate is
-hung on the register tree where the pin lands about 35 ps ahead of the mean
-of its partition's registers, as in release 1.1 (plan, Clock gating in the
-tree), so the SRAM pins are still the earliest sinks, at 388 to 400 ps in the
-slices and 404 to 406 ps in ``u_mcast`` at SS. The tree builder traces the
-clock through the bank gates and balances the registers behind them with the
-free ones. The clock check reports no arrival at the partitions' clock pins,
-so the trunk's share of these arrivals is not given for release 1.2. Each
-partition, timed alone from its clock pin, shows the same skew, with its SRAM
-pins at 190 to 201 ps (slice) and 184 to 186 ps (multicast) at SS.
+hung on the register tree where the tree stage aims the pin about 35 ps ahead
+of the mean of its partition's registers, as in release 1.1 (plan, Clock
+gating in the tree). In the routed layouts the SRAM pins land at 390 to 408 ps
+in the slices and 409 ps in ``u_mcast`` at SS. The final report of each
+partition (``build/hqs_slice/reports/6_final.txt`` and
+``build/hqs_mcast/reports/6_final.txt``) puts the mean of its SRAM pins
+37.6 ps (slice) and 16.8 ps (multicast) ahead of the mean of its registers at
+SS. The tree builder traces the clock through the bank gates and balances the
+registers behind them with the free ones. The clock check reports no arrival
+at the partitions' clock pins, so the trunk's share of these arrivals is not
+given for release 1.3. Each partition, timed alone from its clock pin, shows
+the same skew, with its SRAM pins at 188 to 205 ps (slice) and 194 ps
+(multicast) at SS.
 
-.. list-table:: ``clk`` from the partition's own clock pin (ps), ``make check-clock-hqs_slice`` and ``make check-clock-hqs_mcast`` on the layouts of release 1.2
+.. list-table:: ``clk`` from the partition's own clock pin (ps), ``make check-clock-hqs_slice`` and ``make check-clock-hqs_mcast`` on the layouts of release 1.3
    :header-rows: 1
 
    * - Partition
@@ -201,19 +205,19 @@ pins at 190 to 201 ps (slice) and 184 to 186 ps (multicast) at SS.
      - FF latest
      - FF skew
    * - ``hqs_slice``
-     - 189.7
-     - 248.9
-     - 59.2
-     - 103.7
-     - 139.4
-     - 35.7
+     - 188.4
+     - 250.7
+     - 62.3
+     - 101.2
+     - 141.0
+     - 39.7
    * - ``hqs_mcast``
-     - 184.0
-     - 216.9
-     - 32.9
-     - 97.0
-     - 117.5
-     - 20.5
+     - 187.8
+     - 224.8
+     - 37.0
+     - 101.9
+     - 119.4
+     - 17.5
 
 Release 1.2 adds clock gates to the trees below the clock pins (see Release
 1.2). Each SRAM port is clocked through an ``ICGx5`` beside its macro, enabled
@@ -221,7 +225,7 @@ by that port's read or write. The queue, ONU and group state is clocked in
 banks, each behind an ``ICGx1`` that opens on its members' events and in
 reset, and the configuration registers keep the gates that they had before.
 
-.. list-table:: Clock gates of release 1.2 (synthesized netlists, *Clock gating of release 1.2*)
+.. list-table:: Clock gates of release 1.3, counted in the synthesized netlists of 21f0444 (``build/hqs_slice/1_synth.v``, ``build/hqs_mcast/1_synth.v``, ``build/hqs_top/1_synth.v``), the same as in release 1.2
    :header-rows: 1
 
    * - Level
@@ -250,16 +254,16 @@ through its test input, so every chain shifts in every cycle. The test inputs
 of the SRAM gates are tied low, since no chain passes through a memory. A gate
 takes its enable while its clock input is low, and an SRAM gate's clock input
 rises about 100 ps ahead of the registers' mean at SS (plan, Clock gating in
-the tree). In the routed slice of release 1.2 the enables still have 252 ps
-(SRAM gates) and 227 ps (bank gates) of setup slack at SS (*Clock gating of
-release 1.2*, Layouts of release 1.2).
+the tree). In the routed slice of release 1.3 the enables have 291 ps (SRAM
+gates) and 186 ps (bank gates) of setup slack at SS, and the multicast
+partition's bank gates 264 ps (``runs/release_1_3.rst``).
 
 ``ring_clk`` has a small tree of its own from the north edge to the six ring
 nodes. The ring crosses to ``clk`` in each node through a request toggle and
 a two-stage synchronizer, with address and data held stable, so the two
 clocks need no phase relation.
 
-.. list-table:: ``ring_clk`` from the top's ``ring_clk`` pin (ps), ``make check-clock-hqs_top`` on the layouts of release 1.2
+.. list-table:: ``ring_clk`` from the top's ``ring_clk`` pin (ps), ``make check-clock-hqs_top`` on the layouts of release 1.3
    :header-rows: 1
 
    * - Instance
@@ -272,73 +276,73 @@ clocks need no phase relation.
      - FF skew
    * - ``u_slice0``
      - 107
-     - 251.6
-     - 253.3
+     - 239.5
+     - 241.1
      - 1.6
-     - 150.3
-     - 151.7
-     - 1.4
+     - 136.7
+     - 138.6
+     - 1.9
    * - ``u_slice1``
      - 107
-     - 254.4
-     - 256.0
+     - 244.2
+     - 245.8
      - 1.6
-     - 147.3
-     - 148.7
-     - 1.4
+     - 140.3
+     - 142.2
+     - 1.9
    * - ``u_slice2``
      - 107
-     - 251.7
-     - 253.3
+     - 239.4
+     - 241.0
      - 1.6
-     - 150.4
-     - 151.8
-     - 1.4
+     - 136.6
+     - 138.5
+     - 1.9
    * - ``u_slice3``
      - 107
-     - 254.7
-     - 256.4
+     - 244.2
+     - 245.8
      - 1.6
-     - 147.7
-     - 149.0
-     - 1.4
+     - 140.3
+     - 142.2
+     - 1.9
    * - ``u_mcast``
      - 107
-     - 258.0
-     - 259.1
-     - 1.1
-     - 159.0
-     - 160.5
-     - 1.5
+     - 273.9
+     - 275.3
+     - 1.4
+     - 164.4
+     - 166.2
+     - 1.9
    * - top's own registers
      - 116
-     - 253.1
-     - 258.7
-     - 5.7
-     - 148.4
-     - 150.8
-     - 2.5
+     - 267.6
+     - 273.9
+     - 6.3
+     - 159.8
+     - 165.2
+     - 5.3
    * - whole block
      - 651
-     - 251.6
-     - 259.1
-     - 7.5
-     - 147.3
-     - 160.5
-     - 13.2
+     - 239.4
+     - 275.3
+     - 35.8
+     - 136.6
+     - 166.2
+     - 29.6
 
-Inside a partition alone, ``ring_clk`` takes 105.0 to 106.7 ps at SS and
-55.7 to 57.1 ps at FF in the slice, and 117.5 to 118.6 ps and 63.1 to 64.6 ps
+Inside a partition alone, ``ring_clk`` takes 98.7 to 100.2 ps at SS and
+53.4 to 55.3 ps at FF in the slice, and 117.9 to 119.3 ps and 63.2 to 65.1 ps
 in the multicast partition (``make check-clock-hqs_slice`` and ``make
-check-clock-hqs_mcast``, layouts of release 1.2).
+check-clock-hqs_mcast``, layouts of release 1.3).
 
 Every external budget is counted from the mean clock arrival at the registers
 of the block, as the constraints and the sign-off command both do. The
 constraints take the register that ``at_mean_arrival`` picks as the reference
 pin of every input and output delay. The table below gives that arrival for
 ``clk``. The budgets on ``ring_clk`` count in the same way from the mean
-arrival at the registers of the ring nodes, which lies within the 251.6 to
-259.1 ps (SS) of the table above. The clock tree of the chip must bring the
+arrival at the registers of the ring nodes, which lies within the 239.4 to
+275.3 ps (SS) of the table above. The clock tree of the chip must bring the
 registers of the neighbours to that arrival, or their budgets shrink by the
 difference. The registers of the top at the external pins are balanced with
 its other registers.
@@ -355,19 +359,26 @@ its other registers.
        alone, every register of the block in the flat run)
      - 429.4 alone, about 449 flat
      - 247.7 alone, about 251 flat
-     - the plan (External ports), from the layouts of 9eb1334 (release 1.0),
-       not measured again for release 1.2
+     - the plan (External ports), from the layouts of 9eb1334 (release 1.0)
+   * - the mean arrival at the top's 2,657 register clock pins in the run of
+       the top alone
+     - 425.2
+     - 243.5
+     - the top's final report (``build/hqs_top/reports/6_final.txt``),
+       layouts of release 1.3
    * - top registers, those at the external pins (lanes, ``enq*_ready``,
        ``credit_ret``, decision lanes) among them
-     - 392.7 to 409.9
-     - 223.7 to 235.4
-     - ``make check-clock-hqs_top``, layouts of release 1.2
+     - 421.7 to 439.1
+     - 240.1 to 250.3
+     - ``make check-clock-hqs_top``, layouts of release 1.3
 
-The top's registers of release 1.2 arrive 26 to 30 ps earlier at SS, and 16
-to 19 ps earlier at FF, than those of releases 1.0 and 1.1 (423.1 to 436.2 ps
-and 242.2 to 251.6 ps on the layouts of 9eb1334), so the mean that the
-budgets count from has moved with them. The clock check reports no mean, and
-the reference figures in the table are therefore release 1.0's.
+The top's registers of release 1.3 arrive at 421.7 to 439.1 ps at SS and
+240.1 to 250.3 ps at FF, against 423.1 to 436.2 ps and 242.2 to 251.6 ps on
+the layouts of 9eb1334. Their mean in the run of the top alone is 4.2 ps
+earlier than release 1.0's at both SS and FF, so the reference that the
+budgets count from has moved with it. Neither the clock check nor
+the final report gives the mean over every register of the block, and the
+flat figures in the table are therefore release 1.0's.
 
 The Liberty views of the hand-off are written with the routed tree
 propagated, so they carry the block's insertion delay at its clock pins, and
@@ -410,7 +421,7 @@ net every 5.4 um, a pad therefore covers two or three straps of its net
 wherever the bump map of the chip falls. The limits in the table are the split
 of the specification's 3% static drop that the plan derives (Power).
 
-.. list-table:: Power and static IR drop of the layouts of release 1.2 (estimates, resting on the SRAMs' typical views)
+.. list-table:: Power and static IR drop of the layouts of release 1.3 (estimates, resting on the SRAMs' typical views)
    :header-rows: 1
 
    * - Level
@@ -421,35 +432,36 @@ of the specification's 3% static drop that the plan derives (Power).
      - Run
    * - ``hqs_slice``, each
      - 19.6 mW
-     - 0.23%
+     - 0.21% ``VDD``, 0.22% ``VSS``
      - 1%
      - the partition's M6 pins
-     - whole sign-off run of the slice, release 1.2
+     - whole sign-off run of the slice, release 1.3
    * - ``hqs_mcast``
-     - 5.7 mW
-     - 0.13%
+     - 5.6 mW
+     - 0.14% ``VDD``, 0.17% ``VSS``
      - 1%
      - the partition's M6 pins
-     - whole sign-off run of the multicast partition, release 1.2
+     - whole sign-off run of the multicast partition, release 1.3
    * - ``hqs_top``, whole block
-     - 88.6 mW
-     - 0.47% ``VDD``, 0.55% ``VSS``
+     - 88.5 mW
+     - 0.49% ``VDD``, 0.55% ``VSS``
      - 2%
      - 36 ``VDD`` and 32 ``VSS`` bumps, on the M9 straps under each pad
-     - whole sign-off run of the top, release 1.2
+     - whole sign-off run of the top, release 1.3
 
 The top counts each partition at the power of the whole run of that partition.
 Each SRAM is counted at 2 mW, an estimate, because the kit has typical views
 only. Release 1.1 drew 181.7 mW on the same run (41.3 mW a slice, 12.3 mW in
 the multicast partition), and half of it went into the SRAM clock pins, which
 the kit's views charge on every edge whether or not the memory is enabled
-(*Power breakdown*). The SRAM gates of release 1.2 clock each pin only in the
-cycles that use it. The specification's 2 mW an SRAM is now 52 mW of the
-block's power, 61% of a slice's and 70% of the multicast partition's, and no
-design change moves it. On the earlier grid (M8 and M9 straps every 21.6 um)
-the top read 1.78% and 1.86% with every M9 pin an ideal supply, and 6.41% and
-8.95% from the bumps, since a third of the pads covered no strap of their net
-(*Static IR drop of the top from its bumps*).
+(*Power breakdown*). The SRAM gates, added in release 1.2, clock each pin
+only in the cycles that use it. The specification's 2 mW an SRAM is now 52 mW
+of the block's 88.5 mW (59%), 61% of a slice's and 71% of the multicast
+partition's, and no design change moves it (``make power-breakdown`` on the
+whole sign-off runs of release 1.3). On the earlier grid (M8 and M9
+straps every 21.6 um) the top read 1.78% and 1.86% with every M9 pin an ideal
+supply, and 6.41% and 8.95% from the bumps, since a third of the pads covered
+no strap of their net (*Static IR drop of the top from its bumps*).
 
 Port budgets
 ------------
@@ -463,9 +475,9 @@ uses the same drive and load. The chip must stay within them or time the block
 again with the drive and load that it has. The slack column is release 1.0's,
 the flat timing of the layouts of 9eb1334, setup at SS and hold at FF, as the
 plan (External ports) records it for each port group. The flat run of release
-1.2 gives the ports only as a whole: +28.4 ps setup at SS and +16.8 ps hold
-at FF from the input ports, and +76.5 ps and +23.8 ps to the output ports
-(``make check-flat``, layouts of release 1.2).
+1.3 gives the ports only as a whole: +33.3 ps setup at SS and +10.8 ps hold
+at FF from the input ports, and +73.9 ps and +25.8 ps to the output ports
+(``make check-flat``, layouts of release 1.3).
 
 .. list-table:: Budgets outside the pins, functional mode
    :header-rows: 1
@@ -526,10 +538,11 @@ slack, because each bit enters the adder of its port's outstanding count in
 the same cycle.
 
 ``make check-flat`` times the whole block, each copy of the slice where it
-stands, with the top's constraints in both modes at SS and FF. Every group
-passes with no failing endpoint.
+stands, with the top's constraints in both modes at SS and FF. Since release
+1.3 the top's constraints derate the SRAMs by 10% in this run, as the
+partitions' constraints do. Every group passes with no failing endpoint.
 
-.. list-table:: Flat timing, functional mode, ``make check-flat`` on the layouts of release 1.2 (slack in ps)
+.. list-table:: Flat timing, functional mode, ``make check-flat`` on the layouts of release 1.3 (slack in ps)
    :header-rows: 1
 
    * - Paths
@@ -538,67 +551,73 @@ passes with no failing endpoint.
      - Setup at FF
      - Hold at FF
    * - from input ports
-     - +28.4
-     - +62.0
-     - +337.8
-     - +16.8
+     - +33.3
+     - +48.2
+     - +338.9
+     - +10.8
    * - to output ports
-     - +76.5
-     - +50.3
-     - +318.7
-     - +23.8
+     - +73.9
+     - +45.7
+     - +308.3
+     - +25.8
    * - ending in ``u_slice0``
-     - +112.7
-     - +48.8
-     - +490.2
-     - +16.6
+     - +67.6
+     - +49.4
+     - +445.4
+     - +16.0
    * - ending in ``u_slice1``
-     - +112.7
-     - +48.8
-     - +519.2
-     - +16.6
+     - +67.6
+     - +49.4
+     - +500.5
+     - +16.0
    * - ending in ``u_slice2``
-     - +112.7
-     - +48.8
-     - +479.2
-     - +16.6
+     - +67.6
+     - +49.4
+     - +468.9
+     - +16.0
    * - ending in ``u_slice3``
-     - +112.7
-     - +48.8
-     - +527.2
-     - +16.6
+     - +67.6
+     - +49.4
+     - +489.7
+     - +16.0
    * - ending in ``u_mcast``
-     - +152.5
-     - +48.3
-     - +448.2
-     - +14.2
-   * - ending in the top's own registers
-     - +23.9
-     - +43.0
-     - +318.7
-     - +12.7
+     - +115.1
+     - +46.2
+     - +437.4
+     - +13.7
+   * - ending in the top (its own registers and the output ports)
+     - +29.3
+     - +40.1
+     - +308.3
+     - +10.8
    * - all paths
-     - +23.9
-     - +43.0
-     - +318.7
-     - +12.7
+     - +29.3
+     - +40.1
+     - +308.3
+     - +10.8
 
-The worst setup (+23.9 ps at SS) and the closest hold (+12.7 ps at FF) are
-both between registers of the top, since the paths from the input ports and
-out of the partitions keep more. The worst output at SS (+76.5 ps) is also the
-worst path out of ``u_mcast``, as on the layouts of 9eb1334, where the
-decision, ready and ring outputs kept +189.4 ps or more and that path
-therefore ended on one of the partition's ``scan_out`` bits. The flat run of
-release 1.2 does not split the outputs by group. In the shift mode the worst
-setup slack is +649.4 ps at SS and +945.7 ps at FF, and the worst hold +43.0
-ps at SS and +12.7 ps at FF.
+The worst setup (+29.3 ps at SS) ends at a register of the top. It starts
+neither at an input port, whose paths keep +33.3 ps or more, nor in a
+partition, whose paths out keep +73.9 ps or more, so it runs between
+registers of the top. The closest hold (+10.8 ps at FF) runs from an input
+port to a register of the top. The check gives these groups and names no
+single port or register. The worst output at SS has the same slack as the
+worst path out of ``u_mcast``, +73.9 ps. The check also gives the paths into
+and out of each partition. At SS the least setup slack into a partition is
++167.4 ps (``u_mcast``) and out of one +73.9 ps (``u_mcast``). The flat run
+does not split the outputs by port group. In the shift mode the worst setup
+slack is +730.8 ps at SS and +988.2 ps at FF, and the worst hold +40.1 ps at
+SS and +10.8 ps at FF.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Each partition takes them
 through two-stage synchronizers of its own, and the pins are timed to reach
 every first stage within one core period (1.25 ns). Each synchronizer
-resolves on its own, so the partitions may leave reset one cycle apart. That
-is harmless, because nothing passes between them until ``CTRL.ENABLE`` is
-set. The chip needs no timing between the reset pins and either clock.
+resolves on its own, so the partitions may enter and leave reset one cycle
+apart. Each reset pin must stay low for at least three cycles of its clock,
+and when both are asserted together they must be low together for at least
+three ``ring_clk`` cycles, so that every synchronizer takes the reset. A
+shorter pulse can reset some partitions and not others. Leaving reset apart is
+harmless, because nothing passes between them until ``CTRL.ENABLE`` is set. The chip needs no timing between the reset pins and either clock.
 ``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode,
 and the constraints time no path from it. It must be settled when the first
 shift or capture edge comes.
@@ -659,10 +678,10 @@ ring). An access takes two frames.
    and carries the address and data. It returns with ``ACCEPTED`` in its last
    byte, or ``BUSY`` while the node still has an access in flight, in which
    case it is sent again.
-#. A fetch (command 3) to the same hop, sent 40 ring cycles or more later,
-   returns ``DONE_OK`` with the read data, ``PENDING`` while the access is
-   still in flight (by then only a ``MEM_CMD`` access that waits for its
-   SRAM slot), or ``DONE_ERR``.
+#. A fetch (command 3) to the same hop, sent 40 ring cycles or more later
+   (counted at ``ring_in`` from byte 0 of the request to byte 0 of the
+   fetch), returns ``DONE_OK`` with the read data or ``DONE_ERR``. Every
+   access, ``MEM_CMD`` included, is done by then.
 
 ``DONE_ERR`` means an address outside the map, a write to a read-only
 register, a partition in reset or still clearing its SRAMs, or a core reset
@@ -718,7 +737,7 @@ all chains run at 100 MHz (10 ns period).
      - ``u_mcast``
      - ``clk``, ``clk``, ``ring_clk``
 
-.. list-table:: Chain lengths, layouts of release 1.2
+.. list-table:: Chain lengths, layouts of release 1.3
    :header-rows: 1
 
    * - Chains
@@ -737,7 +756,7 @@ all chains run at 100 MHz (10 ns period).
    * - all 18 chains
      - 25,482, every chain shifting with no wrong or unknown bit, through
        the gated banks
-     - ``make check-scan-hqs_top``, layouts of release 1.2
+     - ``make check-scan-hqs_top``, layouts of release 1.3
 
 The longest chains, 2,442 flops in each slice, set the shift time of a
 pattern, about 24.4 us at 100 MHz.
@@ -749,7 +768,7 @@ Limits of this release
    :header-rows: 1
 
    * - Item
-     - Release 1.2
+     - Release 1.3
      - Consequence
    * - queues per port
      - 64 built of the architecture's 128 (``QUEUES_PER_PORT = 64``)
@@ -762,18 +781,18 @@ Limits of this release
      - typical Liberty only, used at every corner with 10% derate
      - power, IR drop and the timing of SRAM paths are estimates
    * - size
-     - 155,797 cells after routing against the 118,000 estimated
+     - 155,441 cells after routing against the 118,000 estimated
      - 32% above the estimate, mostly in the slice's per-queue and per-ONU
        flops (*First synthesis and placement, and the choice of queues per
-       port*, and the counts per level in *Clock gating of release 1.2*)
+       port*, and the counts per level in the first table of this page)
 
-The figures on this page come from the layouts of release 1.2, built by
-``make signoff`` from the sources of 7a61fb0, in which every level was implemented
-again from synthesis at release 1.1's outlines, pins and floorplan. The
-figures of each partition timed alone come from the same layouts, and power
-and IR drop from the whole sign-off runs of each level on them. A figure that
-no run of release 1.2 measured again is marked as release 1.0's, from the
-layouts of commit 9eb1334.
+The figures on this page come from the layouts of release 1.3, built from
+the sources of 21f0444, in which every level was implemented again from
+synthesis at the outlines and pins of release 1.2. The figures of each
+partition timed alone come from the same layouts. Power and IR drop are still
+those of the whole sign-off runs of release 1.3 on the same layouts. A figure
+that no run of release 1.3 measured again is marked as release 1.0's, from
+the layouts of commit 9eb1334, or as release 1.2's.
 
 Release 1.1
 -----------
@@ -810,12 +829,37 @@ and floorplan (*Clock gating of release 1.2*).
 
 For the chip the pins, the outline and the budgets are unchanged, and software
 sees no difference. The clock tree contains 202 more gates, 42 in each slice
-and 34 in the multicast partition (see Clocking). The block's insertion delay
-at SS is 448.1 ps, against 460.7 ps in release 1.1, and the top's registers
-arrive 26 to 30 ps earlier at SS, which moves the mean arrival that the
-budgets count from. The block draws 88.6 mW on the workload run at TT,
-against 181.7 mW in release 1.1 (see Power). The hand-off views are those of
-the layouts of release 1.2.
+and 34 in the multicast partition (see Clocking). In release 1.2 the block's
+insertion delay at SS was 453.7 ps, against 460.7 ps in release 1.1, and the
+top's registers arrived 5 to 8 ps earlier at SS, which moved the mean arrival
+that the budgets count from. The block drew 89.7 mW on the workload run at
+TT, against 181.7 mW in release 1.1 (see Power). The hand-off views were those
+of the layouts of release 1.2.
+
+Release 1.3
+-----------
+
+Release 1.3 mends four defects of release 1.2. The port shaper's token count,
+kept in 1/256 byte, now stops at -2^25 (-131,072 bytes) instead of at -8,192
+bytes (interface specification, Scheduling seen at the pins). The resolution between unicast and
+multicast lets the class with the larger deficit hold a port that both want,
+charges only the holder, and lets unicast at a port that multicast holds use
+every entry but the last. A multicast head backlogged under full framers is
+therefore decided within the bound that the interface specification states
+(Resolution). ``enqN_ready`` is 0 from the edge at which the synchronized
+reset asserts, and a port's stall is reached once its count of cycles without
+a credit is at or above ``STALL_LIMIT``. The top's constraints derate the
+SRAMs by 10% in the flat timing run, as the partitions' constraints do, and
+the clock tree's skew limit is 62 ps at every level. Every level was
+implemented again from the sources of 21f0444.
+
+For the chip the pins, the outline and the budgets are unchanged. Software
+sees the new resolution rule (interface specification, Resolution), the reset
+timing (interface specification, Resets), and the stated rules for
+``FRAMER_DEPTH`` (1 to 15) and ``CLASS_QUANTUM`` (at least 16,383 each). The
+skew of the slice at SS is 62.3 ps, against 33.5 ps in release 1.2, and the
+block's insertion delay at SS is 454.2 ps, against 453.7 ps in release 1.2
+(see Clocking).
 
 Open items
 ----------
@@ -826,26 +870,24 @@ of 9eb1334, and a first run of the same kind, on c66b94d, rebuilt those
 layouts bit for bit (*make signoff from a fresh clone*). Release 1.1 is the
 ECO on those layouts, and ``make signoff`` from a fresh clone of b171adc
 rebuilt its layouts bit for bit with the same verdicts and figures (*make
-signoff from a fresh clone*, Release 1.1). Release 1.2 is built by ``make
-signoff`` from the sources of 7a61fb0. Its release runs and a ``make signoff``
-from a fresh clone have not been run yet. These items remain open in release 1.2.
+signoff from a fresh clone*, Release 1.1). Release 1.3 is built by ``make
+signoff`` from a clean checkout of 21f0444, and its results are recorded in
+``runs/release_1_3.rst``. These items remain open in release
+1.3.
 
 * The power and IR figures rest on the SRAMs' typical views at 2 mW each and
   on the plan's bump grid (40 um, VDD and VSS staggered), not on a package's
   bump map. They are estimates.
-* The tightest margins are the setup between registers of the top (+23.9 ps
-  at SS, flat) and the hold between them (+12.7 ps at FF, flat), in the
-  layouts of release 1.2.
-* The skew of the slice is 59.2 ps of its 80 ps at SS (48.7 ps in release
-  1.1). The clock check gives only the earliest and latest arrival of each
-  partition, so it does not show where the registers behind the slice's clock
-  gates fall within that spread.
-* The testbench's twelve runs take about as long as the 40 s that the
-  sign-off command asks for, and more on a shared machine (*Release runs*).
-  On the idle machine, three rounds of each gave 38.1 to 45.3 s of processor
-  time for release 1.0's bench and RTL and 42.9 to 49.5 s for release 1.1's,
-  a difference within the spread between rounds. Their instruction counts
-  differ by 0.005% (``tb/plan.rst``, Run time).
+* The tightest margins are the setup between registers of the top
+  (+29.3 ps at SS, flat) and the hold from an input port to a register of the
+  top (+10.8 ps at FF, flat), in the layouts of release 1.3.
+* The skew of the slice is 62.3 ps of its 80 ps at SS, against 33.5 ps in
+  release 1.2 and 48.7 ps in release 1.1. The clock check gives only the
+  earliest and latest arrival of each partition, so it does not show where
+  the registers behind the slice's clock gates fall within that spread.
+* The testbench's twelve runs took 18.3 to 18.9 s of processor time in the
+  bench checks of the whole sign-off runs of release 1.3, and the sign-off
+  command asks for under 40 s (``tb/plan.rst``, Run time).
 * A write of ``DEBT_REPAY[p]`` that meets a walk visit can release the group
   one visit early or late (review row E1). The interface states it, and the
   bench does not judge debts while such a write is in flight.
@@ -855,5 +897,5 @@ from a fresh clone have not been run yet. These items remain open in release 1.2
   bench's limit (``tb/plan.rst``, Surviving mutants).
 * The multicast partition's mutant 13, which holds the enable of the length
   SRAM's clock gate at 1, survives. The memory is then clocked in its idle
-  cycles as well, which changes no result, and the locked bench has no test
-  of clock activity.
+  cycles as well, which changes no result, and the bench has no test of
+  clock activity.

@@ -1325,10 +1325,10 @@ before that input rises. The clock input of an SRAM's gate rises about 65 ps
 path has that much less than a path between registers. The enables are the
 SRAMs' chip and port enables and a bank's compares of the event's index with
 the bank number, ORed over its events. Every event is a register or one or two
-gates after one. In the routed slice the SRAM gates' enables have 285 ps of
-setup slack at SS and the bank gates' 170 ps, the multicast partition's bank
-gates 264 ps, and their hold at FF is 104 ps or more (the layouts of release
-1.2, *Clock gating of release 1.2*).
+gates after one. In the routed slice the SRAM gates' enables have 291 ps of
+setup slack at SS and the bank gates' 186 ps, the multicast partition's bank
+gates 264 ps, and their hold at FF is 90 ps or more (the layouts of release
+1.3, ``runs/release_1_3.rst``).
 
 In the shift mode ``scan_en`` holds every bank gate open through the gate's
 test input, so that every chain shifts in every cycle. The SRAM gates' test
@@ -1355,9 +1355,9 @@ The tree builder traces the clock through each bank gate and balances the
 registers behind it with the free ones, so a gated register sees its gate and
 its own subtree where a free register sees buffers. The partition's skew is
 judged over all registers and SRAM pins. In the routed slice the registers
-arrive between 226 and 242 ps at SS and the SRAM pins between 208 and 216 ps,
-34 ps in all against the 80 ps limit, and hold at FF needed repair cells of
-3.2% of the slice's cell area (the layouts of release 1.2). The gates change
+arrive between 215 and 251 ps at SS and the SRAM pins between 188 and 205 ps,
+62 ps in all against the 80 ps limit, and hold at FF needed repair cells of
+3.4% of the slice's cell area (the layouts of release 1.3). The gates change
 nothing at the top, whose port budgets count from the partitions' mean
 arrivals as before.
 

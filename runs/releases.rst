@@ -1,5 +1,5 @@
-Releases 1.0 and 1.1
-====================
+Releases 1.0 to 1.2
+===================
 
 Release 1.0 is commit 6f5b0ff and release 1.1 is commit 46148ed. Both are still built and judged
 from their own commits by ``make signoff`` (see the README). Their lock check now reports the
@@ -179,3 +179,39 @@ those layouts bit for bit and gave the same figures.
      - 42.9 to 49.5 s for release 1.1 and 38.1 to 45.3 s for release 1.0 on the idle machine, three rounds each
      - ``tb/plan.rst`` (Run time)
      - open: no margin, and over 40 s in most rounds
+
+Release 1.2
+-----------
+
+Release 1.2 recovered power with clock gating and changed no function (plan,
+Power recovery; ``runs/power.rst`` for the breakdown that chose the gates and
+``runs/power_gating.rst`` for the implementation). Its layouts were built by
+``make signoff`` from the sources of a7d0d36, with every level's pins placed
+where release 1.1's routed layout had them. Whole sign-off runs with
+``--record`` on them gave SIGNOFF PASS at ``hqs_slice`` (28 checks),
+``hqs_mcast`` (28) and ``hqs_top`` (29), and every own check passed (b1dacc7).
+Release 1.2 was not released: its release runs were not made, and release 1.3
+mends four defects of its RTL.
+
+.. list-table:: Release 1.2, whole sign-off runs recorded at b1dacc7 and ``make checks`` on the layouts of a7d0d36
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+   * - setup / hold, slice (ps, SS / FF)
+     - +35.5 / +15.2
+   * - setup / hold, multicast partition
+     - +117.4 / +13.9
+   * - setup / hold, top
+     - +26.7 / +12.1
+   * - flat setup at SS / hold at FF
+     - +10.5 / +12.2
+   * - cells (slice, multicast, top, design)
+     - 28,822, 16,674, 23,706, 155,668
+   * - skew at SS (slice, multicast, hierarchy)
+     - 33.5, 37.0, 48.7 ps
+   * - insertion delay at SS
+     - 453.7 ps
+   * - power, workload run at TT (slice, multicast, block)
+     - 19.94, 5.65, 89.72 mW
+

@@ -397,7 +397,7 @@ in the last column.
      - 3,085 cells only
      - 24,135
      - :doc:`fresh_clone`
-   * - 7a61fb0 (release 1.2, clock gating), ``make signoff``
+   * - 7a61fb0 (release 1.2, clock gating, first build, superseded by a7d0d36), ``make signoff``
      - ``hqs_slice``
      - SIGNOFF PASS
      - +116.4
@@ -408,7 +408,7 @@ in the last column.
      - 4,140 cells only
      - 28,747
      - :doc:`power_gating`
-   * - 7a61fb0 (release 1.2, clock gating), ``make signoff``
+   * - 7a61fb0 (release 1.2, clock gating, first build, superseded by a7d0d36), ``make signoff``
      - ``hqs_mcast``
      - SIGNOFF PASS
      - +123.5
@@ -419,7 +419,7 @@ in the last column.
      - 2,350 cells only
      - 16,731
      - :doc:`power_gating`
-   * - 7a61fb0 (release 1.2, clock gating), ``make signoff``
+   * - 7a61fb0 (release 1.2, clock gating, first build, superseded by a7d0d36), ``make signoff``
      - ``hqs_top``
      - SIGNOFF PASS
      - +31.5
@@ -430,3 +430,69 @@ in the last column.
      - 3,079 cells only
      - 24,078
      - :doc:`power_gating`
+   * - a7d0d36 (release 1.2, pins of release 1.1), ``make signoff`` from an empty build folder, runs of b1dacc7
+     - ``hqs_slice``
+     - SIGNOFF PASS
+     - +35.5
+     - 0
+     - +15.2
+     - not recorded
+     - 0
+     - 4,163 cells only
+     - 28,822
+     - :doc:`power_gating`
+   * - a7d0d36 (release 1.2, pins of release 1.1), ``make signoff`` from an empty build folder, runs of b1dacc7
+     - ``hqs_mcast``
+     - SIGNOFF PASS
+     - +117.4
+     - 0
+     - +13.9
+     - not recorded
+     - 0
+     - 2,338 cells only
+     - 16,674
+     - :doc:`power_gating`
+   * - a7d0d36 (release 1.2, pins of release 1.1), ``make signoff`` from an empty build folder, runs of b1dacc7
+     - ``hqs_top``
+     - SIGNOFF PASS
+     - +26.7
+     - 0
+     - +12.1
+     - not recorded
+     - 0 (126 of 630 windows)
+     - 3,035 cells only
+     - 23,706
+     - :doc:`power_gating`
+   * - 21f0444 (release 1.3), ``make signoff`` from a clean checkout
+     - ``hqs_slice``
+     - SIGNOFF PASS
+     - +74.5
+     - 0
+     - +15.6
+     - 0
+     - 0 (36 of 104 windows)
+     - 4,138 cells only
+     - 28,747
+     - :doc:`release_1_3`
+   * - 21f0444 (release 1.3), ``make signoff`` from a clean checkout
+     - ``hqs_mcast``
+     - SIGNOFF PASS
+     - +117.4
+     - 0
+     - +13.9
+     - 0
+     - 0 (36 of 64 windows)
+     - 2,338 cells only
+     - 16,674
+     - :doc:`release_1_3`
+   * - 21f0444 (release 1.3), ``make signoff`` from a clean checkout
+     - ``hqs_top``
+     - SIGNOFF PASS
+     - +34.0
+     - 0
+     - +12.2
+     - 0
+     - 0 (126 of 630 windows)
+     - 3,032 cells only
+     - 23,779
+     - :doc:`release_1_3`

@@ -871,9 +871,9 @@ layouts bit for bit (*make signoff from a fresh clone*). Release 1.1 is the
 ECO on those layouts, and ``make signoff`` from a fresh clone of b171adc
 rebuilt its layouts bit for bit with the same verdicts and figures (*make
 signoff from a fresh clone*, Release 1.1). Release 1.3 is built by ``make
-signoff`` from a clean checkout of 21f0444, and its results are recorded in
-``runs/release_1_3.rst``. These items remain open in release
-1.3.
+signoff`` from a clean checkout of 21f0444, its whole sign-off runs and
+release runs gave SIGNOFF PASS at every level, and the results are recorded
+in ``runs/release_1_3.rst``. These items remain open in release 1.3.
 
 * The power and IR figures rest on the SRAMs' typical views at 2 mW each and
   on the plan's bump grid (40 um, VDD and VSS staggered), not on a package's

@@ -209,3 +209,25 @@ partition, which needs a test of clock activity that the bench lacks.
 The sign-off command's ``gatesim`` check ran every bench run, the new tests
 included, on the synthesized and final netlists of each level from three
 random start states and from ones, and each passed.
+
+Release runs
+------------
+
+The release runs (``signoff run signoff/LEVEL.toml --release -j 8``) ran one
+after another on the same clone and layouts, after ``make signoff``: 16
+minutes for the slice, 11 for the multicast partition and 32 for the top.
+Each gave SIGNOFF PASS with the record check, whose figures lie within 2% of
+``runs/signoff.csv``.
+
+::
+
+   SIGNOFF PASS hqs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hqs_mcast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hqs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+CI
+--
+
+A dry run of ``.ci/run`` on a fresh clone of 385cefa, with an empty HOME,
+only PATH set and ``CI_JOBS=4``, passed all 28 of its steps in 1,520 s, while
+the release runs shared the machine.

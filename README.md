@@ -46,7 +46,8 @@ PASS at `hqs_slice` (28 checks), `hqs_mcast` (28 checks) and `hqs_top` (29
 checks, with the levels check and the die area goal), every own check passed
 (`make checks`) and the hand-off was written. The two reviews of the
 resolution rule are in `doc/design_review.rst` (rows R1 to R18 and F1 to
-F11). The release runs (`--release`) are recorded in `runs/release_1_3.rst`.
+F11). The release runs (`--release`) on the same layouts gave SIGNOFF PASS at
+all three levels (29, 29 and 30 checks, `runs/release_1_3.rst`).
 
 Releases 1.0 (commit 6f5b0ff) and 1.1 (commit 46148ed) are built from their
 own commits in a clone of their own, as `git checkout 46148ed && make
@@ -159,9 +160,9 @@ every level, and runs `scripts/check_floorplan.tcl`, which holds the placed
 slice to its floorplan and scan settings and is also run on the bad inputs in
 `tests/cases/floorplan/`.
 
-A dry run of `.ci/run` on a fresh clone of b171adc (release 1.1's sources
-applied by patch), with an empty HOME, only PATH set and `CI_JOBS=4`, on an
-otherwise idle machine, passed all 29 of its steps in 2,124 s.
+A dry run of `.ci/run` on a fresh clone of 385cefa (release 1.3), with an
+empty HOME, only PATH set and `CI_JOBS=4`, passed all 28 of its steps in
+1,520 s while the release runs shared the machine.
 
 The chip team's notes (block, pins, clocking, power, budgets, resets, scan and
 the limits of this release) are in `doc/integration.rst`.
